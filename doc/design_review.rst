@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second set of cases, found by reading the plan against the
+requirements, followed. Each finding below was checked against the plan and
+the kit, and the plan was changed as stated. No requirement was eased.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The 84 um program store stood upright needs a core at least 86 um
+       tall, which gives 3:1 at 46% or 34% at 4:1.
+     - serious
+     - The program store is placed R90 at the north edge of the spine, with
+       its origin set so that every pin lies on an M5 track.
+     - Trial route of the placed program store and its register row
+       (``runs/``); ``scripts/check_floorplan.py`` holds the orientation.
+   * - DR-2
+     - Sixteen lane columns at 18.75 um put 4.5 columns under the program
+       store with all central units, over 80% after scan and repair.
+     - serious
+     - The spine holds the central units only; lanes 0 to 7 lie west of it
+       and 8 to 15 east of it at about 13.5 um pitch.
+     - Placement density map of the first placement; the floorplan check
+       holds each lane to its region.
+   * - DR-3
+     - With address and capture registers at each bank, a load read at t
+       reaches its first reader only at t + 7.
+     - serious
+     - Four load-store stages with one crossing each: BA drives the banks
+       from a central register, MEM captures centrally, ROT drives the lanes.
+     - Bench run ``load_use`` (readers at t + 4 and t + 5 for aligned and
+       unaligned loads and a gather); placed timing of the BA and MEM paths.
+   * - DR-4
+     - A load followed by a conflicting gather loses the load's bank data
+       when the core freezes.
+     - serious
+     - The MEM stage keeps the data of the access ahead through the stall
+       in a hold register; the gather collects into its own register.
+     - Bench run ``gather_stall``.
+   * - DR-5
+     - A store frozen by a ``WAIT`` keeps the write port, so the fill that
+       the ``WAIT`` needs never finishes.
+     - serious
+     - Store and scatter writes are masked during a stall from a ``WAIT`` or
+       a full FIFO, and the store writes once after it.
+     - Bench run ``fill_hazards`` under the watchdog.
+   * - DR-6
+     - Settings, tables and programs sent between frames changed under the
+       program that still processed the previous frame.
+     - serious
+     - Only tile-table writes and interrupt clears pass at once; every other
+       packet is held at its header until the core is idle.
+     - Bench run ``config_frames``.
+   * - DR-7
+     - A 2,160-line frame at a tile height of 32 or 64 ends in a partial
+       tile row that never finished; empty rows counted as finished; a stray
+       release raised the credit count to three.
+     - serious
+     - ``FRAME_LINES`` ends the last row; a row takes a buffer at its first
+       written beat; a stray release is ignored and sets
+       ``RELEASE_ERROR``.
+     - Bench run ``tile_frames``.
+   * - DR-8
+     - A registered ``noc_tready`` repeats a beat when ready rises and loses
+       one when it falls for a cycle.
+     - serious
+     - ``noc_tready`` enables the output register directly; the ISP inputs
+       enter a two-entry skid buffer.
+     - Bench run ``stream_random`` with its per-beat scoreboard; the
+       ``noc_tready`` input path in placed timing.
+   * - DR-9
+     - A reset in mid-traffic took a beat into logic in reset, and the
+       ISP's next payload beat was decoded as a header.
+     - serious
+     - ``isp_tready`` falls one cycle before the input logic enters reset;
+       after reset, configuration beats are dropped until a header and
+       pixels until a start of frame.
+     - Bench run ``reset``.
+   * - DR-10
+     - The allowance for cells added after synthesis was short, because
+       every SRAM input needs 50 ps of hold at every corner.
+     - minor
+     - About 11,000 cells are budgeted; mask pins are driven from eight
+       byte-enable nets; ``VREG_COUNT`` is set from the first placed count.
+     - Cell counts of the first synthesis and placement in ``runs/``.
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A load of the last vector of buffer A, a ``RELEASE`` of A and a
+       ``WAIT`` in consecutive bundles, with both buffers held: released at
+       issue, the fill overwrites A before the load reads it; released late,
+       the ``WAIT`` never ends.
+     - serious
+     - ``WAIT`` and ``RELEASE`` act in BA, as their bundle leaves it, after
+       every older load has read its bank.
+     - Bench run ``fill_hazards``.
+   * - R2-2
+     - Load Z, load A and a gather with a two-way conflict: on the first
+       stall edge the MEM register would take A's data before Z was
+       captured.
+     - serious
+     - A hold register beside the MEM register takes the bank data on the
+       first stall edge while the MEM register stays frozen.
+     - Bench run ``gather_stall``.
+   * - R2-3
+     - A gather right after a store to the same word returns old or new
+       data depending on bank conflicts.
+     - minor
+     - The interface leaves the stored bytes unspecified for the bundle
+       right after the store; later bundles see the new data.
+     - Bench run ``gather_stall`` checks the rule.
+   * - R2-4
+     - A 64-entry table indexed by tile column reaches only x below 1,024
+       or 2,048 pixels at tile widths 16 and 32.
+     - serious
+     - Each entry holds a tile column number in ascending order, and a
+       pointer steps through them along each line.
+     - Bench run ``tile_frames`` (tile column 80 at width 32).
+   * - R2-5
+     - After reset, dropping configuration beats up to the next ``tlast``
+       discards a complete first packet.
+     - serious
+     - ``isp_tuser`` 3 marks a header beat; after reset, configuration beats
+       are dropped until a header, which is taken.
+     - Bench run ``reset``.

@@ -1,0 +1,319 @@
+Snowdrift-VDSP specification
+============================
+
+Snowdrift-VDSP is the vision vector DSP core of the camera processor, one per
+pair of cameras. It is a VLIW core hardened as one ASAP7 macro that runs at
+900 MHz. A 256-bundle program store drives a MAC slot, an ALU slot, a
+load-store slot and a loop field in every cycle. The MAC slot feeds sixteen
+8-bit MAC lanes, the ALU slot a sixteen-lane ALU, and the load-store slot a
+unit that reads and writes an 8 KiB scratchpad of eight word-interleaved
+banks. Operands come from a flip-flop register file of sixteen 128-bit
+entries with five read ports, three write ports and full bypass. Image tiles
+and configuration packets arrive on a 128-bit AXI4-Stream from the ISP, and
+results leave on a 128-bit AXI4-Stream to the NoC bridge.
+
+The clock follows from the pixel rate. Two 8.3-megapixel cameras at 30 frames
+per second give 498 million pixels per second, and 900 MHz times sixteen MAC
+lanes gives 14.4 billion MACs per second, about 29 MACs per pixel.
+
+The behaviour at the ports, the registers, the bundle encoding and the
+program-visible timing are given in the interface document
+(``doc/interface.rst``). This document gives the implementation: the units,
+the pipeline, the memories, clocking and reset, the timing budgets and the
+floorplan.
+
+Units
+-----
+
+The design is flat: one level, top module ``vdsp``, with no hardened
+partition. Each unit is one module in one file under ``rtl/``.
+
+=================== ============================ ===================================================== ==========
+Unit                Module (instance)            Function                                              Cells
+=================== ============================ ===================================================== ==========
+Sequencer           ``seq`` (``u_seq``)          PC, three loop levels, halt, start, fetch             1,500
+Program store       ``prog_store``               wrapper of ``fakeram_256x128``                        macro
+                    (``u_prog_store``)
+Bundle distribution ``issue`` (``u_issue``)      bundle register, slot registers, write-port control,  1,000
+                                                 stall, WAIT and RELEASE, idle
+Lane column         ``lane`` (``gen_lane[N].``   the lane's register-file slice, ALU lane, MAC lane,
+                    ``u_lane``), sixteen         operand and load result registers
+Register file slice ``vrf``                      ``VREG_COUNT`` x 8 bits, 5 read, 3 write, bypass      14,000
+MAC lane            ``mac_lane``                 8u x 8s multiply, 24-bit accumulate, narrowing        8,000
+ALU lane            ``alu_lane``                 8-bit and 16-bit operations                           3,000
+Load-store unit     ``lsu`` (``u_lsu``) with     address registers, bank access, rotate, gather and    9,000
+                    ``load_rotate`` and          scatter arbitration
+                    ``gather_arbiter``
+Scratchpad bank     ``spad_bank``                wrapper of ``fakeregfile_128x64`` with its write      macro
+                    (``gen_bank[N].``            registers
+                    ``u_spad_bank``), eight
+Stream input        ``stream_in`` with           skid buffer, beat decode, packets, tile fill          4,000
+                    ``roi_fill``
+Stream output       ``stream_out``               four-entry FIFO and output register                   600
+Control registers   ``csr``                      settings, interrupt status                            800
+Wrappers            ``clock_gate``,              kit clock gate, reset synchronizer
+                    ``reset_sync``
+=================== ============================ ===================================================== ==========
+
+The cell figures are estimates for synthesis at ``VREG_COUNT`` = 16. The
+sizing parameter is ``VREG_COUNT`` (12 to 24). One register-file entry costs
+about 900 cells.
+
+Pipeline
+--------
+
+A bundle is named by its issue cycle ``t``, the cycle in which it reads the
+register file.
+
+======= ========= ============================================================
+Cycle   Stage     Work
+======= ========= ============================================================
+t - 3   F1        PC to the program store address; the next PC depends only
+                  on the PC and the loop registers
+t - 2   F2        program store read into the bundle register
+t - 1   DS        bundle fields registered next to the slots that use them
+t       RD        register-file read with bypass into the operand registers
+t + 1   EX, M1,   ALU operation, multiply, address generation
+        AG
+t + 2   M2, BA    accumulate, bank arbitration and bank address
+t + 3   N1, MEM   round and shift, SRAM read and bank select
+t + 4   N2, ROT   saturate, byte rotate or gather placement
+t + 5   W         load and narrowed MAC results written and bypassed
+======= ========= ============================================================
+
+The ALU result is bypassed from EX to the next bundle's RD, and the
+accumulator loop M2 is one cycle by architecture and is never retimed.
+
+Load path
+~~~~~~~~~
+
+A load crosses the long axis three times: the address out to the banks, the
+data back to the centre, and the data out to the lanes. A gather crosses a
+fourth time with its index vector. Each crossing has a stage of its own.
+
+- AG computes the effective address, the three word addresses and the byte
+  offset, or the eight element addresses of a gather with their banks and the
+  conflict degree. The gather's index vector crosses from the lanes to the
+  centre here.
+- BA holds the central register that drives each bank's read enable and row
+  directly, so the macro's own input latch is the stage boundary. Write
+  requests are registered at the bank.
+- MEM takes the SRAM read data back to the centre, through the bank select,
+  into the central MEM register. The read data has no capture register at
+  the bank.
+- ROT rotates the bytes or places the gathered elements and drives the
+  lanes' load result registers.
+
+Stalls
+~~~~~~
+
+A stall freezes the whole core, so a program never sees it except as lost
+cycles. One registered signal, ``stall`` in ``issue``, holds every stage
+register, and register-file writes are suppressed in a stall cycle. Each
+stall condition is computed from registered state a stage ahead and passes
+the ``stall`` flip-flop before it fans out to the clock-gate enables, because
+a combinational stall across 300 um would set the clock period.
+
+================================= ===================================================
+Cause                             Rule
+================================= ===================================================
+gather or scatter bank conflict   the bundle stays in BA one cycle per element in its
+                                  fullest bank
+``WAIT`` with no finished row     the bundle stalls in BA until a row is finished
+``SEND`` with no FIFO room        computed from the registered free count and the
+                                  ``SEND`` operations in flight
+================================= ===================================================
+
+The following registers work through a stall:
+
+- The MEM stage has a hold register beside the MEM register. On the first
+  edge of any stall it takes the bank read data of the access ahead, which
+  would otherwise be lost when the frozen BA register makes the bank read
+  again. The MEM register stays frozen and loads from the hold register when
+  the stall ends.
+- A gather collects its elements in its own register over its conflict
+  cycles, and a scatter writes one element per bank a cycle.
+- During a stall from a ``WAIT`` or a full FIFO, store and scatter write
+  requests are masked, so the tile fill owns the write port. The frozen store
+  writes once after the stall. Without this, a store held by a ``WAIT`` would
+  block the fill that the ``WAIT`` is waiting for.
+
+``WAIT`` and ``RELEASE`` act as their bundle leaves BA. Every older load has
+then read its bank, so the fill can never overwrite data that an older load
+still has to read, and a ``RELEASE`` always takes effect before a younger
+``WAIT`` is judged. The fill counts a tile row as finished only two cycles
+after its last write was accepted, so a load right behind the ``WAIT`` reads
+the new pixels.
+
+Program-store writes happen only while the core is idle, so they never meet a
+fetch and cause no stall.
+
+Memories
+--------
+
+================== =================== ============= ========== ===================================== ========
+Instance           Macro               Size (um)     Ports      Use                                   Power
+================== =================== ============= ========== ===================================== ========
+``u_prog_store``   ``fakeram_256x128`` 16.72 x 84.0  1RW        256 bundles of 128 bits               2.5 mW
+``u_spad_bank``    ``fakeregfile_``    8.36 x 33.6   1R 1W,     scratchpad, 64-bit word ``w`` in      1.5 mW
+(eight)            ``128x64``                        write mask bank ``w mod 8``                      each
+================== =================== ============= ========== ===================================== ========
+
+Both macros have typical-only timing views, so timing through them carries a
+10% derate, and every figure that rests on them is an estimate. The project
+has its own simulation models of both in ``models/``. The read port of the
+banks serves loads and gathers. The write port serves stores and scatters
+first, then the tile fill and scratchpad loads, which wait through
+``isp_tready``. Each bank's 64 write-mask pins are driven from eight
+byte-enable nets. The macros' clock-to-data is 218 ps and their setup and
+hold are 50 ps, before the derate.
+
+Clocking and reset
+------------------
+
+There is one clock, ``core_clk``, created on ``clk``. The ISP and the NoC
+bridge are synchronous to it, so the block has no clock-domain crossing.
+
+========= ============= =========== =========== ======================
+Mode      ``test_mode`` ``scan_en`` Period      Use
+========= ============= =========== =========== ======================
+func      0             0           1.111 ns    normal operation
+capture   1             0           1.111 ns    at-speed scan capture
+shift     1             1           10.0 ns     scan shift
+========= ============= =========== =========== ======================
+
+Uncertainty is 35 ps for setup and 10 ps for hold in every mode, with 5%
+on-chip variation early and late on cells and nets. Setup and hold are
+signed off at SS (0.63 V, 100 C), and hold also at FF.
+
+Clock gates are the kit's ``ICGx1`` cells behind the ``clock_gate`` wrapper,
+with the test enable on ``scan_en``. Flip-flops are swapped for scan
+flip-flops and stitched into 16 chains by location in the flow. The scan
+ports exist in the RTL, with ``scan_out`` tied low, so that the abstract and
+the RTL agree.
+
+``rst_n`` passes the two-flop ``reset_sync``, and the synchronized reset
+reaches every unit through two register stages, the first central and the
+second in each unit's region. Every functional flip-flop has a synchronous
+reset, because no ASAP7 scan flip-flop has an asynchronous one. In test mode
+the synchronizer is bypassed, so that the tester controls the reset. The
+minimum reset length of 4 cycles and the behaviour of the ports in and after
+reset are given in the interface document. ``isp_tready`` is cleared from the
+first distribution stage, one cycle before the input stream logic enters
+reset.
+
+Timing budgets
+--------------
+
+Every functional input has an external delay of 445 ps and every functional
+output one of 555 ps, counted from the mean clock arrival at the registers.
+With 35 ps of setup uncertainty this leaves 631 ps inside the block for an
+input and 521 ps for an output. The two ready signals take the same rule, so
+``isp_tready`` is budgeted as an output and ``noc_tready`` as an input.
+
+Every output leaves a flip-flop next to its pin. The ISP inputs enter the
+two-entry skid buffer at the north pins. ``noc_tready`` is the one input
+that is not registered: it enables the output register directly (load when
+``noc_tvalid`` is low or ``noc_tready`` is high), because a registered ready
+would repeat or drop beats. The output register, about 132 flip-flops, sits
+at the south pins, so its 631 ps cover the input buffer, the enable fan-out
+and the setup.
+
+The load path stages have these estimates at SS, against 1,076 ps after
+uncertainty:
+
+====== ======================================================================= ==========
+Stage  Path                                                                    Estimate
+====== ======================================================================= ==========
+BA     central register, 150 um to the farthest bank, macro setup (55 ps with  about 300
+       the derate)
+MEM    macro clock-to-data (240 ps with the derate), 150 um back, eight-way   about 550
+       bank select, setup
+ROT    MEM register, 24-byte rotate, 150 um to the farthest lane, setup        about 450
+====== ======================================================================= ==========
+
+Floorplan
+---------
+
+The outline is a rectangle of about 4:1 at 46% starting utilization, fixed at
+RTL freeze from the measured synthesized area. With about 6,500 um2 of cells
+and 3,650 um2 of macros at synthesis, 46% needs about 22,000 um2, which at
+4:1 is a core of about 300 x 75 um.
+
+The data flow has three long broadcasts, all starting at the middle of the
+long axis: bundle control from the program store to every lane, fill and
+store data to the eight banks, and load data from the banks to every lane.
+So the floorplan is built around a central spine.
+
+- The spine is the middle 84 um of the length. The program store lies at its
+  north edge, turned R90 with its pins facing south, because upright it is
+  84 um tall and would need a core of at least 86 um. Its origin is set so
+  that every pin (0.024 um squares on M4, 0.288 um apart, six M5 tracks) lies
+  on an M5 track. The sequencer, ``issue``, ``stream_in``, ``csr``, the
+  central load-store logic and ``stream_out`` fill the spine below it.
+- The banks stand upright in one row along the north edge, four on each side
+  of the spine, spread evenly and flush with the north core edge, with their
+  pins facing the centre (west banks MY, east banks R0). The write registers
+  of each bank sit in the channel at its pin edge. Gaps between macros and
+  from a macro to the core edge are either zero or at least 14 um, so that
+  every row segment gets taps.
+- The sixteen lanes form columns about 13.5 um wide south of the banks, lanes
+  0 to 7 west of the spine and 8 to 15 east of it. A column holds the lane's
+  register-file slice with its read and bypass muxes, its ALU lane and its
+  MAC lane, so register reads, bypass and the MAC and ALU stay inside the
+  column. No lane column lies in the spine, which would fill it to over 80%
+  after scan and repair. Placement regions, found by hierarchy name, keep the
+  columns.
+
+Pins
+~~~~
+
+====== ============================================================ =====
+Edge   Pins                                                         Count
+====== ============================================================ =====
+north  ``isp_tdata``, ``isp_tvalid``, ``isp_tready``, ``isp_tlast``, 133
+       ``isp_tuser``, centred over the program store
+south  ``noc_tdata``, ``noc_tvalid``, ``noc_tready``, ``noc_tlast``, 132
+       ``noc_tuser``, centred under ``stream_out``
+west   ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,   37
+       ``scan_out``, ``irq``
+====== ============================================================ =====
+
+The 133 north pins over the 84 um spine are 0.63 um apart, which is about
+thirteen M5 tracks.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
+and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with the block's
+supply pins on M9. Each macro's M4 rails join the grid through a macro grid,
+and the turned program store through M5 and M6 straps over it. Static IR drop
+is at most 2% on each rail with 1.5 mW per bank and 2.5 mW for the program
+store. Because the drop of this block adds to the drop of the chip's grid
+above it, the 2% is this block's share.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the west edge. A trunk carries it to the middle of the
+core, from which the tree is balanced over the whole length. The SRAM clock
+pins join the register tree rather than a separate macro tree. Registers at
+the ports lie within the kit's skew window of the mean arrival.
+
+Cell flavours
+-------------
+
+LVT is unrestricted and is the first flavour, so it gives the flip-flops and
+the clock buffers. SLVT is allowed on at most 25% of the cells. RVT may be
+used for leakage recovery.
+
+Cell budget
+-----------
+
+The units sum to about 42,000 logic cells at synthesis. Scan, the clock tree,
+repair and above all hold buffers add about 11,000 more, because every SRAM
+input needs 50 ps of hold at every corner. Driving each bank's 64 mask pins
+from eight byte-enable nets cuts the SRAM inputs that need hold buffers from
+1,290 to about 840. ``VREG_COUNT`` is set from the first synthesis and
+placement to bring the placed count nearest 50,000.
