@@ -291,7 +291,7 @@ next bundle in the same cycle. Up to three loops may be open. A ``LOOP`` with
 three open is ignored. Loops cost no cycle.
 
 A ``START`` write is a type 1 register write, so it waits until the core is
-idle. A reset halts the sequencer and closes every loop, and keeps the
+idle. It closes every open loop. A reset halts the sequencer and closes every loop, and keeps the
 contents of the program store and the scratchpad.
 
 MAC slot
@@ -465,7 +465,7 @@ Reset
 -----
 
 ``rst_n`` is synchronized to ``clk`` by two flip-flops, and the synchronized
-reset reaches every unit through two register stages. ``rst_n`` must stay low
+reset reaches every unit through one or two register stages. ``rst_n`` must stay low
 for at least 4 cycles of ``clk``: a shorter pulse can fall between the edges
 at which the synchronizer samples it. Every flip-flop has a synchronous reset,
 so four cycles clear every pipeline, FIFO and handshake. The SRAM contents are

@@ -194,7 +194,9 @@ the RTL agree.
 
 ``rst_n`` passes the two-flop ``reset_sync``, and the synchronized reset
 reaches every unit through two register stages, the first central and the
-second in each unit's region. Every functional flip-flop has a synchronous
+second in each unit's region. ``csr`` and ``stream_out`` take the first stage
+directly, so that ``irq`` and ``noc_tvalid`` are low within four cycles of
+``rst_n`` falling. Every functional flip-flop has a synchronous
 reset, because no ASAP7 scan flip-flop has an asynchronous one. In test mode
 the synchronizer is bypassed, so that the tester controls the reset. The
 minimum reset length of 4 cycles and the behaviour of the ports in and after
