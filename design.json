@@ -28,8 +28,21 @@
     "files": ["tb/vdsp_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 2,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=gathers",
+      "+test=operations",
+      "+test=buffers",
+      "+test=config",
+      "+test=frame32",
+      "+test=frame64",
+      "+test=handshakes +seed=1",
+      "+test=handshakes +seed=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/vdsp_model.py",
