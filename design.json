@@ -31,17 +31,16 @@
     "seconds": 2,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=gathers",
+      "+test=load_use",
+      "+test=gather_stall",
       "+test=operations",
-      "+test=buffers",
-      "+test=config",
-      "+test=frame32",
-      "+test=frame64",
-      "+test=handshakes +seed=1",
-      "+test=handshakes +seed=2",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=fill_hazards",
+      "+test=config_frames",
+      "+test=tile_frames",
+      "+test=stream_random +seed=1",
+      "+test=stream_random +seed=2",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

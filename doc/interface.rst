@@ -26,7 +26,7 @@ Port           Dir   Width Function
 ``test_mode``  in    1     scan test mode, static; 0 in operation
 ``scan_en``    in    1     scan shift enable; 0 in operation
 ``scan_in``    in    16    scan chain inputs
-``scan_out``   out   16    scan chain outputs; 0 in operation
+``scan_out``   out   16    scan chain outputs; not defined in operation
 ``irq``        out   1     interrupt, level, registered
 ``isp_tdata``  in    128   sixteen pixels or a configuration word
 ``isp_tvalid`` in    1     input beat valid

@@ -9,7 +9,6 @@ STIM_BEAT = 0x01
 STIM_IDLE = 0x02
 STIM_WAIT_OUT = 0x03
 STIM_EXPECT_IRQ = 0x04
-STIM_WAIT_IRQ = 0x05
 STIM_RESET = 0x06
 STIM_MODE = 0x07
 STIM_DIST = 0x08
@@ -33,7 +32,6 @@ def record(op, flags=0, argument=0, data=0):
 
 
 def frame_beats(pixels, width, first_line=0, lines=None, frame_start=True):
-    """Pixel beats of an image given as pixels(y, x)."""
     beats = []
     last_line = first_line + lines
     for y in range(first_line, last_line):
@@ -47,7 +45,6 @@ def frame_beats(pixels, width, first_line=0, lines=None, frame_start=True):
 
 
 class Case:
-    """A run's stimulus as a list of items that the model turns into records."""
 
     def __init__(self, name):
         self.name = name
@@ -93,9 +90,6 @@ class Case:
     def irq_level(self, level):
         self.items.append(("irq_level", level))
 
-    def wait_irq(self, level, timeout=2000):
-        self.items.append(("wait_irq", level, timeout))
-
     def reset(self, length=4, partial=False, concurrent=(), delay=0):
         self.items.append(("reset", length, partial, list(concurrent), delay))
 
@@ -113,7 +107,6 @@ class Case:
 
 
 def simulate(case, policy, seed=1):
-    """Runs the model over a case and returns the stimulus and expected records."""
     model = Model()
     rng = random.Random(seed)
     stim = []
@@ -168,12 +161,6 @@ def simulate(case, policy, seed=1):
             stim.append(record(STIM_EXPECT_IRQ, model.irq))
         elif kind == "irq_level":
             stim.append(record(STIM_EXPECT_IRQ, item[1]))
-        elif kind == "wait_irq":
-            settle()
-            if model.irq != item[1]:
-                raise ModelError("%s: waits for an interrupt level that the model does not reach"
-                                 % case.name)
-            stim.append(record(STIM_WAIT_IRQ, item[1], 0, item[2]))
         elif kind == "reset":
             length, partial, concurrent, delay = item[1:]
             for beat in concurrent:

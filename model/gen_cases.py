@@ -6,9 +6,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from vdsp_model import (  # noqa: E402
-    Beat, ModelError, Program, USER_HEADER, USER_PAYLOAD, USER_PIXEL,
+    Beat, ModelError, Program, USER_PAYLOAD,
     REG_BUF_BASE0, REG_BUF_BASE1, REG_FRAME_LINES, REG_IRQ_CLEAR, REG_IRQ_ENABLE,
-    REG_MAC_CFG, REG_START, REG_TILE_CFG, REG_TILE_ENTRY, IRQ_FRAME_END, IRQ_HALTED,
+    REG_MAC_CFG, REG_TILE_CFG, REG_TILE_ENTRY, IRQ_FRAME_END, IRQ_HALTED,
     IRQ_RELEASE_ERROR, alu, control_packet, encode, gather, ld, loop, mac, program_packet,
     register_packet, scatter, scratchpad_packet, send, seta, st, tile_entry, vector,
 )
@@ -158,14 +158,8 @@ STORE_LINE = 400
 GATHER_BASE = 0x800
 
 
-def whole_scratchpad(case, rng):
-    lines = random_lines(rng, 512)
-    case.scratchpad(0, lines)
-    return lines
-
-
 def probe_readers(program, target, latency, produce, old_value, store_line, rep):
-    """Readers of one result just before and at its landing cycle, on every read port."""
+    # readers one cycle before and at the landing cycle, on every read port
     program.add(**alu("MOV", target, imm=old_value))
     program.nop(2)
     before = latency - 1
@@ -200,8 +194,8 @@ def probe_readers(program, target, latency, produce, old_value, store_line, rep)
             program.add(**send(reg))
 
 
-def latency():
-    case = Case("latency")
+def load_use():
+    case = Case("load_use")
     rng = random.Random(21)
     case.reset()
     lines = random_lines(rng, 512)
@@ -302,7 +296,7 @@ def conflict_indices(ways):
 
 
 def timed_access(program, case, kind, index_reg, data_reg, offset):
-    """An access between two SENDs eight bundles away on each side."""
+    # the SENDs stay eight bundles clear, so only the access moves them apart
     before = program.add(**send(0, user=1))
     program.nop(7)
     if kind == "GATHER":
@@ -320,8 +314,8 @@ def timed_access(program, case, kind, index_reg, data_reg, offset):
     return resolve
 
 
-def gathers():
-    case = Case("gathers")
+def gather_stall():
+    case = Case("gather_stall")
     rng = random.Random(31)
     case.reset()
     lines = random_lines(rng, 512)
@@ -330,7 +324,8 @@ def gathers():
     lines[41] = vector([5, 5, 9, 200, 201, 3, 4000, 4000], 16)
     lines[42] = vector([7, 7, 7, 2, 130, 131, 6, 7], 16)
     lines[43] = vector([0, 4, 8, 12, 16, 20, 24, 28], 16)
-    case.scratchpad(0, lines)
+    case.scratchpad(256, lines[256:])
+    case.scratchpad(0, lines[:256])
     case.registers({REG_MAC_CFG: 0, REG_IRQ_ENABLE: IRQ_HALTED})
 
     def prologue(program):
@@ -543,7 +538,7 @@ def mac_program():
 
 
 def loop_program():
-    program = Program(origin=200)
+    program = Program(origin=236)
     program.add(**alu("MOV", 1, imm=0), **loop("outer", "shared", 3))
     program.nop(1)
     program.add(**alu("ADD", 1, a=1, imm=1), label="outer")
@@ -621,7 +616,7 @@ def operations():
     case.program(mac)
     for settings in MAC_SETTINGS:
         run(case, None, 0, {REG_MAC_CFG: settings})
-    run(case, loop_program(), 200)
+    run(case, loop_program(), 236)
     run(case, address_program())
     return case
 
@@ -643,8 +638,8 @@ def delay(program, cycles):
     program.nop(2)
 
 
-def buffers():
-    case = Case("buffers")
+def fill_hazards():
+    case = Case("fill_hazards")
     rng = random.Random(51)
     case.reset()
     case.scratchpad(0, random_lines(rng, 64))
@@ -762,8 +757,8 @@ def lut_program(variant, base):
     return program
 
 
-def config():
-    case = Case("config")
+def config_frames():
+    case = Case("config_frames")
     rng = random.Random(61)
     case.reset()
     case.beats(register_packet([]))
@@ -821,8 +816,8 @@ def row_program(pairs, lines, base, slow=0, stray_release=False):
     return program
 
 
-def frame32():
-    case = Case("frame32")
+def tile_frames():
+    case = Case("tile_frames")
     rng = random.Random(71)
     case.reset()
     case.registers({REG_TILE_CFG: tile_config(0, 5), REG_FRAME_LINES: 2160, REG_BUF_BASE0: 0,
@@ -846,26 +841,8 @@ def frame32():
     case.beats(frame_beats(third, 32, lines=64))
     case.quiet()
     case.expect_irq()
-    return case
 
-
-def wide_program(lines):
-    program = Program()
-    program.add(**seta(0, 0))
-    program.add(ctrl="WAIT")
-    for line in range(lines):
-        program.add(**ld(1 + line, 0, 16 * line))
-    program.add(ctrl="RELEASE")
-    for line in range(lines):
-        program.add(**send(1 + line))
-    program.add(ctrl="HALT")
-    return program
-
-
-def frame64():
-    case = Case("frame64")
-    rng = random.Random(81)
-    case.reset()
+    # tile height 64, code 7 taken as 6, with a stray release and a slow program
     case.registers({REG_TILE_CFG: tile_config(0, 7), REG_FRAME_LINES: 2160, REG_BUF_BASE0: 0,
                     REG_BUF_BASE1: 64, REG_IRQ_ENABLE: IRQ_RELEASE_ERROR | IRQ_FRAME_END})
     case.control([(REG_TILE_ENTRY, tile_entry(0, 0))])
@@ -906,6 +883,19 @@ def frame64():
     return case
 
 
+def wide_program(lines):
+    program = Program()
+    program.add(**seta(0, 0))
+    program.add(ctrl="WAIT")
+    for line in range(lines):
+        program.add(**ld(1 + line, 0, 16 * line))
+    program.add(ctrl="RELEASE")
+    for line in range(lines):
+        program.add(**send(1 + line))
+    program.add(ctrl="HALT")
+    return program
+
+
 # random handshakes
 
 def burst_program(pairs):
@@ -932,8 +922,8 @@ def burst_program(pairs):
     return program
 
 
-def handshakes():
-    case = Case("handshakes")
+def stream_random():
+    case = Case("stream_random")
     rng = random.Random(91)
     case.reset()
     case.registers({REG_TILE_CFG: tile_config(0, 2), REG_FRAME_LINES: 32, REG_BUF_BASE0: 0,
@@ -978,7 +968,7 @@ def handshakes():
 # resets
 
 def poison_words(address, count):
-    """Bundles that read as a program-load header to the given address."""
+    # each bundle also reads as a program-load header to the given address
     return [encode(ls="ST", ls_offset=address << 1, alu="SEND", alu_a=k, ls_reg=k)
             for k in range(1, count + 1)]
 
@@ -1022,8 +1012,8 @@ def row_reader(origin):
     return program
 
 
-def resets():
-    case = Case("resets")
+def reset():
+    case = Case("reset")
     rng = random.Random(101)
     case.reset()
     case.random_traffic(300)
@@ -1104,8 +1094,8 @@ def resets():
     return case
 
 
-CASE_BUILDERS = [workload, latency, gathers, operations, buffers, config, frame32, frame64,
-                 handshakes, resets]
+CASE_BUILDERS = [workload, load_use, gather_stall, operations, fill_hazards, config_frames,
+                 tile_frames, stream_random, reset]
 
 
 def write_case(case):
@@ -1129,7 +1119,7 @@ def write_case(case):
         for entry in reference:
             handle.write("%040x\n" % entry)
     beats = sum(1 for entry in out if entry[0] == "beat")
-    return "%-10s %6d stimulus records %5d expected beats %7d bundles" % (
+    return "%-14s %6d stimulus records %5d expected beats %7d bundles" % (
         case.name, len(stim), beats, model.counts["bundles"])
 
 

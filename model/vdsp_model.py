@@ -1,5 +1,4 @@
 from collections import namedtuple
-import random
 
 MASK128 = (1 << 128) - 1
 SCRATCH_BYTES = 8192
@@ -105,7 +104,6 @@ def decode(word):
 
 
 class Program:
-    """Bundles by address. Loop fields may name labels, resolved at assembly."""
 
     def __init__(self, origin=0):
         self.origin = origin
@@ -234,10 +232,6 @@ def vector(values, width=8):
     return word & MASK128
 
 
-def vector_bytes(word):
-    return [(word >> (8 * i)) & 0xFF for i in range(16)]
-
-
 # lane arithmetic
 
 def alu_element(op, a, b, bits):
@@ -287,7 +281,6 @@ def narrow(acc, shift, signed):
 
 
 class Model:
-    """The whole core as seen at its ports."""
 
     def __init__(self, vreg_count=VREG_COUNT, taint_depth=8):
         self.vreg_count = vreg_count
@@ -523,7 +516,6 @@ class Model:
     # program
 
     def step(self):
-        """Issue one bundle. Returns False when the core can't go on."""
         if not self.running:
             return False
         if self.wait_pending:
@@ -708,7 +700,7 @@ class Model:
     # interleaving
 
     def settle(self, policy="stream", rng=None, limit=2_000_000):
-        """Run stream and program until neither can go on."""
+        # policies give the two extreme orders, so a case that depends on the order shows
         steps = 0
         while True:
             steps += 1
@@ -733,7 +725,8 @@ class Model:
                 return
 
     def cut(self, concurrent_beats=(), partial=False):
-        """Reset with the last beats before it, and any beats offered during it, cut short."""
+        # beats still in the input buffer or offered during the reset may or may not have
+        # acted, so whatever they write becomes unknown
         tail = self.queue[-self.taint_depth:] if self.taint_depth else []
         head = self.queue[:len(self.queue) - len(tail)]
         self.queue = head

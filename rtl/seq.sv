@@ -42,6 +42,9 @@ module seq (
   assign loop_open = fetch_valid && fetch_control == LOOP;
   assign halt = fetch_valid && fetch_control == HALT;
 
+  // A LOOP is judged against the loops open at its own bundle, which is
+  // depth here, and not against kept_depth of the bundle after it.
+
   // f1: next pc
   // The innermost open loop decides first. A loop that ends here on its last
   // iteration closes and hands the decision to the loop around it.
@@ -85,7 +88,7 @@ module seq (
       if (halt)
         running <= 1'b0;
       if (running) begin
-        if (loop_open && kept_depth != 2'd3)
+        if (loop_open && depth != 2'd3)
           depth <= kept_depth + 2'd1;
         else
           depth <= kept_depth;
@@ -108,7 +111,7 @@ module seq (
   for (genvar level = 0; level < 3; level++) begin : gen_level
     logic push;
 
-    assign push = running && !stall && loop_open && kept_depth == 2'(level);
+    assign push = running && !stall && loop_open && depth != 2'd3 && kept_depth == 2'(level);
 
     always_ff @(posedge clk) begin
       if (push) begin

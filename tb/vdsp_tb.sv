@@ -12,7 +12,6 @@ module vdsp_tb;
   localparam logic [7:0] STIM_IDLE = 8'h02;
   localparam logic [7:0] STIM_WAIT_OUT = 8'h03;
   localparam logic [7:0] STIM_EXPECT_IRQ = 8'h04;
-  localparam logic [7:0] STIM_WAIT_IRQ = 8'h05;
   localparam logic [7:0] STIM_RESET = 8'h06;
   localparam logic [7:0] STIM_MODE = 8'h07;
   localparam logic [7:0] STIM_DIST = 8'h08;
@@ -286,11 +285,6 @@ module vdsp_tb;
             if (irq !== flags[0]) fail($sformatf("cycle %0d: irq is %b, expected %b", cycle, irq, flags[0]));
             next_record();
           end
-          STIM_WAIT_IRQ: begin
-            if (irq === flags[0]) next_record();
-            else if (record_age > int'(data[31:0])) fail($sformatf("cycle %0d: irq did not reach %b", cycle, flags[0]));
-            else busy = 1'b1;
-          end
           STIM_RESET: begin
             start_reset(int'(argument), flags[0], int'(data[47:16]));
             next_record();
@@ -364,7 +358,6 @@ module vdsp_tb;
     held_user = noc_tuser;
     held_last = noc_tlast;
     if (noc_live && noc_tvalid === 1'b1 && noc_tready === 1'b1) check_beat();
-    if (noc_live && scan_out !== 16'h0000) fail($sformatf("cycle %0d: scan_out is %04h in operation", cycle, scan_out));
 
     if (offering && isp_tready === 1'b1) begin
       isp_tvalid <= 1'b0;

@@ -1,0 +1,234 @@
+Snowdrift-VDSP verification
+===========================
+
+The core is verified at its ports by one self-checking testbench, ``vdsp_tb``
+in ``tb/vdsp_tb.sv``, against a reference model written from the interface
+specification. The model (``model/vdsp_model.py``) is bit-exact at the ports.
+For each run, ``model/gen_cases.py`` builds the stimulus, runs the model over
+it and writes the input beats and the expected output beats into
+``tests/cases``. The bench reads them with ``$readmemh``, drives the ISP
+stream, checks every NoC beat in order and ends with ``BENCH PASS`` or
+``BENCH FAIL`` and the reason. It instantiates ``vdsp`` once as ``dut``,
+holds the scan ports at 0 and observes nothing but the ports. The case files
+are regenerated with ``python3 model/gen_cases.py`` and are never edited by
+hand.
+
+Reference model
+---------------
+
+The model runs a program in issue cycles. Stalls are invisible to a program
+(Snowdrift-VDSP interface, section Timing seen by a program), so every result
+is scheduled for its landing cycle: ALU results at ``t + 1``, load, gather
+and narrowed MAC results at ``t + 5``, with the write priorities of section
+Requests that meet. Gather and scatter conflict cycles are counted beside the
+issue cycle, so the model also knows the cycle distance between two ``SEND``
+bundles when nothing else stalls.
+
+Input beats are processed in stream order. The program runs whenever the
+stream waits for it (a held packet waiting for the core to become idle, a
+tile row waiting for a released buffer), and the stream is fed whenever a
+``WAIT`` needs a finished row. Each case is modelled under four orders of the
+two (stream first, program first and two random orders), and the generator
+refuses a case whose outcome depends on the order. This catches stimulus
+that reads a buffer the program does not hold, or a ``WAIT`` whose own load
+reads the new row.
+
+Bytes that the specification leaves open are tracked as unknown: vector
+registers and accumulators after a reset, scratchpad and program store
+contents before they are written, the bytes of a store read by the very next
+bundle, and whatever the beats around a reset may have written. A beat may
+carry unknown bytes only where the case allows it, and the bench does not
+compare those bytes.
+
+Case files
+----------
+
+Every file starts with a comment line naming the generator. Each record is
+one 160-bit hexadecimal word: bits 159 to 152 are the record kind, 151 to 144
+the flags, 143 to 128 an argument and 127 to 0 the data.
+
+========================= ====================================================
+Stimulus record           Action of the bench
+========================= ====================================================
+beat                      offers one ISP beat (flags: ``isp_tuser``,
+                          ``isp_tlast``) and waits until it is taken
+idle                      holds ``isp_tvalid`` low for the given cycles
+wait for beats            waits until the expected beats up to an index have
+                          arrived, within a time-out
+expect interrupt          compares ``irq`` with the flag now
+reset                     pulses ``rst_n`` low for the given cycles, after an
+                          optional delay, with or without further beats
+                          offered during it
+mode                      sets the percentage of cycles with ``noc_tready``
+                          high and of cycles in which a beat is offered
+distance                  compares the cycles between two received beats
+figure                    prints a throughput figure over two received beats
+random                    offers random beats for the given cycles, then
+                          resets the core while they continue
+end                       waits for the last beat, then 64 more cycles
+========================= ====================================================
+
+The expected file holds the beats in order (data, ``noc_tuser``,
+``noc_tlast`` and a mask of don't-care bytes), a segment mark at each reset
+and an end mark.
+
+Checks
+------
+
+- Every NoC beat is compared with the next expected one. A beat where none
+  is expected, a beat that changes or disappears while ``noc_tready`` is low,
+  and a missing beat at a reset or at the end fail the run.
+- After a reset that cuts a running program, the beats received before it
+  must be a prefix of the program's beats. Every other reset must come after
+  all expected beats.
+- ``irq`` is compared with the model at quiet points, after all expected
+  beats have arrived and the core has had 40 idle cycles. The output FIFO
+  checks compare it while ``noc_tready`` is held low.
+- ``scan_out`` is not checked, because the stitched chains drive it from
+  their last flip-flop and the specification leaves it undefined in
+  operation.
+- A watchdog fails the run after 20,000 cycles without a transfer or record,
+  and a time-out bounds every wait for beats.
+
+Reset is checked at the ports as follows, counting cycles from the one that
+follows the rising edge after which ``rst_n`` falls, for a reset of ``L``
+cycles. The bench changes ``rst_n`` just after a rising edge.
+
+============================= ===============================================
+Cycles                        Check
+============================= ===============================================
+4 to ``L + 4``                ``noc_tvalid`` and ``irq`` low
+4 to ``L + 3``                ``isp_tready`` low, so no beat is taken while
+                              the input logic is in reset
+``L + 1`` to ``L + 8``        ``isp_tready`` high in at least one cycle
+from 4 on                     the next beat is offered, so it is taken in the
+                              first cycle in which ``isp_tready`` is high
+============================= ===============================================
+
+Runs
+----
+
+Eleven runs take about 0.7 s together on the RTL in Verilator.
+
+================================ ==========================================================
+Run                              Contents
+================================ ==========================================================
+``+test=workload``               a 3x3 convolution over six 64 x 16 tiles of a 64 x 96
+                                 frame: nine unaligned loads and nine MAC operations per
+                                 output vector, software-pipelined so every bundle of the
+                                 steady state issues a MAC operation and a load, ``NMUL``
+                                 narrowing and restarting, ``SEND`` five bundles later;
+                                 ``WAIT`` and ``RELEASE`` inside the pipeline; two tile
+                                 buffers filled ahead; ``noc_tready`` always high; 3,420
+                                 cycles, also the activity for power
+``+test=load_use``               DR-3: readers at ``t + 4`` and ``t + 5`` on all five read
+                                 ports (``SEND``, ALU operand B, MAC pixel, store data,
+                                 gather index) for an aligned load, an unaligned load, a
+                                 conflict-free gather, ``NMUL`` and ``NARROW``, and at
+                                 ``t`` and ``t + 1`` for an ALU result; write priorities
+                                 (ALU over load over narrowed MAC, load over MAC in one
+                                 bundle); registers 16 to 31 read 0 and are not written;
+                                 address registers seen by the next bundle
+``+test=gather_stall``           gathers and scatters with one to eight elements in one
+                                 bank and with two elements on one word, each timed as the
+                                 delay it adds between two ``SEND`` bundles; scatter results
+                                 read back; two scatter elements on one byte; store then
+                                 store and store then scatter on one byte; DR-4 and the
+                                 second review's load Z, load A, gather case with two- and
+                                 eight-way conflicts and readers in the load's shadow; a
+                                 gather and a load right after a store to the same word
+                                 (stored bytes don't-care, the next bundle sees them)
+``+test=operations``             every ALU operation in both widths with register and
+                                 immediate operands and edge values; ``NOP`` and ``SEND``
+                                 leave ``alu_dst``; every MAC operation and the unused codes
+                                 under nine settings of shift and saturation; accumulator
+                                 wrap-around of both signs; three nested loops, loops ending
+                                 on one bundle, a count of 0, a one-bundle body of 1,000
+                                 iterations, a ``LOOP`` with three open, a program across
+                                 address 255; ``SETA``, negative increments and wrap-around
+                                 at 8,192 in the address and the offset
+``+test=fill_hazards``           DR-5: a store and then a scatter to the banks the fill
+                                 needs, each followed by a ``WAIT`` that stalls; the second
+                                 review's load of the last vector, ``RELEASE`` and ``WAIT``
+                                 with both buffers held and the next row held at
+                                 ``isp_tready``; a stray ``RELEASE`` (``RELEASE_ERROR``,
+                                 ``irq``, clear)
+``+test=config_frames``          DR-6: settings, a lookup table and a program sent between
+                                 frames while the first program still holds rows, and a
+                                 tile-table write that passes at once; a header that ends an
+                                 open packet, a pixel beat that ends a packet, a payload
+                                 outside a packet, an empty packet
+``+test=tile_frames``            DR-7: a 2,160-line frame at tile height 32 with a region
+                                 from tile row 40 written between tile rows and one of two
+                                 tile columns selected; five lines beyond ``FRAME_LINES``; a
+                                 frame cut short by a start of frame; a 2,160-line frame at
+                                 tile height code 7 with a stray ``RELEASE`` and a program
+                                 slow enough that a third credit would overwrite a held
+                                 buffer; tile columns 80 and 127 at width 32 in 258-beat
+                                 lines; width code 3; tile height 8; ``FRAME_END``
+``+test=stream_random +seed=1``  DR-8: bursts of ``SEND`` bundles with ``noc_tready`` high
+``+test=stream_random +seed=2``  in 50%, 12% and 85% of cycles and ISP beats offered in
+                                 60%, 95% and 30%; the output register and FIFO take five
+                                 beats with ``noc_tready`` low and stall the sixth
+``+test=reset +seed=1``          DR-9: random traffic and a reset from that state; a reset
+``+test=reset +seed=2``          in mid-traffic on both streams with beats offered through
+                                 it; pixels dropped until a start of frame although the tile
+                                 table is valid; a reset after each beat of a program load,
+                                 a register write and a scratchpad load, whose remainder
+                                 would overwrite the checked program, settings or data if it
+                                 were taken; a complete packet offered as ``isp_tready``
+                                 rises after a 12-cycle reset; a reset while a packet waits
+                                 at its header; all other resets at 4 cycles
+================================ ==========================================================
+
+Workload figures
+----------------
+
+The bench cannot see a bundle issue, so the workload program carries marker
+``SEND`` bundles in the first and last bundle that issue a load and in the
+first and last bundle that issue a MAC operation (``MAC``, ``MUL`` or
+``NMUL``). With ``noc_tready`` always high the output FIFO never fills, so a
+beat leaves a fixed number of cycles after its ``SEND`` issues, and the
+cycles between two marker beats equal the cycles between the marked bundles,
+stalls included. Each figure is the count of operations in its window
+divided by the window's length in cycles, from the first to the last marked
+bundle inclusive. The model checks that the markers sit on the first and last
+operation of their kind and gives the counts. Any stall inside a window
+lengthens it and lowers the figure.
+
+The gather and scatter cycle counts are measured the same way, as the
+distance between two ``SEND`` bundles eight bundles before and eight after
+the access, compared with 16 plus the conflict cycles.
+
+Results
+-------
+
+On the RTL at the time of writing, with the 1.111 ns clock:
+
+============================ ==============================================
+Check                        Result
+============================ ==============================================
+``macs_per_cycle``           16.0000 over 3,024 cycles (48,384 MACs)
+``loads_per_cycle``          1.0000 over 3,024 cycles (3,024 loads)
+runs passing                 10 of 11
+``+test=operations``         fails: after a ``LOOP`` issued with three loops
+                             open, the two loops ending on bundle 247 close
+                             after one pass (cycle 7,821, beat 164)
+============================ ==============================================
+
+Not covered
+-----------
+
+- The cycle in which ``irq`` rises after its status bit is set, and a bit set
+  and cleared in one cycle, which the ports do not show exactly.
+- A tile-table write inside a line, which the specification advises against.
+- A store to a word that the fill writes while the store is frozen by a
+  ``WAIT``, and a load in the same bundle as a ``WAIT`` or ``RELEASE`` of its
+  buffer, whose outcomes the specification does not settle.
+- A store held by a stall from a full output FIFO.
+- Dropping of beats beyond 256 in a line is driven but has no effect at the
+  ports that the tests could tell apart.
+- Test mode, scan shift and a reset in test mode (the scan ports stay at 0).
+- ``VREG_COUNT`` other than 16.
+- Beats taken in the first four cycles of a reset are allowed and treated as
+  lost.
