@@ -436,9 +436,10 @@ same bytes                                       reads the new bytes
 ``ST`` then ``ST`` or ``SCATTER`` to one byte    program order: the later bundle's byte remains
 two ``SCATTER`` elements on one byte             the higher-numbered element's byte remains
 two ``GATHER`` elements on one word              both get the word's value
-a store or scatter and the tile fill or a        the store writes first and the fill later, so
-scratchpad load on one word                      the fill's data remains; when both want the
-                                                 write port in one cycle the store takes it
+a store or scatter and the tile fill or a        unspecified which write remains, because a
+scratchpad load on one word                      store held by a stall writes after the fill;
+                                                 when both want the write port in one cycle
+                                                 the store takes it
 a load and a fill write on one word              unspecified; the buffer protocol keeps them
                                                  apart
 program load and bundle fetch                    a program load waits until the core is idle,
@@ -467,7 +468,7 @@ Reset
 ``rst_n`` is synchronized to ``clk`` by two flip-flops, and the synchronized
 reset reaches every unit through one or two register stages. ``rst_n`` must stay low
 for at least 4 cycles of ``clk``: a shorter pulse can fall between the edges
-at which the synchronizer samples it. Every flip-flop has a synchronous reset,
+at which the synchronizer samples it. Every control flip-flop has a synchronous reset,
 so four cycles clear every pipeline, FIFO and handshake. The SRAM contents are
 kept. In test mode (``test_mode`` 1) the synchronizer is bypassed and
 ``rst_n`` acts directly, so the tester controls the reset.

@@ -67,7 +67,6 @@ module lsu (
   logic [7:0][2:0]        ba_element_bank;
   logic                   ba_element_access;
   logic [7:0]             core_write;
-  logic [1:0][63:0]       fill_words;
   logic [2:0]             mem_first_bank;
   logic [2:0]             mem_byte_offset;
   logic                   mem_gather;
@@ -199,9 +198,9 @@ module lsu (
 
   // store and scatter writes, or the fill when neither writes
   assign fill_ready = !(|core_write);
-  assign fill_words = fill_data;
 
   for (genvar b = 0; b < 8; b++) begin : gen_write
+    logic            fill_write;
     logic [2:0]      distance;
     logic [15:0]     element;
     logic [7:0][7:0] data;
@@ -226,9 +225,10 @@ module lsu (
       end
     end
 
-    assign bank_write_enable[b] = core_write[b] || (fill_valid && fill_ready && fill_line[1:0] == 2'(b / 2));
+    assign fill_write = fill_valid && fill_ready && fill_line[1:0] == 2'(b / 2);
+    assign bank_write_enable[b] = core_write[b] || fill_write;
     assign bank_write_row[b] = core_write[b] ? ba_row[b] : fill_line[8:2];
-    assign bank_write_data[b] = core_write[b] ? data : fill_words[b % 2];
+    assign bank_write_data[b] = core_write[b] ? data : fill_data[64 * (b % 2) +: 64];
     assign bank_write_bytes[b] = core_write[b] ? bytes : 8'hff;
   end
 
@@ -281,6 +281,7 @@ module lsu (
       collected <= gathered;
   end
 
+  // the last byte of the third word is never rotated in
   assign live_words = mem_gather ? {56'd0, gathered} : {mem_bank_words[2][55:0], mem_bank_words[1], mem_bank_words[0]};
 
   // rotate stage
