@@ -69,10 +69,16 @@ module roi_fill (
   logic [127:0] lookup_data;
 
   logic [6:0]   table_pointer;
-  logic [6:0]   pointer_now;
+  logic [6:0]   pointer_following;
   logic [17:0]  table_entry [64];
-  logic [17:0]  selected;
+  logic [17:0]  written_entry;
+  logic [17:0]  first_entry;
+  logic [17:0]  following_entry;
+  logic [17:0]  current_entry;
   logic         entry_match;
+  logic         pointer_restart;
+  logic         pointer_step;
+  logic         current_written;
 
   logic         place_pixel;
   logic         place_scratchpad;
@@ -149,7 +155,8 @@ module roi_fill (
   assign last_line = frame_open_now & ~line_beyond_now & (line_now == frame_last);
   assign line_inside = (frame_lines == 12'd0) | (line_now < frame_lines);
   assign pixel_inside = frame_open_now & ~line_beyond_now & ~column_beyond_now & line_inside;
-  assign row_end = beat_line_end & ((line_in_tile == height_mask) | last_line);
+  assign row_end = beat_line_end & frame_open_now & ~line_beyond_now & line_inside
+                   & ((line_in_tile == height_mask) | last_line);
   assign frame_end = beat_pixel & advance & beat_line_end & last_line;
 
   // line and column counters
@@ -237,19 +244,33 @@ module roi_fill (
     assign table_entry[index] = {stored_valid, stored_offset, stored_column};
   end
 
+  // The entry at the pointer is kept in a register of its own, so the compare and
+  // the pointer step form a short loop and the table is read one entry ahead.
+  // A write to the kept entry also updates the register.
+  assign written_entry = {lookup_data[63], lookup_data[48:40], lookup_data[39:32]};
+  assign first_entry = (lookup_table & (lookup_data[5:0] == 6'd0)) ? written_entry : table_entry[0];
+  assign pointer_following = table_pointer + 7'd1;
+  assign following_entry = pointer_following[6] ? 18'd0 : table_entry[pointer_following[5:0]];
+  assign current_written = lookup_table & ~table_pointer[6] & (lookup_data[5:0] == table_pointer[5:0]);
+
   // the pointer restarts at each line and steps past a selected tile at its last beat
-  assign pointer_now = lookup_frame_start ? 7'd0 : table_pointer;
-  assign selected = table_entry[pointer_now[5:0]];
-  assign entry_match = ~pointer_now[6] & selected[17] & (selected[7:0] == lookup_tile_column);
+  assign entry_match = current_entry[17] & (current_entry[7:0] == lookup_tile_column);
+  assign pointer_restart = (lookup_pixel & lookup_line_end) | (beat_pixel & beat_frame_start);
+  assign pointer_step = lookup_pixel & lookup_column_end & entry_match;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       table_pointer <= 7'd0;
-    end else if (lookup_pixel & advance) begin
-      if (lookup_line_end) begin
+      current_entry <= 18'd0;
+    end else if (advance) begin
+      if (pointer_restart) begin
         table_pointer <= 7'd0;
-      end else begin
-        table_pointer <= pointer_now + {6'd0, lookup_column_end & entry_match};
+        current_entry <= first_entry;
+      end else if (pointer_step) begin
+        table_pointer <= pointer_following;
+        current_entry <= following_entry;
+      end else if (current_written) begin
+        current_entry <= written_entry;
       end
     end
   end
@@ -276,7 +297,7 @@ module roi_fill (
     place_write <= lookup_inside & entry_match;
     place_frame_start <= lookup_frame_start;
     place_row_end <= lookup_row_end;
-    place_offset <= selected[16:8];
+    place_offset <= current_entry[16:8];
     place_index <= lookup_place;
     place_data <= lookup_data;
   end

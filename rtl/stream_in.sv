@@ -32,7 +32,6 @@ module stream_in (
 );
 
   logic [130:0] skid [2];
-  logic [1:0]   skid_clock;
   logic         skid_write_pointer;
   logic         skid_read_pointer;
   logic [1:0]   skid_count;
@@ -89,16 +88,17 @@ module stream_in (
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
 
   for (genvar index = 0; index < 2; index++) begin : gen_skid
+    logic         entry_clock;
+    logic [130:0] stored;
+
     clock_gate u_clock_gate (
       .clk(clk),
       .enable(push & (skid_write_pointer == 1'(index))),
       .test_enable(scan_en),
-      .gated_clk(skid_clock[index])
+      .gated_clk(entry_clock)
     );
 
-    logic [130:0] stored;
-
-    always_ff @(posedge skid_clock[index]) begin
+    always_ff @(posedge entry_clock) begin
       stored <= {isp_tlast, isp_tuser, isp_tdata};
     end
 
@@ -121,7 +121,8 @@ module stream_in (
     end
   end
 
-  // rst_early clears isp_tready one cycle before this unit enters reset, so no beat is taken by logic in reset
+  // rst_early clears isp_tready one cycle before this unit enters reset,
+  // so no beat is taken by logic in reset
   always_ff @(posedge clk) begin
     if (rst | rst_early) begin
       isp_tready <= 1'b0;
@@ -145,7 +146,8 @@ module stream_in (
   assign table_address = (head_data[7:6] == 2'b01);
   assign clear_address = (head_data[7:0] == 8'h80);
   assign new_table = payload_taken & ~packet_type[1] & table_address;
-  assign new_register = payload_taken & (((packet_type == 2'd1) & ~table_address) | ((packet_type == 2'd0) & clear_address));
+  assign new_register = payload_taken & (((packet_type == 2'd1) & ~table_address)
+                                         | ((packet_type == 2'd0) & clear_address));
   assign new_program = payload_taken & (packet_type == 2'd2);
   assign new_scratchpad = payload_taken & (packet_type == 2'd3);
   assign new_start = payload_taken & (packet_type == 2'd1) & (head_data[7:0] == 8'h00);
@@ -178,7 +180,8 @@ module stream_in (
     end
   end
 
-  // core_idle lags a START write by a few cycles, so held headers wait until it has fallen once
+  // core_idle falls a few cycles after a START write, so held headers
+  // wait until it has been seen low
   always_ff @(posedge clk) begin
     if (rst) begin
       start_pending <= 1'b0;

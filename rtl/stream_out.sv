@@ -15,7 +15,6 @@ module stream_out (
 );
 
   logic [129:0] entry [4];
-  logic [3:0]   entry_clock;
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
   logic [129:0] head;
@@ -32,16 +31,17 @@ module stream_out (
 
   // fifo entries
   for (genvar index = 0; index < 4; index++) begin : gen_entry
-    clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(send_valid & (write_pointer == index)),
-      .test_enable(scan_en),
-      .gated_clk(entry_clock[index])
-    );
-
+    logic         entry_clock;
     logic [129:0] stored;
 
-    always_ff @(posedge entry_clock[index]) begin
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(send_valid & (write_pointer == 2'(index))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
       stored <= {send_last, send_first, send_data};
     end
 
