@@ -179,20 +179,20 @@ module issue #(
   logic [4:0]                  next_bypass_mac;
   logic [4:0][VREG_COUNT-1:0]  next_read_select;
 
-  always_comb begin
-    for (int port = 0; port < 5; port++) begin
-      logic alu_hit;
-      logic load_hit;
-      logic mac_hit;
+  for (genvar port = 0; port < 5; port++) begin : gen_read_port
+    logic alu_hit;
+    logic load_hit;
+    logic mac_hit;
 
-      alu_hit = issue_alu_write && issue_alu_destination == source_address[port];
-      load_hit = load_write[3] && load_destination[3] == source_address[port];
-      mac_hit = mac_write[3] && mac_destination_stage[3] == source_address[port];
-      next_bypass_alu[port] = alu_hit;
-      next_bypass_load[port] = load_hit && !alu_hit;
-      next_bypass_mac[port] = mac_hit && !alu_hit && !load_hit;
-      for (int entry = 0; entry < VREG_COUNT; entry++)
-        next_read_select[port][entry] = !alu_hit && !load_hit && !mac_hit && source_address[port] == 5'(entry);
+    assign alu_hit = issue_alu_write && issue_alu_destination == source_address[port];
+    assign load_hit = load_write[3] && load_destination[3] == source_address[port];
+    assign mac_hit = mac_write[3] && mac_destination_stage[3] == source_address[port];
+    assign next_bypass_alu[port] = alu_hit;
+    assign next_bypass_load[port] = load_hit && !alu_hit;
+    assign next_bypass_mac[port] = mac_hit && !alu_hit && !load_hit;
+
+    for (genvar entry = 0; entry < VREG_COUNT; entry++) begin : gen_entry
+      assign next_read_select[port][entry] = !alu_hit && !load_hit && !mac_hit && source_address[port] == 5'(entry);
     end
   end
 

@@ -36,3 +36,8 @@ reason = "scan flops are swapped and stitched into 16 chains after floorplan; th
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[fault]]
+patch = "tests/faults/irq_without_reset.patch"
+command = "scripts/xcheck.sh"
+says = "XCHECK FAIL"
