@@ -1,0 +1,65 @@
+# 16 chains by location: the scan flops are cut into 16 bands of equal count
+# from south to north, and each chain runs east along the upper half of its
+# band and back west along the lower half, so that it starts and ends near
+# its pins on the west edge. SDFH has only QN, so every link inverts.
+set block [ord::get_db_block]
+set chains 16
+
+set flops {}
+set synchronizer {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match u_reset_sync* [$inst getName]]} {
+        lappend synchronizer $inst
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+}
+
+# The reset synchronizer leads chain 0, first stage then second stage, so its
+# first stage feeds nothing but the second and never ends a chain.
+if {[llength $synchronizer] != 2} {
+    error "expected two reset synchronizer flip-flops, found [llength $synchronizer]"
+}
+set synchronizer [lsort -command {apply {{a b} {
+    expr {[string match *first* [$a getName]] ? -1 : 1}
+}}} $synchronizer]
+
+set flops [lsort -integer -index 2 $flops]
+set count [llength $flops]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    set middle [expr {[llength $band] / 2}]
+    set eastward [lsort -integer -index 1 [lrange $band $middle end]]
+    set westward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
+    set order [lmap entry [concat $eastward $westward] {lindex $entry 0}]
+    if {$chain == 0} {
+        set order [concat $synchronizer $order]
+    }
+
+    set link [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $order {
+        [$flop findITerm SI] connect $link
+        set output [$flop findITerm QN]
+        set link [$output getNet]
+        if {$link eq "NULL"} {
+            set link [odb::dbNet_create $block "[$flop getName]_scan"]
+            $output connect $link
+        }
+    }
+
+    # scan_out leaves its tie cell for the chain's last flop
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$port getNet]
+    $port disconnect
+    $port connect $link
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbNet_destroy $tie_net
+        if {[string match TIELO* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    puts "scan: chain $chain has [llength $order] flip-flops"
+}
