@@ -57,7 +57,11 @@ Findings of the first review
      - serious
      - Store and scatter writes are masked during a stall from a ``WAIT`` or
        a full FIFO, and the store writes once after it.
-     - Bench run ``fill_hazards`` under the watchdog.
+     - Bench run ``fill_hazards`` under the watchdog. Because a ``WAIT``
+       stalls in BA, the store held is the one in the ``WAIT``'s own bundle
+       (a store one bundle earlier has already written), so the run puts the
+       store and a conflicting scatter there, and also stores on every
+       ``SEND`` of a burst that fills the output FIFO.
    * - DR-6
      - Settings, tables and programs sent between frames changed under the
        program that still processed the previous frame.

@@ -108,7 +108,7 @@ from 4 on                     the next beat is offered, so it is taken in the
 Runs
 ----
 
-Eleven runs take about 0.7 s together on the RTL in Verilator.
+Eleven runs take about 0.6 s together on the RTL in Verilator.
 
 ================================ ==========================================================
 Run                              Contents
@@ -148,7 +148,14 @@ Run                              Contents
                                  address 255; ``SETA``, negative increments and wrap-around
                                  at 8,192 in the address and the offset
 ``+test=fill_hazards``           DR-5: a store and then a scatter to the banks the fill
-                                 needs, each followed by a ``WAIT`` that stalls; the second
+                                 needs, each followed by a ``WAIT`` that stalls; a store
+                                 and a two-way conflicting scatter in the bundles of two
+                                 stalling ``WAIT`` operations, which are the bundles held
+                                 in the bank-access stage, together on all eight banks;
+                                 stores, then scatters on all eight banks, in each of six
+                                 ``SEND`` bundles, the sixth stalled by a full output FIFO
+                                 with ``noc_tready`` low while a frame is sent that the
+                                 fill must take; all stored data read back; the second
                                  review's load of the last vector, ``RELEASE`` and ``WAIT``
                                  with both buffers held and the next row held at
                                  ``isp_tready``; a stray ``RELEASE`` (``RELEASE_ERROR``,
@@ -157,7 +164,9 @@ Run                              Contents
                                  frames while the first program still holds rows, and a
                                  tile-table write that passes at once; a header that ends an
                                  open packet, a pixel beat that ends a packet, a payload
-                                 outside a packet, an empty packet
+                                 outside a packet, an empty packet; a register write, a
+                                 scratchpad load and a program load right behind a
+                                 ``START``, each held until that program has halted
 ``+test=tile_frames``            DR-7: a 2,160-line frame at tile height 32 with a region
                                  from tile row 40 written between tile rows and one of two
                                  tile columns selected; five lines beyond ``FRAME_LINES``; a
@@ -178,7 +187,10 @@ Run                              Contents
                                  would overwrite the checked program, settings or data if it
                                  were taken; a complete packet offered as ``isp_tready``
                                  rises after a 12-cycle reset; a reset while a packet waits
-                                 at its header; all other resets at 4 cycles
+                                 at its header; a reset right after a tile-table write,
+                                 after which a frame is dropped whole, so a ``WAIT`` is met
+                                 only by the next frame, sent after the table is written
+                                 again; all other resets at 4 cycles
 ================================ ==========================================================
 
 Workload figures
@@ -210,10 +222,10 @@ Check                        Result
 ============================ ==============================================
 ``macs_per_cycle``           16.0000 over 3,024 cycles (48,384 MACs)
 ``loads_per_cycle``          1.0000 over 3,024 cycles (3,024 loads)
-runs passing                 10 of 11
-``+test=operations``         fails: after a ``LOOP`` issued with three loops
-                             open, the two loops ending on bundle 247 close
-                             after one pass (cycle 7,821, beat 164)
+runs passing                 11 of 11
+mutants caught               30 of 30, and 20 of 20 in control logic
+lines covered                100% (729 of 729)
+branches covered             99.3% (292 of 294)
 ============================ ==============================================
 
 Not covered
@@ -225,7 +237,6 @@ Not covered
 - A store to a word that the fill writes while the store is frozen by a
   ``WAIT``, and a load in the same bundle as a ``WAIT`` or ``RELEASE`` of its
   buffer, whose outcomes the specification does not settle.
-- A store held by a stall from a full output FIFO.
 - Dropping of beats beyond 256 in a line is driven but has no effect at the
   ports that the tests could tell apart.
 - Test mode, scan shift and a reset in test mode (the scan ports stay at 0).

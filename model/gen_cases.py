@@ -708,6 +708,90 @@ def fill_hazards():
     case.expect_irq()
     case.control([(REG_IRQ_CLEAR, IRQ_HALTED | IRQ_FRAME_END)])
 
+    # A WAIT stalls with its own bundle in the bank-access stage, so the store and the
+    # scatter that are held back sit in WAIT bundles. Between them they cover all eight banks.
+    case.registers({REG_FRAME_LINES: 8})
+    case.scratchpad(60, [vector([0, 4, 8, 12, 16, 20, 24, 32], 16)] + random_lines(rng, 1)
+                    + [vector([0, 4, 8, 12, 16, 20, 24, 28], 16)])
+    program = Program()
+    program.add(**seta(0, 40 * 16), **alu("MOV", 1, imm=0x5E))
+    program.add(**seta(1, 32 * 16), **alu("MOV", 2, imm=0xA1))
+    program.add(**seta(3, 0))
+    program.add(**ld(10, 3, 60 * 16))
+    program.add(**ld(9, 3, 61 * 16))
+    program.nop(4)
+    program.add(**st(1, 3, 29 * 16))
+    program.add(ctrl="WAIT", **st(2, 3, 25 * 16 - 5))
+    for line in range(4):
+        program.add(**ld(3 + line, 0, 16 * line))
+    program.add(**ld(7, 3, 29 * 16))
+    program.add(**ld(8, 3, 25 * 16 - 5))
+    program.add(ctrl="WAIT", **scatter(9, 10, 3, 53 * 16))
+    for line in range(4):
+        program.add(**ld(11 + line, 1, 16 * line))
+    program.add(**gather(15, 10, 3, 53 * 16), ctrl="RELEASE")
+    program.add(ctrl="RELEASE")
+    program.nop(3)
+    for reg in (3, 4, 5, 6, 7, 8, 11, 12, 13, 14, 15):
+        program.add(**send(reg))
+    program.add(ctrl="HALT")
+    case.program(program)
+    case.start(0)
+    case.idle(60)
+    frame = frame_beats(pixel_source(rng), 16, lines=8)
+    case.beats(frame[:4])
+    case.idle(100)
+    case.beats(frame[4:])
+    case.quiet()
+    case.expect_irq()
+    case.control([(REG_IRQ_CLEAR, IRQ_HALTED | IRQ_FRAME_END)])
+
+    # Stores, then scatters over all banks, ride on each SEND of a burst that fills the output
+    # FIFO. The frame is sent while the sixth SEND stalls, so it is taken only if the fill
+    # gets the write port.
+    for kind in ("ST", "SCATTER"):
+        program = Program()
+        program.add(**seta(0, 40 * 16))
+        program.add(**seta(1, 32 * 16))
+        program.add(**seta(3, 0))
+        program.add(**ld(15, 3, 62 * 16))
+        for reg in range(1, 7):
+            program.add(**alu("MOV", reg, imm=0x13 * reg + 0x20 + (kind == "ST")))
+        targets = [16 * line for line in (5, 9, 13, 17, 21, 37)]
+        if kind == "SCATTER":
+            targets = [16 * (96 + 4 * k) for k in range(6)]
+        for reg, target in enumerate(targets, 1):
+            if kind == "ST":
+                program.add(**send(reg), **st(reg, 3, target))
+            else:
+                program.add(**send(reg), **scatter(reg, 15, 3, target))
+        program.add(ctrl="WAIT")
+        for line in range(4):
+            program.add(**ld(1 + line, 0, 16 * line))
+        for reg, target in enumerate(targets, 7):
+            if kind == "ST":
+                program.add(**ld(reg, 3, target))
+            else:
+                program.add(**gather(reg, 15, 3, target))
+        program.add(ctrl="RELEASE")
+        program.add(ctrl="WAIT")
+        program.add(**ld(13, 1, 0))
+        program.add(**ld(14, 1, 48))
+        program.add(ctrl="RELEASE")
+        program.nop(3)
+        for reg in (1, 2, 3, 4, 7, 8, 9, 10, 11, 12, 13, 14):
+            program.add(**send(reg, last=int(reg == 14)))
+        program.add(ctrl="HALT")
+        case.mode(0, 100)
+        case.program(program)
+        case.start(0)
+        case.idle(40)
+        case.beats(frame_beats(pixel_source(rng), 32, lines=8))
+        case.mode(100, 100)
+        case.quiet()
+        case.expect_irq()
+        case.control([(REG_IRQ_CLEAR, IRQ_HALTED | IRQ_FRAME_END)])
+
     # a release with no buffer held
     program = Program()
     program.add(ctrl="RELEASE")
@@ -788,7 +872,32 @@ def config_frames():
     case.beats(frame_beats(pixel_source(rng), 16, lines=8))
     case.quiet()
     case.expect_irq()
+
+    # packets right behind a START wait until its program has halted
+    case.scratchpad(80, random_lines(rng, 1))
+    case.program(late_reader(3))
+    case.start(0)
+    case.registers({REG_MAC_CFG: 0x02})
+    case.start(0)
+    case.scratchpad(80, random_lines(rng, 1))
+    case.start(0)
+    case.program(late_reader(1))
+    case.start(0)
+    case.quiet()
+    case.expect_irq()
     return case
+
+
+def late_reader(last_register):
+    program = Program()
+    program.add(**seta(0, 80 * 16), **alu("MOV", 1, imm=0x40))
+    program.add(**mac("MUL", src=1, coef=5))
+    delay(program, 40)
+    program.add(**mac("NARROW", dst=2), **ld(3, 0, 0))
+    program.nop(4)
+    program.add(**send(2))
+    program.add(**send(last_register), ctrl="HALT")
+    return program
 
 
 # frames
@@ -1089,6 +1198,19 @@ def reset():
     case.beats(held[:1])
     case.reset(partial=True, concurrent=held[1:], delay=30)
     case.start(checker_origin)
+    case.quiet()
+    case.expect_irq()
+
+    # a reset right after a table write still clears the table, so the next frame is dropped
+    case.control([(REG_TILE_ENTRY, tile_entry(0, 0))])
+    case.quiet()
+    case.reset()
+    case.registers({REG_TILE_CFG: tile_config(0, 2), REG_FRAME_LINES: 4, REG_BUF_BASE1: 8,
+                    REG_IRQ_ENABLE: IRQ_HALTED})
+    case.start(160)
+    case.beats(frame_beats(pixel_source(rng), 16, lines=4))
+    case.control([(REG_TILE_ENTRY, tile_entry(0, 0))])
+    case.beats(frame_beats(pixel_source(rng), 16, lines=4))
     case.quiet()
     case.expect_irq()
     return case
