@@ -41,7 +41,8 @@ Timing of this placement
 ------------------------
 
 The placement itself was complete, so it was timed as it stood, at SS in
-the functional mode (``make timing-place`` on this database: scan flops,
+the functional mode (``scripts/report_timing.tcl``, as ``make timing-place``
+runs it, on this database: scan flops,
 clock gates, 5% derates, 10% on the macros, 35 ps uncertainty, ideal
 clocks, placement parasitics).
 
@@ -72,7 +73,7 @@ and then the register file's bypass mux (``u_vrf``, four cells) into lane
 cycle. The hold figure is before the
 clock tree and not judged here.
 
-A global route of the same placement (``make congestion-place``, M2 to M7,
+A global route of the same placement (``scripts/global_route_place.tcl``, M2 to M7,
 the kit's layer adjustments) ended with no overflow:
 
 .. code-block:: text

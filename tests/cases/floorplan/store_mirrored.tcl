@@ -1,4 +1,4 @@
-# the program store mirrored in place, so that its pins face the north edge
+# the program store mirrored in place (MXR90), which moves its pins off the M5 tracks
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
         set box [$inst getBBox]

@@ -1,0 +1,94 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is
+setup at SS in the functional mode, with ideal clocks and placement
+parasitics until the clock tree is built. Hold before the clock tree is
+shown for completeness only. Area is the standard-cell area without taps,
+and the macros add 3,651.6 um2. Overflow is that of a global route of the
+placed design. The runs so far were made on an uncommitted working tree,
+so the commit column is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - `dr1-turned <dr1-trial-route.rst>`_
+     -
+     - detailed route, stopped in pin access (DRT-0073)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 266 and the store
+   * - `dr1-upright <dr1-trial-route.rst>`_
+     -
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - 266 and the store
+   * - `synth-1 <synth-flavours.rst>`_
+     -
+     - synthesis, SLVT 39%
+     -
+     -
+     -
+     -
+     -
+     - 10,479
+     - 89,975
+   * - `synth-2 <synth-flavours.rst>`_
+     -
+     - synthesis, LVT and RVT
+     -
+     -
+     -
+     -
+     -
+     - 9,057
+     - 70,563
+   * - `place-1 <place-1.rst>`_
+     -
+     - detailed placement, 646 cells failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `place-2 <place-2.rst>`_
+     -
+     - detailed placement, region check failed
+     - -30.5
+     - -885.7
+     - -9.0
+     - 0
+     -
+     -
+     - 69,091
+   * - `place-3 <place-3.rst>`_
+     -
+     - placement, checks passed
+     - -26.8
+     - -367.9
+     - -8.9
+     - 0
+     -
+     - 9,618
+     - 69,380
