@@ -24,10 +24,13 @@ Findings of the first review
      - The 84 um program store stood upright needs a core at least 86 um
        tall, which gives 3:1 at 46% or 34% at 4:1.
      - serious
-     - The program store is placed R90 at the north edge of the spine, with
-       its origin set so that every pin lies on an M5 track.
-     - Trial route of the placed program store and its register row
-       (``runs/``); ``scripts/check_floorplan.py`` holds the orientation.
+     - The program store was to be placed R90 at the north edge of the
+       spine. The trial route found no access point on any of its pins, so
+       it stands upright at the west end of an 84.24 um tall core, which
+       keeps 46% at an aspect of about 3.87:1 with the measured area.
+     - Trial route ``dr1-trial-route`` in ``runs/`` (turned: no pin reached;
+       upright: 267 of 267); ``scripts/check_floorplan.tcl`` holds the
+       orientation and the aspect.
    * - DR-2
      - Sixteen lane columns at 18.75 um put 4.5 columns under the program
        store with all central units, over 80% after scan and repair.

@@ -55,9 +55,28 @@ Wrappers            ``clock_gate``,              kit clock gate, reset synchroni
                     ``reset_sync``
 =================== ============================ ===================================================== ==========
 
-The cell figures are estimates for synthesis at ``VREG_COUNT`` = 16. The
-sizing parameter is ``VREG_COUNT`` (12 to 24). One register-file entry costs
-about 900 cells.
+The cell figures are the plan's estimates for synthesis at ``VREG_COUNT`` =
+16. The flow's synthesis (run ``synth-flavours``) maps 70,762 cells, far more
+than the 42,000 estimated, because it maps without ABC to keep the
+multipliers and adders fast, which gives many small cells:
+
+=================================== =========== ==========
+Units                               Estimate    Synthesized
+=================================== =========== ==========
+register-file slices (sixteen)      14,000      14,560
+MAC lanes                           8,000       13,770
+ALU lanes and lane registers        3,000       11,400
+load-store unit and banks           9,000       19,700
+stream input and tile fill          4,000       6,600
+stream output                       600         1,840
+sequencer, issue, control           3,300       2,480
+=================================== =========== ==========
+
+The sizing parameter is ``VREG_COUNT`` (12 to 24). One register-file entry
+costs about 970 cells, so no setting brings the placed count near the
+50,000 of the requirements: 12 gives 66,699 cells at synthesis. It stays at
+the planned 16, because 12 saves only 5% of the cells and would shorten the
+core to about 3.7:1 at 46% with the store upright.
 
 Pipeline
 --------
@@ -238,21 +257,31 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 4:1 at 46% starting utilization, fixed at
-RTL freeze from the measured synthesized area. With about 6,500 um2 of cells
-and 3,650 um2 of macros at synthesis, 46% needs about 22,000 um2, which at
-4:1 is a core of about 300 x 75 um.
+RTL freeze from the measured synthesized area. Synthesis at ``VREG_COUNT`` = 16
+gives 9,057 um2 of cells and 3,582 um2 of macros (run ``synth-flavours`` in
+``runs/``), so 46% needs about 27,500 um2.
 
-The data flow has three long broadcasts, all starting at the middle of the
-long axis: bundle control from the program store to every lane, fill and
-store data to the eight banks, and load data from the banks to every lane.
-So the floorplan is built around a central spine.
+The program store is 84 um long. It was planned turned R90 at the north edge
+of the spine, but the detailed router finds no access point on any pin of the
+turned macro (run ``dr1-trial-route``), because its pins are M4 squares on an
+edge that an M4 wire can only reach against its preferred direction. The
+store therefore stands upright at the west end of the core, mirrored so that
+its pins face east, and the core is 84.24 um tall (312 rows). At 46% this
+gives a core about 326 um long, an aspect of about 3.87:1, which is the
+nearest to 4:1 that keeps 46%. The outline figures of the placed design are
+in ``runs/``.
 
-- The spine is the middle 84 um of the length. The program store lies at its
-  north edge, turned R90 with its pins facing south, because upright it is
-  84 um tall and would need a core of at least 86 um. Its origin is set so
-  that every pin (0.024 um squares on M4, 0.288 um apart, six M5 tracks) lies
-  on an M5 track. The sequencer, ``issue``, ``stream_in``, ``csr``, the
-  central load-store logic and ``stream_out`` fill the spine below it.
+The data flow has three long broadcasts: bundle control from the program
+store to every lane, fill and store data to the eight banks, and load data
+from the banks to every lane. The last two start at the middle of the long
+axis, so the floorplan is built around a central spine, and the bundle
+reaches the spine in its own stage (F2 to DS) from the store at the west end.
+
+- The spine is the middle 84 um of the length. The sequencer, ``issue``,
+  ``stream_in``, ``csr``, the central load-store logic and ``stream_out`` fill
+  it.
+- The program store stands upright at the west core edge, flush with the
+  north edge, with its pins facing east.
 - The banks stand upright in one row along the north edge, four on each side
   of the spine, spread evenly and flush with the north core edge, with their
   pins facing the centre (west banks MY, east banks R0). The write registers
@@ -274,7 +303,7 @@ Pins
 Edge   Pins                                                         Count
 ====== ============================================================ =====
 north  ``isp_tdata``, ``isp_tvalid``, ``isp_tready``, ``isp_tlast``, 133
-       ``isp_tuser``, centred over the program store
+       ``isp_tuser``, centred over the spine
 south  ``noc_tdata``, ``noc_tvalid``, ``noc_tready``, ``noc_tlast``, 132
        ``noc_tuser``, centred under ``stream_out``
 west   ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,   37
@@ -282,15 +311,15 @@ west   ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,   37
 ====== ============================================================ =====
 
 The 133 north pins over the 84 um spine are 0.63 um apart, which is about
-thirteen M5 tracks.
+thirteen M5 tracks. The west pins lie along the program store and reach the
+core over it on M5 and above.
 
 Power grid
 ~~~~~~~~~~
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with the block's
-supply pins on M9. Each macro's M4 rails join the grid through a macro grid,
-and the turned program store through M5 and M6 straps over it. Static IR drop
+supply pins on M9. Each macro's M4 rails join the grid through a macro grid. Static IR drop
 is at most 2% on each rail with 1.5 mW per bank and 2.5 mW for the program
 store. Because the drop of this block adds to the drop of the chip's grid
 above it, the 2% is this block's share.
@@ -317,5 +346,4 @@ The units sum to about 42,000 logic cells at synthesis. Scan, the clock tree,
 repair and above all hold buffers add about 11,000 more, because every SRAM
 input needs 50 ps of hold at every corner. Driving each bank's 64 mask pins
 from eight byte-enable nets cuts the SRAM inputs that need hold buffers from
-1,290 to about 840. ``VREG_COUNT`` is set from the first synthesis and
-placement to bring the placed count nearest 50,000.
+1,290 to about 840. The measured counts are given under Units.
