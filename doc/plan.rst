@@ -57,8 +57,9 @@ Wrappers            ``clock_gate``,              kit clock gate, reset synchroni
 
 The cell figures are the plan's estimates for synthesis at ``VREG_COUNT`` =
 16. The flow's synthesis (run ``synth-flavours``) maps 70,762 cells, far more
-than the 42,000 estimated, because it maps without ABC to keep the
-multipliers and adders fast, which gives many small cells:
+than the 42,000 estimated. A trial synthesis of the same RTL with ABC's
+mapping gave 69,748 cells, so the mapping is not the cause: the MAC lanes,
+the ALU lanes and the load-store unit are larger than estimated.
 
 =================================== =========== ==========
 Units                               Estimate    Synthesized
