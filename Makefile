@@ -28,9 +28,11 @@ YOSYS_INPUTS = design.json $(RTL) flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/lane_regions.tcl \
     flow/lane_members.tcl flow/pdn.tcl flow/pins.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl
+CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl
+FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-cases early \
-    timing-place congestion-place dr1 FORCE
+.PHONY: all synth floorplan place cts grt route final ci ci-function ci-xcheck ci-flow \
+    check-floorplan check-floorplan-cases early timing-place congestion-place picture dr1 FORCE
 all: ci-flow
 
 # content stamps
@@ -54,6 +56,15 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call stamp,$(STAMPS)/floorplan.hash $(PLACE_INPUTS))
 
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call stamp,$(STAMPS)/place.hash $(CTS_INPUTS))
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	$(call stamp,$(STAMPS)/cts.hash)
+
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+	$(call stamp,$(STAMPS)/route.hash $(FINAL_INPUTS))
+
 # stages
 synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/yosys.hash
@@ -71,6 +82,24 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(RESULTS)/1_synth.odb
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+
+# global route alone, to judge overflow and slack before detailed routing
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
 
 # checks of the placed design
 check-floorplan: $(RESULTS)/3_place.odb
@@ -100,11 +129,44 @@ congestion-place: $(RESULTS)/3_place.odb
 	ROUTE_DATABASE=$(RESULTS)/3_place.odb ROUTE_REPORT=$(TIMING)/place_congestion.rpt \
 	    $(OPENROAD) scripts/global_route_place.tcl | tee $(TIMING)/place_global_route.txt
 
+# A sign-off run passes here unless it gives no verdict or one of FAIL or ERROR.
+define verdict
+	@last=$$(tail -n 1 $(1)); case "$$last" in \
+	    "SIGNOFF FAIL"* | "SIGNOFF ERROR"*) echo "$(1): $$last"; exit 1 ;; \
+	    "SIGNOFF "*) ;; \
+	    *) echo "$(1): no verdict"; exit 1 ;; \
+	esac
+endef
+
 early: $(RESULTS)/3_place.odb
+	@mkdir -p build/signoff-early
 	signoff run signoff/vdsp.toml -j $(THREADS) --out build/signoff-early/place \
-	    --early $(RESULTS)/3_place.odb
+	    --early $(RESULTS)/3_place.odb 2>&1 | tee build/signoff-early/place.log
+	$(call verdict,build/signoff-early/place.log)
 
 ci-flow: place check-floorplan check-floorplan-cases early
+
+# continuous integration
+ci-function:
+	@mkdir -p build/signoff-ci
+	signoff run signoff/vdsp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff-ci/function 2>&1 | tee build/signoff-ci/function.log
+	$(call verdict,build/signoff-ci/function.log)
+
+ci-xcheck:
+	FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
+
+CI_STEPS = ci-function ci-xcheck ci-flow
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "ci: $$passed passed, 1 failed"; exit 1; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 # trial route of the turned program store, and of the upright one as a control
 # The turned trial stops in pin access (DRT-0073), so its failure is not fatal here.

@@ -37,14 +37,25 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
+# The spine holds the central units in the middle of the core length. Its
+# width leaves the west lane columns, which share their length with the
+# program store, at about 64% utilization after scan. Macro, lane and pin
+# placement and the floorplan check read it from here.
+export SPINE_WIDTH = 64.8
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lane_members.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supply_connect.tcl
 export PLACE_DENSITY = 0.60
+# At the default step coefficient of 1.05 global placement diverged after its
+# routability pass (GPL-0307), and 1.02 converges.
+export MAX_PLACE_STEP_COEF = 1.02
 
 # routing layers
 # Signals stay on M2 to M7 (M1 for pin access), M8 and M9 carry only power.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree, routing and final report
+include $(PROJECT_ROOT)/flow/route.mk

@@ -62,7 +62,23 @@ create_clock -name core_clk -period 1111 [get_ports clk]
 if {$store_placement eq "turned"} {
     initialize_floorplan -site asap7sc7p5t -die_area {0 0 299.16 76.68} -core_area {1.08 1.08 298.08 75.6}
     source $platform/openRoad/make_tracks.tcl
-    source flow/macro_place.tcl
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set store [$block findInst u_prog_store]
+    set left [expr {([$core xMin] + [$core xMax] - [[$store getMaster] getHeight]) / 2}]
+    $store setOrient R90
+    $store setLocation $left [expr {[$core yMax] - [[$store getMaster] getWidth]}]
+
+    # the pins stand 0.288 um apart, six M5 tracks, so a shift under one track puts all on tracks
+    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set pin [[$store findITerm rd_out\[0\]] getBBox]
+    set shift [expr {(([$pin xMin] + [$pin xMax]) / 2 - [lindex $tracks 0]) % $pitch}]
+    if {$shift > $pitch / 2} {
+        set shift [expr {$shift - $pitch}]
+    }
+    $store setLocation [expr {$left - $shift}] [expr {[$core yMax] - [[$store getMaster] getWidth]}]
+    $store setPlacementStatus FIRM
 } else {
     initialize_floorplan -site asap7sc7p5t -die_area {0 0 352.08 89.64} -core_area {1.08 1.08 351.0 88.56}
     source $platform/openRoad/make_tracks.tcl

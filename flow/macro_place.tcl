@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
@@ -13,27 +12,16 @@ proc macros_of {block master_name} {
     return $found
 }
 
-# first and second track of a layer, in database units
-proc track_grid {block layer_name axis} {
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
-    return [list [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
-}
-
-# distance from a pin centre down to the nearest track at or below it
-proc track_offset {position grid} {
-    lassign $grid origin pitch
-    return [expr {($position - $origin) % $pitch}]
-}
-
-proc pin_centre {inst axis} {
+# distance from a pin centre up to the nearest M4 track at or below it
+proc m4_offset {inst} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    set tracks [$grid getGridY]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set box [$iterm getBBox]
-        if {$axis eq "x"} {
-            return [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-        return [expr {([$box yMin] + [$box yMax]) / 2}]
+        return [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $pitch}]
     }
     error "[$inst getName] has no signal pin"
 }
@@ -56,33 +44,32 @@ if {[llength $banks] ni {0 8}} {
 }
 set program_store [lindex $program_stores 0]
 
-# program store: turned R90 at the north edge of the spine, pins facing south
-# Its pins lie 0.288 um apart, six M5 tracks, so shifting the whole macro by
-# less than one track puts every pin on a track.
-set m5_grid [track_grid $block M5 x]
-set spine_width [[$program_store getMaster] getHeight]
-set spine_left [expr {([$core xMin] + [$core xMax] - $spine_width) / 2}]
-set store_bottom [expr {[$core yMax] - [[$program_store getMaster] getWidth]}]
-$program_store setOrient R90
-$program_store setLocation $spine_left $store_bottom
-set shift [track_offset [pin_centre $program_store x] $m5_grid]
-if {$shift > [lindex $m5_grid 1] / 2} {
-    set shift [expr {$shift - [lindex $m5_grid 1]}]
+# program store: upright at the west end, flush west and north, pins facing east
+# The outline puts the core top on a multiple of 2.16 um, so every pin of a
+# macro flush with it lies on an M4 track.
+set store_width [[$program_store getMaster] getWidth]
+$program_store setOrient MY
+$program_store setLocation [$core xMin] [expr {[$core yMax] - [[$program_store getMaster] getHeight]}]
+if {[m4_offset $program_store] != 0} {
+    error "program store pins lie [m4_offset $program_store] database units off the M4 tracks"
 }
-set spine_left [expr {$spine_left - $shift}]
-$program_store setLocation $spine_left $store_bottom
 $program_store setPlacementStatus FIRM
+set store_right [expr {[$core xMin] + $store_width}]
+
+# spine: the central units in the middle of the core length
+set spine_width [expr {round($::env(SPINE_WIDTH) * $dbu)}]
+set spine_left [expr {([$core xMin] + [$core xMax] - $spine_width) / 2}]
 set spine_right [expr {$spine_left + $spine_width}]
 
 # banks: one row along the north edge, four each side of the spine, pins to the centre
 # The west banks are mirrored so that their pins face east. Each bank's pin
-# channel is the gap east of a west bank and west of an east bank.
+# channel is the gap east of a west bank and west of an east bank. The store's
+# own pin channel is the gap between it and the first west bank.
 if {[llength $banks]} {
-    set m4_grid [track_grid $block M4 y]
     set bank_width [[[lindex $banks 0] getMaster] getWidth]
     set bank_height [[[lindex $banks 0] getMaster] getHeight]
     set bank_bottom [expr {[$core yMax] - $bank_height}]
-    set west_gap [expr {($spine_left - [$core xMin] - 4 * $bank_width) / 4}]
+    set west_gap [expr {($spine_left - $store_right - 4 * $bank_width) / 5}]
     set east_gap [expr {([$core xMax] - $spine_right - 4 * $bank_width) / 4}]
     if {min($west_gap, $east_gap) < 14 * $dbu} {
         error "bank gap [expr {double(min($west_gap, $east_gap)) / $dbu}] um is under the 14 um that taps need"
@@ -91,15 +78,16 @@ if {[llength $banks]} {
     set column 0
     foreach bank $banks {
         if {$column < 4} {
-            set x [expr {[$core xMin] + $column * ($bank_width + $west_gap)}]
+            set x [expr {$store_right + $west_gap + $column * ($bank_width + $west_gap)}]
             $bank setOrient MY
         } else {
             set x [expr {[$core xMax] - (8 - $column) * $bank_width - (7 - $column) * $east_gap}]
             $bank setOrient R0
         }
         $bank setLocation $x $bank_bottom
-        set drop [track_offset [pin_centre $bank y] $m4_grid]
-        $bank setLocation $x [expr {$bank_bottom - $drop}]
+        if {[m4_offset $bank] != 0} {
+            error "[$bank getName] pins lie [m4_offset $bank] database units off the M4 tracks"
+        }
         $bank setPlacementStatus FIRM
         incr column
     }
@@ -111,10 +99,12 @@ foreach inst [concat $program_stores $banks] {
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
+puts [format "spine %.3f to %.3f" [expr {double($spine_left) / $dbu}] [expr {double($spine_right) / $dbu}]]
 
-# The flow calls rtl_macro_placer next. It checks the unturned size of every
-# macro against the core even when all are fixed, and stops on the turned
-# program store (MPL-0006), so with every macro placed here the call is void.
+# The flow calls rtl_macro_placer next. It checks every macro with its halo
+# against the core even when all are fixed, and stops on the program store,
+# which fills the core's height (MPL-0006), so with every macro placed here
+# the call is void.
 proc rtl_macro_placer {args} {
     puts "macro placement: every macro is fixed, rtl_macro_placer skipped"
 }

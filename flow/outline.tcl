@@ -1,29 +1,36 @@
-# The core takes the synthesized cells and macros at 46% utilization with a
-# 4:1 aspect ratio. Its edges fall on 1.08 um, the row height times four, and
-# its top on a multiple of 2.16 um, where rows and M4 tracks meet, so that
-# the macros flush with the north edge have every pin on an M4 track.
+# The program store stands upright at the west end, so the core is as tall as
+# the smallest multiple of 2.16 um that holds it, and as wide as 46%
+# utilization of the synthesized cells and macros needs. At 2.16 um rows and
+# M4 tracks meet, so with the core's bottom and top on that grid the store and
+# the banks flush with the north edge have every pin on an M4 track. The
+# south margin is 2.16 um for that reason, the others 1.08 um.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set design_area 0.0
+set store_height 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] eq "fakeram_256x128"} {
+        set store_height [expr {double([$master getHeight]) / $dbu}]
+    }
+}
+if {$store_height == 0.0} {
+    error "the netlist has no fakeram_256x128"
 }
 
 set utilization 0.46
-set aspect 4.0
+set grid 2.16
 set margin 1.08
-set core_area [expr {$design_area / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_top [expr {round(($margin + $core_height) / 2.16) * 2.16}]
-set core_height [expr {$core_top - $margin}]
-set core_width [expr {round($core_area / $core_height / 1.08) * 1.08}]
+set core_bottom 2.16
+set core_height [expr {ceil($store_height / $grid) * $grid}]
+set core_width [expr {round($design_area / $utilization / $core_height / 1.08) * 1.08}]
 
 odb::dbDoubleProperty_create $block synthesized_area $design_area
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $core_bottom \
+    [expr {$margin + $core_width}] [expr {$core_bottom + $core_height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
-    [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+    [expr {2 * $margin + $core_width}] [expr {$core_bottom + $core_height + $margin}]]
 puts [format "outline: design %.1f um2, core %.2f x %.2f um, %.1f%% utilization, aspect %.2f" \
     $design_area $core_width $core_height \
     [expr {100 * $design_area / $core_width / $core_height}] [expr {$core_width / $core_height}]]

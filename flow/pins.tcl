@@ -1,5 +1,7 @@
 # Pins sit on the die edge, on M5 tracks along the north and south edges and
-# on M4 tracks along the west edge, spread evenly over their span.
+# on M4 tracks along the west edge, spread evenly over their span. The west
+# pins stand beside the program store, which blocks M1 to M4, so their wires
+# rise to M5 in the die margin and cross the store on M6.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -39,10 +41,10 @@ proc bus {name width} {
     return $bits
 }
 
-# isp stream over the program store, noc stream under the spine
-set store_width [expr {84.0 * $dbu}]
-set spine_left [expr {([$core xMin] + [$core xMax] - $store_width) / 2}]
-set spine_right [expr {$spine_left + $store_width}]
+# isp stream on the north edge and noc stream on the south edge, over the spine
+set spine_width [expr {round($::env(SPINE_WIDTH) * $dbu)}]
+set spine_left [expr {([$core xMin] + [$core xMax] - $spine_width) / 2}]
+set spine_right [expr {$spine_left + $spine_width}]
 place_row [concat [bus isp_tdata 128] isp_tvalid isp_tlast [bus isp_tuser 2] isp_tready] \
     M5 north $spine_left $spine_right
 place_row [concat [bus noc_tdata 128] noc_tvalid noc_tlast noc_tuser noc_tready] \

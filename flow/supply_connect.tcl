@@ -1,2 +1,2 @@
-# buffers and resized cells from repair join the supply nets
+# cells added by repair, the clock tree and fill join the supply nets
 global_connect

@@ -79,6 +79,9 @@ targets is missed.
 
 The trial ran with the power grid as it was before the store's M6 straps
 were joined to M7 (see the record of the first placement), a change that
-adds nothing near the pins.
+adds nothing near the pins. Since the store stands upright in the floorplan
+(see the record of the upright floorplan), ``flow/dr1_trial.tcl`` places the
+turned store by itself, and the grid that it sources no longer has straps
+for a turned store, so a new turned trial runs without the store's supply.
 
 Not checked: the kit's DRC deck was not run on the control's layout.

@@ -73,8 +73,10 @@ if {$property eq "NULL"} {
         [format "%.1f%% at the floorplan (target 46%%), %.1f%% placed" $starting \
             [expr {100 * $cell_area / $core_width / $core_height}]]
 }
+# The upright program store sets the core height, so the width from 46%
+# sets the aspect. The tolerance of 0.15 holds it within about 4% of 4:1.
 set aspect [expr {$core_width / $core_height}]
-verdict aspect [expr {abs($aspect - 4.0) <= 0.1}] \
+verdict aspect [expr {abs($aspect - 4.0) <= 0.15}] \
     [format "core %.2f x %.2f um, %.2f:1 (target 4:1)" $core_width $core_height $aspect]
 
 # macros: legal, placed, on the planned sides and orientations
@@ -117,41 +119,45 @@ if {!$legal} {
 
 set store [lindex $store 0]
 set store_box [$store getBBox]
-set spine_left [$store_box xMin]
-set spine_right [$store_box xMax]
-set m5 [$block findTrackGrid [$tech findLayer M5]]
-set m5_tracks [$m5 getGridX]
-set m5_origin [lindex $m5_tracks 0]
-set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+set spine_width [expr {round([dict get $settings SPINE_WIDTH] * $dbu)}]
+set spine_left [expr {([$core xMin] + [$core xMax] - $spine_width) / 2}]
+set spine_right [expr {$spine_left + $spine_width}]
+set m4 [$block findTrackGrid [$tech findLayer M4]]
+set m4_tracks [$m4 getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
 set off_track 0
-set facing_south 1
+set facing_east 1
 foreach iterm [$store getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set box [$iterm getBBox]
-    if {(([$box xMin] + [$box xMax]) / 2 - $m5_origin) % $m5_pitch != 0} {
+    if {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
         incr off_track
     }
-    if {[$box yMin] != [$store_box yMin]} {
-        set facing_south 0
+    if {[$box xMax] != [$store_box xMax]} {
+        set facing_east 0
     }
 }
-verdict store_orientation [expr {[$store getOrient] eq "R90" && $facing_south &&
-    [$store_box yMax] == [$core yMax] && $off_track == 0}] \
-    [format "%s, top at %.3f (core %.3f), pins on the south edge %s, %d pins off M5 tracks" \
-        [$store getOrient] [um [$store_box yMax]] [um [$core yMax]] \
-        [expr {$facing_south ? "yes" : "no"}] $off_track]
+verdict store_orientation [expr {[$store getOrient] eq "MY" && $facing_east &&
+    [$store_box xMin] == [$core xMin] && [$store_box yMax] == [$core yMax] && $off_track == 0}] \
+    [format "%s, west at %.3f (core %.3f), top at %.3f (core %.3f), pins on the east edge %s, %d pins off M4 tracks" \
+        [$store getOrient] [um [$store_box xMin]] [um [$core xMin]] [um [$store_box yMax]] [um [$core yMax]] \
+        [expr {$facing_east ? "yes" : "no"}] $off_track]
 
 set wrong {}
+set west_banks 0
 foreach bank $banks {
     set box [$bank getBBox]
     set west [expr {[$box xMax] <= $spine_left}]
+    set east [expr {[$box xMin] >= $spine_right}]
+    incr west_banks $west
     set expected [expr {$west ? "MY" : "R0"}]
-    if {[$bank getOrient] ne $expected || [$box yMax] != [$core yMax]} {
+    if {!($west || $east) || [$bank getOrient] ne $expected || [$box yMax] != [$core yMax]} {
         lappend wrong "[$bank getName] [$bank getOrient]"
     }
 }
-verdict bank_orientation [expr {![llength $wrong]}] \
-    [expr {[llength $wrong] ? "wrong: $wrong" : "west banks MY, east banks R0, all flush north"}]
+verdict bank_orientation [expr {![llength $wrong] && $west_banks == 4}] \
+    [expr {[llength $wrong] ? "wrong: $wrong" : "$west_banks west of the spine MY, [expr {8 - $west_banks}] east R0, all flush north"}]
 
 # gaps between macros in the row, and to the core edges: 0 or at least 14 um
 set edges [list [$core xMin]]
@@ -166,9 +172,11 @@ foreach {left right} $edges {
         lappend narrow [format "%.3f at x %.3f" $gap [um $left]]
     }
 }
+# a strip lower than one row holds no row, so it needs no taps
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 foreach macro $macros {
     set gap [um [expr {[[$macro getBBox] yMin] - [$core yMin]}]]
-    if {$gap > 0 && $gap < 14.0} {
+    if {$gap >= $row_height && $gap < 14.0} {
         lappend narrow [format "%.3f under %s" $gap [$macro getName]]
     }
 }
@@ -194,7 +202,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict pin_sides [expr {![llength $misplaced]}] \
-    [expr {[llength $misplaced] ? "misplaced: [lrange $misplaced 0 9]" : "isp north over the program store, noc south under the spine, the rest west"}]
+    [expr {[llength $misplaced] ? "misplaced: [lrange $misplaced 0 9]" : "isp north and noc south over the spine, the rest west"}]
 
 # routing layers: signals M1 to M7, supplies on M9
 set routing [layer_number [dict get $settings MAX_ROUTING_LAYER]]
