@@ -9,10 +9,11 @@ banks with unaligned loads, gathers and scatters. Tiles and configuration
 packets arrive on a 128-bit AXI4-Stream from the ISP, and results leave on a
 128-bit AXI4-Stream to the NoC bridge.
 
-![placed design](runs/place-3.png)
+![placed design](runs/place-upright.png)
 
-The picture is the placed design of run `place-3` (turned program store,
-before the store was stood upright).
+The placed design of run `place-upright` (commit 93d12e6): the program store
+stands at the west end, the eight banks along the north edge, the lane
+columns south of them and the central units in the middle.
 
 ## Targets and results
 
@@ -20,16 +21,17 @@ Not signed off. Each figure names its run; the runs are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup WNS -26.8 ps placed, ideal clocks | `place-3` |
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup WNS -21.0 ps, TNS -37.9 ps placed, ideal clocks; not yet routed | `place-upright` |
 | hold at SS and FF | no violation | not yet measured after the clock tree | |
 | MACs per cycle | 16 | 16.0 | bench `workload` |
 | vector loads per cycle | 1 | 1.0 | bench `workload` |
 | load-to-use | at most 5 cycles | 5 | bench `load_use` |
 | gather | 1 cycle without conflicts, 8 at worst | 1 to 8 | bench `gather_stall` |
-| placed cells | about 50,000 | 69,380 placed (70,762 at synthesis) | `place-3` |
-| outline | about 4:1 at 46% starting utilization | 332.64 x 83.16 um, 4.0:1, 46.0% (turned store, not routable) | `place-3` |
-| signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check | `place-3` |
-| SLVT share | at most 25% of cells | 0% | `place-3` |
+| placed cells | about 50,000 | 69,094 placed (70,762 at synthesis), missed | `place-upright` |
+| outline | about 4:1 at 46% starting utilization | core 328.32 x 84.24 um, 3.90:1, 46.1% at floorplan (48.3% placed) | `place-upright` |
+| signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check | `place-upright` |
+| global-route overflow | none | 0 | `place-upright` |
+| SLVT share | at most 25% of cells | 0% before repair | `place-upright` |
 | static IR drop | at most 2% per rail | not yet measured | |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` |
@@ -46,9 +48,11 @@ floorplan check.
 Open:
 
 - The program store could not be routed turned R90 (run `dr1-trial-route`),
-  so it stands upright at the west end of an 84.24 um core, about 3.87:1 at
-  46%. The flow on that outline, the clock tree, routing, GDS and the full
-  sign-off run are the next work.
+  so it stands upright at the west end of an 84.24 um tall core, 3.90:1. The
+  clock tree, routing, GDS, the hand-off views and the full sign-off run are
+  the next work; the stage targets and hook scripts exist but no routed
+  database has been built yet.
+- RTL freeze is not declared.
 - The placed cell count is about 40% over the requirements' estimate of
   50,000; no setting of `VREG_COUNT` reaches it (`doc/plan.rst`, Units).
 - The worst placed paths run through the 16-bit ALU of a lane pair and the
