@@ -6,8 +6,8 @@ setup at SS in the functional mode, with ideal clocks and placement
 parasitics until the clock tree is built. Hold before the clock tree is
 shown for completeness only. Area is the standard-cell area without taps,
 and the macros add 3,651.6 um2. Overflow is that of a global route of the
-placed design. The runs so far were made on an uncommitted working tree,
-so the commit column is empty.
+placed design. The runs before ``place-upright`` were made on an uncommitted
+working tree, so their commit column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,13 @@ so the commit column is empty.
      -
      - 9,618
      - 69,380
+   * - `place-upright <place-upright.rst>`_
+     - 93d12e6
+     - placement, checks passed, upright store (`floorplan-upright <floorplan-upright.rst>`_)
+     - -21.0
+     - -37.9
+     - -2.1
+     - 0
+     -
+     -
+     - 69,094
