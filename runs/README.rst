@@ -102,3 +102,13 @@ working tree, so their commit column is empty.
      -
      -
      - 69,094
+   * - `cts-1 <cts-1.rst>`_
+     - 93d12e6
+     - clock tree and repair; hold not met
+     - 0.06 before hold repair
+     - -1,192.6 after hold repair
+     - -67.9
+     -
+     -
+     - +7.8% (14,777 hold buffers)
+     -
