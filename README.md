@@ -22,7 +22,7 @@ Not signed off. Each figure names its run; the runs are in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup WNS -21.0 ps, TNS -37.9 ps placed, ideal clocks; not yet routed | `place-upright` |
-| hold at SS and FF | no violation | not yet measured after the clock tree | |
+| hold at SS and FF | no violation | -67.9 ps after the first clock tree and hold repair, missed | `cts-1` |
 | MACs per cycle | 16 | 16.0 | bench `workload` |
 | vector loads per cycle | 1 | 1.0 | bench `workload` |
 | load-to-use | at most 5 cycles | 5 | bench `load_use` |
@@ -51,7 +51,9 @@ Open:
   so it stands upright at the west end of an 84.24 um tall core, 3.90:1. The
   clock tree, routing, GDS, the hand-off views and the full sign-off run are
   the next work; the stage targets and hook scripts exist but no routed
-  database has been built yet.
+  database has been built yet. The first clock tree (run `cts-1`) met setup
+  by sizing, but hold repair failed with 14,777 buffers, because the stock
+  tree put the registers 236 ps from the clock gates' pins.
 - RTL freeze is not declared.
 - The placed cell count is about 40% over the requirements' estimate of
   50,000; no setting of `VREG_COUNT` reaches it (`doc/plan.rst`, Units).
