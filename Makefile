@@ -29,6 +29,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow
     flow/lane_members.tcl flow/pdn.tcl flow/pins.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl
 CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl
+ROUTE_INPUTS = flow/global_route_setup.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
 .PHONY: all synth floorplan place cts grt route final ci ci-function ci-xcheck ci-flow \
@@ -60,7 +61,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call stamp,$(STAMPS)/place.hash $(CTS_INPUTS))
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	$(call stamp,$(STAMPS)/cts.hash)
+	$(call stamp,$(STAMPS)/cts.hash $(ROUTE_INPUTS))
 
 $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$(STAMPS)/route.hash $(FINAL_INPUTS))

@@ -6,3 +6,7 @@ source constraints/clock.tcl
 set input_delay 445
 set output_delay 555
 source constraints/ports.tcl
+
+# scan_en and test_mode change only between test phases, and every sign-off
+# mode holds them by case analysis, so the flow repairs no hold on their paths
+set_false_path -hold -from [get_ports {scan_en test_mode}]

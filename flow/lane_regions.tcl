@@ -2,7 +2,9 @@
 # the spine, 8 to 15 east of the spine
 # The placers keep other cells out of a region, so each column leaves a
 # channel of 1.08 um on both sides, where buffers of shared nets are
-# legalized within reach.
+# legalized within reach. The program store keeps a channel of 2.16 um more
+# along its pin edge, for its own registers and for the buffers of the west
+# pins, which stand beside it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -16,7 +18,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     switch [[$inst getMaster] getName] {
         fakeram_256x128 {
-            set west_end [$box xMax]
+            set west_end [expr {[$box xMax] + round(2.16 * $dbu)}]
         }
         fakeregfile_128x64 {
             set bank_bottom [expr {min($bank_bottom, [$box yMin])}]

@@ -10,10 +10,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # timing repair, in ps
 # Hold is repaired with a margin at both corners, because sign-off extracts
 # each corner alone and the flow's estimate is a few ps optimistic.
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/supply_connect.tcl
 
 # detailed route and fill

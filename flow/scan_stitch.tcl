@@ -2,10 +2,14 @@
 # from south to north, and each chain runs east along the upper half of its
 # band and back west along the lower half, so that it starts and ends near
 # its pins on the west edge. SDFH has only QN, so every link inverts.
+# Along a half band the flops of one clock gate follow each other, ordered by
+# the mean x of the gate's flops, so that few links cross between gated
+# branches of the tree, whose skew would need hold buffers.
 set block [ord::get_db_block]
 set chains 16
 
 set flops {}
+set clock_x {}
 set synchronizer {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -14,8 +18,14 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    set clock [[$inst findITerm CLK] getNet]
+    lappend flops [list $inst $x $y $clock]
+    dict lappend clock_x $clock $x
 }
+set flops [lmap entry $flops {
+    set xs [dict get $clock_x [lindex $entry 3]]
+    lreplace $entry 3 3 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}]
 
 # The reset synchronizer leads chain 0, first stage then second stage, so its
 # first stage feeds nothing but the second and never ends a chain.
@@ -31,8 +41,9 @@ set count [llength $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set band [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
     set middle [expr {[llength $band] / 2}]
-    set eastward [lsort -integer -index 1 [lrange $band $middle end]]
-    set westward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
+    set eastward [lsort -integer -index 3 [lsort -integer -index 1 [lrange $band $middle end]]]
+    set westward [lsort -integer -decreasing -index 3 \
+        [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]]
     set order [lmap entry [concat $eastward $westward] {lindex $entry 0}]
     if {$chain == 0} {
         set order [concat $synchronizer $order]

@@ -112,3 +112,13 @@ working tree, so their commit column is empty.
      -
      - +7.8% (14,777 hold buffers)
      -
+   * - `cts-2 <cts-2.rst>`_
+     -
+     - clock tree and repair; hold met
+     - -0.5
+     -
+     - 9.1
+     -
+     -
+     - 3,779 hold buffers
+     -
