@@ -102,6 +102,95 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
 
+# hand-off views
+VIEWS_DIR = build/views
+VIEWS_ODB = $(RESULTS)/6_final.odb
+VIEWS_SPEF = $(RESULTS)/6_final.spef
+VIEWS_GDS = $(RESULTS)/6_final.gds
+VIEWS_STAMP = $(STAMPS)/views.hash
+VIEWS_SDC = constraints/func.sdc
+VIEW_INPUTS = flow/view_abstract.tcl flow/view_constraints.tcl flow/view_timing.tcl \
+    $(VIEWS_SDC) constraints/clock.tcl constraints/ports.tcl
+VIEWS = $(addprefix $(VIEWS_DIR)/vdsp,.lef .v .sdc _SS.lib _FF.lib .spef .gds)
+VIEW_ENV = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC)
+
+# the corner lists of flow/config.mk as the flow resolves them
+corner_libs = $(shell MAKEFLAGS= $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: *//p')
+view_libs_SS = $(call corner_libs,SLOW)
+view_libs_FF = $(call corner_libs,FAST)
+
+.PHONY: views views-cases signoff signoff-full
+
+views: $(VIEWS)
+	@for view in $(VIEWS); do \
+	    if [ ! -s $$view ]; then echo "views: $$view is missing or empty"; exit 1; fi; \
+	done; \
+	echo "views: $(words $(VIEWS)) views in $(VIEWS_DIR)"
+
+# the finish stage writes the database ahead of the GDS
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
+
+# The views follow the content of the routed database and of their own
+# scripts, not the dates.
+$(VIEWS_STAMP): $(VIEWS_ODB) FORCE
+	@mkdir -p $(dir $@)
+	$(call stamp,$(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_GDS) $(VIEW_INPUTS))
+
+$(VIEWS_DIR)/vdsp.lef $(VIEWS_DIR)/vdsp.v &: $(VIEWS_STAMP) | $(VIEWS_ODB)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "views: abstract and netlist, log in $(VIEWS_DIR)/logs/abstract.log"
+	@$(VIEW_ENV) VIEWS_LEF=$(VIEWS_DIR)/vdsp.lef.tmp VIEWS_NETLIST=$(VIEWS_DIR)/vdsp.v.tmp \
+	    $(OPENROAD) flow/view_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
+	mv $(VIEWS_DIR)/vdsp.lef.tmp $(VIEWS_DIR)/vdsp.lef
+	mv $(VIEWS_DIR)/vdsp.v.tmp $(VIEWS_DIR)/vdsp.v
+
+# The committed constraints are Tcl that sources the project's files and
+# measures the port delays on the layout, so the chip gets them as written out
+# by the timer, with the driving cell that sign-off assumes.
+$(VIEWS_DIR)/vdsp.sdc: $(VIEWS_STAMP) | $(VIEWS_ODB)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "views: constraints, log in $(VIEWS_DIR)/logs/constraints.log"
+	@$(VIEW_ENV) VIEWS_SLOW_LIBS='$(view_libs_SS)' VIEWS_FAST_LIBS='$(view_libs_FF)' \
+	    VIEWS_CONSTRAINTS=$@.tmp $(OPENROAD) flow/view_constraints.tcl \
+	    > $(VIEWS_DIR)/logs/constraints.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/logs/constraints.log; exit 1; }
+	mv $@.tmp $@
+
+# Each corner is written in a session of its own, because with both corners
+# loaded write_timing_model gives the fast view the slow clock-to-output,
+# which hides hold at the top. The driving cell would be counted into every
+# arc, so it is left out.
+$(VIEWS_DIR)/vdsp_%.lib: $(VIEWS_STAMP) | $(VIEWS_ODB)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "views: $* timing view, log in $(VIEWS_DIR)/logs/timing_$*.log"
+	@$(VIEW_ENV) SDC_NO_DRIVER=1 VIEWS_LIBS='$(view_libs_$*)' VIEWS_CORNER=$* VIEWS_LIBERTY=$@.tmp \
+	    $(OPENROAD) flow/view_timing.tcl > $(VIEWS_DIR)/logs/timing_$*.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/logs/timing_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners
+$(VIEWS_DIR)/vdsp.spef: $(VIEWS_STAMP) | $(VIEWS_ODB)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_SPEF) $@.tmp
+	mv $@.tmp $@
+
+$(VIEWS_DIR)/vdsp.gds: $(VIEWS_STAMP) | $(VIEWS_ODB)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_GDS) $@.tmp
+	mv $@.tmp $@
+
+# an empty database must stop the views
+VIEWS_CASES_DIR = build/views-cases
+views-cases:
+	@mkdir -p $(VIEWS_CASES_DIR)
+	@if $(MAKE) --no-print-directory views VIEWS_ODB=tests/cases/views/empty.odb \
+	    VIEWS_DIR=$(VIEWS_CASES_DIR) VIEWS_STAMP=$(VIEWS_CASES_DIR)/views.hash \
+	    > $(VIEWS_CASES_DIR)/make.log 2>&1; then \
+	    echo "tests/cases/views/empty.odb: the views were written from an empty database"; exit 1; \
+	else \
+	    echo "tests/cases/views/empty.odb: failed as expected"; grep -m 1 ERROR $(VIEWS_CASES_DIR)/make.log; \
+	fi
+
 # checks of the placed design
 check-floorplan: $(RESULTS)/3_place.odb
 	CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
@@ -119,6 +208,34 @@ check-floorplan-cases: $(RESULTS)/3_place.odb
 	    fi; \
 	done
 
+# scan shift simulation through every chain
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CASES = $(wildcard tests/cases/scan/*.sed)
+.PHONY: scan-shift scan-shift-cases
+
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out build/scan-shift
+
+# Each case edits a copy of the netlist and must make the check fail with the
+# message named on its "# expect:" line.
+scan-shift-cases:
+	@test -n "$(SCAN_CASES)" || { echo "no cases in tests/cases/scan"; exit 1; }
+	@mkdir -p build/scan-shift/cases
+	@for case in $(SCAN_CASES); do \
+	    name=build/scan-shift/cases/$$(basename $$case .sed); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    test -n "$$expected" || { echo "$$case: no expect line"; exit 1; }; \
+	    sed -f $$case $(SCAN_NETLIST) > $$name.v || exit 1; \
+	    if cmp -s $(SCAN_NETLIST) $$name.v; then echo "$$case: the edit changed nothing"; exit 1; fi; \
+	    if FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $$name.v --out $$name > $$name.log 2>&1; then \
+	        echo "$$case: the scan shift check passed a bad netlist"; exit 1; \
+	    elif ! grep -q -e "$$expected" $$name.log; then \
+	        echo "$$case: failed without the expected message, see $$name.log"; exit 1; \
+	    else \
+	        echo "$$case: failed as expected"; grep -m 3 -e "$$expected" $$name.log; tail -n 1 $$name.log; \
+	    fi; \
+	done
+
 timing-place: $(RESULTS)/3_place.odb
 	@mkdir -p $(TIMING)
 	TIMING_DATABASE=$(RESULTS)/3_place.odb TIMING_SDC=constraints/func.sdc \
@@ -129,6 +246,36 @@ congestion-place: $(RESULTS)/3_place.odb
 	@mkdir -p $(TIMING)
 	ROUTE_DATABASE=$(RESULTS)/3_place.odb ROUTE_REPORT=$(TIMING)/place_congestion.rpt \
 	    $(OPENROAD) scripts/global_route_place.tcl | tee $(TIMING)/place_global_route.txt
+
+# targets that the sign-off command doesn't measure
+# An empty TARGETS_SPEF estimates the parasitics from placement, for a
+# database that has not been routed.
+TARGETS_ODB ?= $(RESULTS)/6_final.odb
+TARGETS_SPEF ?= $(basename $(TARGETS_ODB)).spef
+TARGETS_THREADS ?= 4
+TARGETS_RUN = TARGETS_ODB=$(TARGETS_ODB) TARGETS_SPEF=$(TARGETS_SPEF) FLOW_HOME=$(FLOW_HOME) \
+    openroad -no_init -exit -threads $(TARGETS_THREADS) scripts/check_targets.tcl
+
+.PHONY: targets targets-cases
+targets:
+	@mkdir -p build/targets
+	$(TARGETS_RUN) 2>&1 | tee build/targets/targets.log
+	@test "$$(tail -n 1 build/targets/targets.log)" = "TARGETS PASS"
+
+# each case must fail the check that it is named after
+TARGETS_CASES = $(wildcard tests/cases/targets/*.tcl)
+targets-cases:
+	@mkdir -p build/targets/cases
+	@for case in $(TARGETS_CASES); do \
+	    check=$$(basename $$case .tcl); log=build/targets/cases/$$check.log; \
+	    if TARGETS_CASE=$$case $(TARGETS_RUN) > $$log 2>&1; then \
+	        echo "$$case: the targets passed a bad input"; exit 1; \
+	    elif grep -q "^FAIL $$check " $$log; then \
+	        echo "$$case: failed as expected"; grep "^FAIL $$check " $$log; \
+	    else \
+	        echo "$$case: $$check did not fail"; exit 1; \
+	    fi; \
+	done
 
 # A sign-off run passes here unless it gives no verdict or one of FAIL or ERROR.
 define verdict
@@ -168,6 +315,43 @@ ci:
 	    fi; \
 	done; \
 	echo "ci: $$passed passed, 0 failed"
+
+# full sign-off
+# The full run passes here on SIGNOFF PASS, and on SIGNOFF OPEN while every
+# miss stands in signoff/pending. A full run that leaves checks out fails.
+define full_verdict
+	@last=$$(tail -n 1 $(1)); case "$$last" in \
+	    "SIGNOFF PASS"* | "SIGNOFF OPEN"*) echo "$(1): $$last" ;; \
+	    "SIGNOFF "*) echo "$(1): $$last"; exit 1 ;; \
+	    *) echo "$(1): no verdict"; exit 1 ;; \
+	esac
+endef
+
+signoff-full:
+	@mkdir -p build/signoff
+	signoff run signoff/vdsp.toml -j $(THREADS) --out build/signoff/full 2>&1 | tee build/signoff/full.log
+	$(call full_verdict,build/signoff/full.log)
+
+# Nothing can be judged without the layout, so a failed build stops here.
+# Every later step runs even when an earlier one fails, and the target fails
+# at the end.
+SIGNOFF_BUILD = final
+SIGNOFF_STEPS = views signoff-full scan-shift targets ci-xcheck
+signoff:
+	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) THREADS=$(THREADS) \
+	    || { echo "signoff: $(SIGNOFF_BUILD) failed, so no step ran"; exit 1; }
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "signoff: $$step failed"; failed="$$failed $$step"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	    echo "signoff: $$passed passed, $$(echo $$failed | wc -w) failed:$$failed"; exit 1; \
+	fi; \
+	echo "signoff: $$passed passed, 0 failed"
 
 # trial route of the turned program store, and of the upright one as a control
 # The turned trial stops in pin access (DRT-0073), so its failure is not fatal here.

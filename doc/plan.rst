@@ -333,6 +333,32 @@ core, from which the tree is balanced over the whole length. The SRAM clock
 pins join the register tree rather than a separate macro tree. Registers at
 the ports lie within the kit's skew window of the mean arrival.
 
+Each SRAM has a clock buffer of its own beside its clock pins, fed from the
+ungated net of the register tree that brings the macro about 40 ps ahead of
+the flip-flops' mean arrival at SS. Every SRAM input needs about 55 ps of
+hold with the derate, and the early macro clock covers most of it, while the
+bank address and data stage has several hundred ps of setup to spare.
+
+The tree is held to these budgets at SS and at FF, with routed parasitics:
+
+=============================================== ========
+Figure                                          Budget
+=============================================== ========
+insertion delay, latest flip-flop               550 ps
+skew over all flip-flops                        100 ps
+skew over the SRAM clock pins                   60 ps
+=============================================== ========
+
+The insertion delay is bounded because the 5% derates act on the part of
+the launch and capture paths that the tree does not share, so each 100 ps of
+latency below the common point costs up to 10 ps of setup. The skew budget
+is about one tenth of the period. The clock gates of the register-file
+entries and of the pipeline stages add one cell and one branch of their own
+to every gated flip-flop, which the tree builder balances only coarsely
+against the ungated ones, and every picosecond of skew between a launching
+and a capturing flip-flop on a short path must be paid for with hold
+buffers.
+
 Cell flavours
 -------------
 

@@ -1,0 +1,3 @@
+# the extracted parasitics missing
+set corners {slow}
+set spef build/targets/absent.spef
