@@ -33,7 +33,7 @@ ROUTE_INPUTS = flow/global_route_setup.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
 .PHONY: all synth floorplan place cts grt route final ci ci-function ci-xcheck ci-flow \
-    check-floorplan check-floorplan-cases early timing-place congestion-place picture dr1 FORCE
+    check-floorplan check-floorplan-cases early ci-scan timing-place congestion-place picture dr1 FORCE
 all: ci-flow
 
 # content stamps
@@ -292,7 +292,15 @@ early: $(RESULTS)/3_place.odb
 	    --early $(RESULTS)/3_place.odb 2>&1 | tee build/signoff-early/place.log
 	$(call verdict,build/signoff-early/place.log)
 
-ci-flow: place check-floorplan check-floorplan-cases early
+ci-flow: place check-floorplan check-floorplan-cases early ci-scan
+
+# the chains are stitched at placement, so CI shifts them there
+PLACED_NETLIST = $(BUILD)/3_place.v
+$(PLACED_NETLIST): $(RESULTS)/3_place.odb
+	echo 'read_db $(RESULTS)/3_place.odb; write_verilog $@' | $(OPENROAD) > $(BUILD)/3_place_netlist.log
+
+ci-scan: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory scan-shift scan-shift-cases SCAN_NETLIST=$(PLACED_NETLIST)
 
 # continuous integration
 ci-function:
