@@ -228,6 +228,38 @@ lines covered                100% (729 of 729)
 branches covered             99.3% (292 of 294)
 ============================ ==============================================
 
+Scan shift
+----------
+
+``scripts/scan_shift.py`` checks the chains of a gate-level netlist in
+Icarus. It traces each chain from ``scan_in`` through the ``SI`` pins and
+the ``QN`` outputs of the scan flip-flops, across any buffer or inverter
+that repair put on a link, to ``scan_out``. A chain that stops, forks,
+meets a flip-flop twice or ends on another chain's ``scan_out`` fails, as
+does a scan flip-flop on no chain or a plain flip-flop left in the netlist.
+The bench ``tb/scan_shift_tb.sv`` then holds ``test_mode`` and ``scan_en``
+high, shifts 24 ones, 24 zeros and 48 random bits into every chain at
+100 MHz, and compares each ``scan_out`` four-state with the pattern,
+delayed by the traced length and inverted by the traced parity, after the
+unknown start state has been flushed out. Every scan flip-flop output has
+100 ps of delay in the simulation copy, because the clock tree has none
+there.
+
+CI runs the check on the placed netlist, whose chains are stitched at
+placement, and ``make signoff`` on the final one. Three edited netlists
+under ``tests/cases/scan`` must fail it: a link cut at the reset
+synchronizer, two ``scan_in`` ports swapped, and a clock gate whose test
+enable is tied low.
+
+Four-state reset check
+----------------------
+
+``scripts/xcheck.sh`` runs ``tb/xcheck_tb.sv`` in Icarus from an all-X
+start. After a reset of the specified minimum length, ``irq``,
+``noc_tvalid`` and ``isp_tready`` must be known. The patch
+``tests/faults/irq_without_reset.patch``, which removes the reset of the
+interrupt register, must make it fail.
+
 Not covered
 -----------
 
@@ -239,7 +271,8 @@ Not covered
   buffer, whose outcomes the specification does not settle.
 - Dropping of beats beyond 256 in a line is driven but has no effect at the
   ports that the tests could tell apart.
-- Test mode, scan shift and a reset in test mode (the scan ports stay at 0).
+- Scan capture and a reset in test mode. Scan shift is covered by the
+  scan shift check above, not by this testbench.
 - ``VREG_COUNT`` other than 16.
 - Beats taken in the first four cycles of a reset are allowed and treated as
   lost.
