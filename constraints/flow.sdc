@@ -8,5 +8,5 @@ set output_delay 555
 source constraints/ports.tcl
 
 # scan_en and test_mode change only between test phases, and every sign-off
-# mode holds them by case analysis, so the flow repairs no hold on their paths
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# mode holds them by case analysis, so the flow repairs none of their paths
+set_false_path -from [get_ports {scan_en test_mode}]

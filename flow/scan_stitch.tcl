@@ -38,6 +38,7 @@ set synchronizer [lsort -command {apply {{a b} {
 
 set flops [lsort -integer -index 2 $flops]
 set count [llength $flops]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set band [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
     set middle [expr {[llength $band] / 2}]
@@ -60,11 +61,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # scan_out leaves its tie cell for the chain's last flop
+    # scan_out leaves its tie cell for a port buffer after the chain's last flop
+    # Port buffering ran before stitching and passed over the tied output.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$port getNet]
     $port disconnect
-    $port connect $link
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out${chain}_buffer"]
+    set port_net [odb::dbNet_create $block "scan_out${chain}_net"]
+    [$buffer findITerm A] connect $link
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
         set tie [[lindex [$tie_net getITerms] 0] getInst]
         odb::dbNet_destroy $tie_net
