@@ -27,11 +27,9 @@ set_output_delay {*}$outside -max $output_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # reset
-set_input_delay {*}$outside -max $input_delay [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous to core_clk and enters through reset_sync (directly to
-# the reset registers in test mode), so it is bounded by one period of the
-# mode's clock.
-set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
+# the reset registers in test mode), so it has no input delay and is bounded
+# by one functional period in every mode.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to core_clk, being asynchronous to it
 set_false_path -hold -from [get_ports rst_n]
