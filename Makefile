@@ -191,6 +191,11 @@ views-cases:
 	    echo "tests/cases/views/empty.odb: failed as expected"; grep -m 1 ERROR $(VIEWS_CASES_DIR)/make.log; \
 	fi
 
+# picture of the routed block for the run records: M3, M4 and M7 of the GDS
+picture: $(RESULTS)/6_final.gds
+	klayout -zz -r scripts/layout_picture.py -rd design=$< -rd lefs= \
+	    -rd layers='30/0 40/0 70/0' -rd picture=build/final.png -rd width=1320 -rd height=360
+
 # checks of the placed design
 check-floorplan: $(RESULTS)/3_place.odb
 	CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
@@ -366,3 +371,21 @@ signoff:
 dr1:
 	-DR1_STORE=turned $(OPENROAD) flow/dr1_trial.tcl
 	DR1_STORE=upright $(OPENROAD) flow/dr1_trial.tcl
+
+# post-route repair of the routed database, a stage of its own outside final
+ECO_INPUT ?= $(RESULTS)/5_route.odb
+ECO_SDC ?= $(basename $(ECO_INPUT)).sdc
+ECO_OUTPUT ?= $(RESULTS)/5_4_eco.odb
+ECO_THREADS ?= 4
+eco_fill_cells = $(shell MAKEFLAGS= $(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: *//p')
+
+.PHONY: eco
+eco:
+	@test -s $(ECO_INPUT) -a -s $(ECO_SDC) || { echo "eco: $(ECO_INPUT) or $(ECO_SDC) is missing"; exit 1; }
+	@echo "eco: $(ECO_INPUT) to $(ECO_OUTPUT), log in $(basename $(ECO_OUTPUT)).log"
+	@ECO_INPUT=$(ECO_INPUT) ECO_SDC=$(ECO_SDC) ECO_OUTPUT=$(ECO_OUTPUT) FLOW_HOME=$(FLOW_HOME) \
+	    ECO_SLOW_LIBS='$(call corner_libs,SLOW)' ECO_FAST_LIBS='$(call corner_libs,FAST)' \
+	    ECO_DONT_USE='$(DONT_USE)' ECO_FILL_CELLS='$(eco_fill_cells)' \
+	    openroad -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl > $(basename $(ECO_OUTPUT)).log 2>&1 \
+	    || { tail -n 20 $(basename $(ECO_OUTPUT)).log; exit 1; }
+	@grep '^eco ' $(basename $(ECO_OUTPUT)).log

@@ -113,26 +113,26 @@ Registers
 
 All registers reset to 0. Bits not listed are ignored on write.
 
-======= ============== ==========================================================
-Address Register       Fields
-======= ============== ==========================================================
-0x00    ``START``      write only: bits 7 to 0 are the first bundle address; a
-                       write starts the sequencer there
-0x01    ``MAC_CFG``    bits 3 to 0: narrowing shift ``s``; bit 4: signed
-                       saturation
-0x02    ``TILE_CFG``   bits 1 to 0: tile width code ``w`` (tile width
-                       ``16 << w`` pixels; 3 is taken as 2); bits 6 to 4: tile
-                       height code ``h`` (tile height ``1 << h`` lines; 7 is
-                       taken as 6)
-0x03    ``FRAME_LINES`` bits 11 to 0: frame height in lines; 0 means 4,096
-0x04    ``BUF_BASE0``  bits 8 to 0: first scratchpad line of tile buffer 0
-0x05    ``BUF_BASE1``  bits 8 to 0: first scratchpad line of tile buffer 1
-0x06    ``IRQ_ENABLE`` bits 2 to 0: interrupt enables, as ``IRQ_STATUS``
-0x40 +  ``TILE_ENTRY`` entry ``e`` (0 to 63) of the tile table: bits 7 to 0
-``e``                  tile column; bits 16 to 8 line offset inside the tile
-                       buffer; bit 31 valid
-0x80    ``IRQ_CLEAR``  write only: each 1 clears that bit of ``IRQ_STATUS``
-======= ============== ==========================================================
+======= ================ ==========================================================
+Address Register         Fields
+======= ================ ==========================================================
+0x00    ``START``        write only: bits 7 to 0 are the first bundle address; a
+                         write starts the sequencer there
+0x01    ``MAC_CFG``      bits 3 to 0: narrowing shift ``s``; bit 4: signed
+                         saturation
+0x02    ``TILE_CFG``     bits 1 to 0: tile width code ``w`` (tile width
+                         ``16 << w`` pixels; 3 is taken as 2); bits 6 to 4: tile
+                         height code ``h`` (tile height ``1 << h`` lines; 7 is
+                         taken as 6)
+0x03    ``FRAME_LINES``  bits 11 to 0: frame height in lines; 0 means 4,096
+0x04    ``BUF_BASE0``    bits 8 to 0: first scratchpad line of tile buffer 0
+0x05    ``BUF_BASE1``    bits 8 to 0: first scratchpad line of tile buffer 1
+0x06    ``IRQ_ENABLE``   bits 2 to 0: interrupt enables, as ``IRQ_STATUS``
+0x40 +  ``TILE_ENTRY``   entry ``e`` (0 to 63) of the tile table: bits 7 to 0
+``e``                    tile column; bits 16 to 8 line offset inside the tile
+                         buffer; bit 31 valid
+0x80    ``IRQ_CLEAR``    write only: each 1 clears that bit of ``IRQ_STATUS``
+======= ================ ==========================================================
 
 ``IRQ_STATUS`` is internal and has three bits:
 
@@ -301,17 +301,17 @@ Every lane ``i`` has a 24-bit signed accumulator ``acc``. The product is
 ``p * c``, with ``p`` byte ``i`` of ``mac_src`` taken as unsigned and ``c``
 = ``mac_coef`` taken as signed, the same in every lane.
 
-========== ========= =========================================================
-``mac_op`` Operation Action in each lane
-========== ========= =========================================================
+========== =========== =========================================================
+``mac_op`` Operation   Action in each lane
+========== =========== =========================================================
 0          ``NOP``
-1          ``MAC``   ``acc = acc + p * c``
-2          ``MUL``   ``acc = p * c``
-3          ``NMUL``  writes ``narrow(acc)`` to ``mac_dst``, then
-                     ``acc = p * c``
-4          ``NARROW`` writes ``narrow(acc)`` to ``mac_dst``, then ``acc = 0``
+1          ``MAC``     ``acc = acc + p * c``
+2          ``MUL``     ``acc = p * c``
+3          ``NMUL``    writes ``narrow(acc)`` to ``mac_dst``, then
+                       ``acc = p * c``
+4          ``NARROW``  writes ``narrow(acc)`` to ``mac_dst``, then ``acc = 0``
 5 to 7     ``NOP``
-========== ========= =========================================================
+========== =========== =========================================================
 
 The accumulator wraps modulo 2^24. ``narrow(acc)`` with shift ``s`` and
 signed flag ``g`` from ``MAC_CFG`` is computed as::

@@ -244,15 +244,16 @@ and the setup.
 The load path stages have these estimates at SS, against 1,076 ps after
 uncertainty:
 
-====== ======================================================================= ==========
-Stage  Path                                                                    Estimate
-====== ======================================================================= ==========
-BA     central register, 150 um to the farthest bank, macro setup (55 ps with  about 300
-       the derate)
-MEM    macro clock-to-data (240 ps with the derate), 150 um back, eight-way   about 550
-       bank select, setup
-ROT    MEM register, 24-byte rotate, 150 um to the farthest lane, setup        about 450
-====== ======================================================================= ==========
+====== =============================================================== ==========
+Stage  Path                                                            Estimate
+====== =============================================================== ==========
+BA     central register, 150 um to the farthest bank, macro setup      about 300
+       (55 ps with the derate)
+MEM    macro clock-to-data (240 ps with the derate), 150 um back,      about 550
+       eight-way bank select, setup
+ROT    MEM register, 24-byte rotate, 150 um to the farthest lane,      about 450
+       setup
+====== =============================================================== ==========
 
 Floorplan
 ---------
@@ -271,6 +272,30 @@ its pins face east, and the core is 84.24 um tall (312 rows). At 46% this
 gives a core about 326 um long, an aspect of about 3.87:1, which is the
 nearest to 4:1 that keeps 46%. The outline figures of the placed design are
 in ``runs/``.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit e2262ba. The first route and sign-off run
+(runs ``route-1`` and ``signoff-1``) missed setup by 61.6 ps and hold by
+9.3 ps, on paths whose causes lie in the routed clock tree and in the lack
+of repair after routing, so they called for no RTL change. The outline is
+fixed from the synthesized netlist of that RTL:
+
+======================================= ==============================
+Figure                                  Value
+======================================= ==============================
+synthesized area, cells and macros      12,662.7 um2 (macros 3,651.6)
+area at floorplan, with scan flip-flops 12,736.9 um2
+starting utilization                    46.1%
+core                                    328.32 x 84.24 um (3.90:1)
+die                                     330.48 x 87.48 um (3.78:1)
+die area                                28,910.4 um2
+placed utilization, routed (signoff-1)  52.0%
+======================================= ==============================
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 The data flow has three long broadcasts: bundle control from the program
 store to every lane, fill and store data to the eight banks, and load data
@@ -300,16 +325,16 @@ reaches the spine in its own stage (F2 to DS) from the store at the west end.
 Pins
 ~~~~
 
-====== ============================================================ =====
-Edge   Pins                                                         Count
-====== ============================================================ =====
-north  ``isp_tdata``, ``isp_tvalid``, ``isp_tready``, ``isp_tlast``, 133
+====== ================================================================== =====
+Edge   Pins                                                               Count
+====== ================================================================== =====
+north  ``isp_tdata``, ``isp_tvalid``, ``isp_tready``, ``isp_tlast``,      133
        ``isp_tuser``, centred over the spine
-south  ``noc_tdata``, ``noc_tvalid``, ``noc_tready``, ``noc_tlast``, 132
+south  ``noc_tdata``, ``noc_tvalid``, ``noc_tready``, ``noc_tlast``,      132
        ``noc_tuser``, centred under ``stream_out``
-west   ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,   37
+west   ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,       37
        ``scan_out``, ``irq``
-====== ============================================================ =====
+====== ================================================================== =====
 
 The 133 north pins over the 84 um spine are 0.63 um apart, which is about
 thirteen M5 tracks. The west pins lie along the program store and reach the

@@ -122,3 +122,23 @@ working tree, so their commit column is empty.
      -
      - 3,779 hold buffers
      -
+   * - `route-1 <route-1.rst>`_
+     - 87ecfff
+     - detailed route and GDS, 0 router violations
+     - -61.6
+     - -419.9
+     - -9.3
+     - 0
+     - 0
+     - 10,608
+     - 77,929
+   * - `signoff-1 <signoff-1.rst>`_
+     - 87ecfff
+     - full sign-off run, FAIL (slack, clocks, electrical)
+     - -61.6
+     - -419.9
+     - -9.3
+     - 0
+     - 0
+     - 10,608
+     - 77,929

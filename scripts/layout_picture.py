@@ -1,7 +1,8 @@
 import pya
 
 options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs.split()
+if lefs:
+    options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
@@ -14,6 +15,7 @@ layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current().dup()
     properties.visible = properties.source_name in shown or properties.name in shown or \
+        properties.source.split("@")[0] in shown or \
         any(properties.source.startswith(name + " ") for name in shown)
     view.set_layer_properties(layer, properties)
     layer.next()
