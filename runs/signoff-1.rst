@@ -73,6 +73,21 @@ and the shift mode the same hold paths.
   flip-flop of its chain. Stitching now puts a buffer at each
   ``scan_out`` (commit e90afe5).
 
+Timing after the constraint fix
+-------------------------------
+
+``signoff run --only slack,sdc,constrained,exceptions`` on the same database
+with the constraints of commit e488b37, in which ``rst_n`` has no input
+delay and a maximum delay of 1,111 ps in every mode (the locked limits
+allow no longer one), passed the shift mode's setup, and sdc, constrained
+and exceptions. The setup and hold misses of the functional and capture
+modes and the shift mode's hold miss stand as above. A first attempt that
+bounded ``rst_n`` by the mode's period failed the early run instead:
+
+.. code-block:: text
+
+   fail limits/shift: set_max_delay: 10 (at most 1.111)
+
 Own scripts
 -----------
 
