@@ -11,7 +11,7 @@ vdsp,hold_slack_ns,-0.009255
 vdsp,max_delays_ns,1.111
 vdsp,period_ns,1.111
 vdsp,power_mw,76.0374
-vdsp,setup_slack_ns,-3.53634
+vdsp,setup_slack_ns,-0.061596
 vdsp,synth_cells,70753
 vdsp,timed_endpoints,60238
 vdsp,wire_length_um,738722
