@@ -16,7 +16,11 @@ while {[llength $pending]} {
             set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
             lappend taps [list $net {*}[$inst getLocation] $arrival]
         } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-            lappend pending [[$inst findITerm Y] getNet]
+            # the tree builder's dummy loads are buffers with a floating output
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
         }
     }
 }
