@@ -142,3 +142,13 @@ working tree, so their commit column is empty.
      - 0
      - 10,608
      - 77,929
+   * - `eco-1 <eco-1.rst>`_
+     - 87ecfff
+     - repair round on the routed database, stopped in detailed route
+     - +0.3 estimated
+     -
+     - +5.0 estimated
+     -
+     -
+     -
+     -

@@ -1,0 +1,158 @@
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set stem [file rootname $output]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+proc timed {args} {
+    set start [clock seconds]
+    uplevel 1 $args
+    puts "eco: [lindex $args 0] [lrange $args 1 end] took [expr {[clock seconds] - $start}] s"
+}
+
+proc extract {spef} {
+    timed extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    timed write_spef $spef
+    foreach corner {slow fast} {
+        timed read_spef -corner $corner $spef
+    }
+}
+
+proc connections {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $pins
+}
+
+proc report_round {label} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "eco %s %s: worst setup %.1f ps, worst hold %.1f ps" $label $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    }
+    puts "eco $label: setup violations [sta::endpoint_violation_count max],\
+        hold violations [sta::endpoint_violation_count min],\
+        max slew violations [sta::max_slew_violation_count]"
+    report_checks -path_delay max -scenes slow -fields {slew cap fanout}
+    report_checks -path_delay min -scenes fast -fields {slew cap fanout}
+}
+
+# libraries and design
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+timed read_db $input
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+source [file join [file dirname [info script]] final_layers.tcl]
+set_dont_use $::env(ECO_DONT_USE)
+
+# timing of the routed input
+define_process_corner -ext_model_index 0 X
+extract ${stem}_input.spef
+report_round before
+
+# repair
+# The guides of the routed database give the incremental global router its
+# starting routes. Changed nets are estimated from those routes while every
+# other net keeps its extracted parasitics, so the SPEF is read again after
+# the estimate.
+set block [ord::get_db_block]
+timed remove_fillers
+timed global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    timed read_spef -corner $corner ${stem}_input.spef
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    set pins [connections $inst]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
+timed repair_design
+timed repair_timing -setup -setup_margin 0 -repair_tns 100
+timed repair_timing -hold -hold_margin 5
+report_round repaired
+
+# legalize
+# Only new and resized cells may move, so every other placed cell is locked
+# for the legalizer. New buffers join their lane groups first.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[[$inst getMaster] getName] eq [lindex [dict get $before $name] 0]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: [llength $locked] cells locked"
+source [file join [file dirname [info script]] lane_members.tcl]
+timed detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# reroute
+# A net is ripped up when any cell on it is new, resized, moved or
+# reconnected, which covers pin swaps as well as buffering.
+set changed_nets {}
+foreach inst [$block getInsts] {
+    set pins [connections $inst]
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets $net 1
+        }
+    }
+}
+set ripped 0
+set ripped_list [open ${stem}_ripped.txt w]
+foreach net [dict keys $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        puts $ripped_list [$net getName]
+        incr ripped
+    }
+}
+close $ripped_list
+puts "eco: [dict size $changed_nets] nets changed, $ripped routed nets ripped up"
+
+timed global_route -end_incremental
+write_db ${stem}_repaired.odb
+
+# detailed route
+# The router works through every window of the die in its first pass, not
+# only around the ripped nets, so this step costs at least as much as the
+# route stage. The repaired database is written first, so that the routing
+# can be taken up from it.
+timed detailed_route -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: [detailed_route_num_drvs] violations left by detailed_route"
+
+timed filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# timing of the result
+extract ${stem}.spef
+report_round after
+
+write_db $output
+write_sdc -no_timestamp ${stem}.sdc
