@@ -61,7 +61,9 @@ Open:
   skew reaches 264 ps at SS (run `route-1`). Setup misses by 61.6 ps on the
   stall broadcast to the clock-gate enables, hold by 9.3 ps at FF on scan
   links, 25 flip-flops see a clock slew of 234 ps, and 426 signal pins are
-  over Liberty's slew limit. No repair ran after detailed routing.
+  over Liberty's slew limit. No repair ran after detailed routing. A repair
+  round on the routed database (`make eco`, run `eco-1`) closes setup and
+  hold by estimate, but its detailed route did not finish.
 - The routed database predates the buffer that stitching now puts at each
   `scan_out` (sign-off's port buffer check). A `make signoff` from this
   commit rebuilds the layout with it.
