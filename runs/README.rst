@@ -152,3 +152,13 @@ working tree, so their commit column is empty.
      -
      -
      -
+   * - `grt-2 <grt-2.rst>`_
+     - e90afe5
+     - global route with the clock on M5 to M7, stopped with overflow
+     - +0.2 at the tree
+     -
+     - +9.1 at the tree
+     - not converged
+     -
+     -
+     -
