@@ -32,7 +32,7 @@ Global route
 ------------
 
 With the clock held to M5 to M7, global routing did not converge. After
-more than 94 extra iterations in 35 minutes it still reported overflow, and
+more than 94 extra iterations in about 30 minutes it still reported overflow, and
 it dropped the clock's non-default rule on lane register-file nets:
 
 .. code-block:: text
