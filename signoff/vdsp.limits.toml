@@ -64,3 +64,9 @@ min = 16.0
 [[goal]]
 figure = "bench_loads_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: die 330.48 x 87.48 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28900.0
+max = 28920.0
