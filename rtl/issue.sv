@@ -13,7 +13,7 @@ module issue #(
   output logic [4:0]                 bypass_alu,
   output logic [4:0]                 bypass_load,
   output logic [4:0]                 bypass_mac,
-  output logic [VREG_COUNT-1:0]      write_enable,
+  output logic [VREG_COUNT-1:0]      write_request,
   output logic [VREG_COUNT-1:0]      write_select_alu,
   output logic [VREG_COUNT-1:0]      write_select_load,
   output logic [VREG_COUNT-1:0]      write_select_mac,
@@ -34,6 +34,7 @@ module issue #(
   output logic [8:0]                 ls_inc,
   input  logic                       conflict_stall_next,
   output logic                       stall,
+  output logic                       stall_request,
   output logic                       stall_hold_writes,
   input  logic [1:0]                 rows_finished,
   output logic                       tile_take,
@@ -324,7 +325,8 @@ module issue #(
   assign write_select_alu = alu_write_onehot;
   assign write_select_load = load_write_onehot;
   assign write_select_mac = mac_write_onehot;
-  assign write_enable = stall ? '0 : alu_write_onehot | load_write_onehot | mac_write_onehot;
+  // Each lane masks the request with its own copy of the stall.
+  assign write_request = alu_write_onehot | load_write_onehot | mac_write_onehot;
 
   // narrowing shift, static while a program runs
   always_comb begin
@@ -348,14 +350,16 @@ module issue #(
   assign next_bank_wait = stall ? bank_wait : address_wait;
   assign wait_stall_next = next_bank_wait && (rows_finished == 2'd0 || (rows_finished == 2'd1 && tile_take));
 
+  // The next stall, reset included, for the copy that each lane keeps.
+  assign stall_request = !rst && (conflict_stall_next || wait_stall_next || fifo_stall_next);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      stall <= 1'b0;
       stall_hold_writes <= 1'b0;
     end else begin
-      stall <= conflict_stall_next || wait_stall_next || fifo_stall_next;
       stall_hold_writes <= wait_stall_next || fifo_stall_next;
     end
+    stall <= stall_request;
   end
 
   // stream side

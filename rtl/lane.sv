@@ -4,12 +4,12 @@ module lane #(
 ) (
   input  logic                       clk,
   input  logic                       scan_en,
-  input  logic                       stall,
+  input  logic                       stall_request,
   input  logic [4:0][VREG_COUNT-1:0] read_select,
   input  logic [4:0]                 bypass_alu,
   input  logic [4:0]                 bypass_load,
   input  logic [4:0]                 bypass_mac,
-  input  logic [VREG_COUNT-1:0]      write_enable,
+  input  logic [VREG_COUNT-1:0]      write_request,
   input  logic [VREG_COUNT-1:0]      write_select_alu,
   input  logic [VREG_COUNT-1:0]      write_select_load,
   input  logic [VREG_COUNT-1:0]      write_select_mac,
@@ -37,7 +37,8 @@ module lane #(
   output logic                       pair_borrow,
   output logic                       pair_reverse_borrow,
   output logic [7:0]                 pair_operand,
-  output logic [3:0]                 pair_amount
+  output logic [3:0]                 pair_amount,
+  output logic                       stall_copy
 );
 
   localparam int MAC_SOURCE = 0;
@@ -46,16 +47,29 @@ module lane #(
   localparam int STORE_DATA = 3;
   localparam int INDEX = 4;
 
-  logic            stage_clk;
-  logic [4:0][7:0] read_data;
-  logic [7:0]      alu_result;
-  logic [7:0]      mac_result;
-  logic [7:0]      load_result;
-  logic [7:0]      operand_a;
-  logic [7:0]      operand_b;
-  logic [3:0]      operation;
-  logic            wide;
-  logic [7:0]      lane_immediate;
+  logic                  stall;
+  logic [VREG_COUNT-1:0] write_enable;
+  logic                  stage_clk;
+  logic [4:0][7:0]       read_data;
+  logic [7:0]            alu_result;
+  logic [7:0]            mac_result;
+  logic [7:0]            load_result;
+  logic [7:0]            operand_a;
+  logic [7:0]            operand_b;
+  logic [3:0]            operation;
+  logic                  wide;
+  logic [7:0]            lane_immediate;
+
+  // The lane's own copy of the stall register of issue, kept so that it sits
+  // in the lane's column by the clock-gate enables that it drives, instead of
+  // one register in the spine driving every lane across the core.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stall <= stall_request;
+  end
+
+  assign write_enable = stall ? '0 : write_request;
+  assign stall_copy = stall;
 
   clock_gate u_stage_gate (
     .clk         (clk),

@@ -76,6 +76,8 @@ module vdsp #(
   logic         fetch_valid;
   logic         running;
   logic         stall;
+  logic         stall_request;
+  logic [15:0]  lane_stall;
   logic         stall_hold_writes;
 
   seq u_seq (
@@ -113,7 +115,7 @@ module vdsp #(
   logic [4:0]            bypass_alu;
   logic [4:0]            bypass_load;
   logic [4:0]            bypass_mac;
-  logic [VREG_COUNT-1:0] write_enable;
+  logic [VREG_COUNT-1:0] write_request;
   logic [VREG_COUNT-1:0] write_select_alu;
   logic [VREG_COUNT-1:0] write_select_load;
   logic [VREG_COUNT-1:0] write_select_mac;
@@ -159,7 +161,7 @@ module vdsp #(
     .bypass_alu          (bypass_alu),
     .bypass_load         (bypass_load),
     .bypass_mac          (bypass_mac),
-    .write_enable        (write_enable),
+    .write_request       (write_request),
     .write_select_alu    (write_select_alu),
     .write_select_load   (write_select_load),
     .write_select_mac    (write_select_mac),
@@ -180,6 +182,7 @@ module vdsp #(
     .ls_inc              (ls_inc),
     .conflict_stall_next (conflict_stall_next),
     .stall               (stall),
+    .stall_request       (stall_request),
     .stall_hold_writes   (stall_hold_writes),
     .rows_finished       (rows_finished),
     .tile_take           (tile_take),
@@ -213,12 +216,12 @@ module vdsp #(
     ) u_lane (
       .clk                    (clk),
       .scan_en                (scan_en),
-      .stall                  (stall),
+      .stall_request          (stall_request),
       .read_select            (read_select),
       .bypass_alu             (bypass_alu),
       .bypass_load            (bypass_load),
       .bypass_mac             (bypass_mac),
-      .write_enable           (write_enable),
+      .write_request          (write_request),
       .write_select_alu       (write_select_alu),
       .write_select_load      (write_select_load),
       .write_select_mac       (write_select_mac),
@@ -246,8 +249,17 @@ module vdsp #(
       .pair_borrow            (pair_borrow[index]),
       .pair_reverse_borrow    (pair_reverse_borrow[index]),
       .pair_operand           (pair_operand[index]),
-      .pair_amount            (pair_amount[index])
+      .pair_amount            (pair_amount[index]),
+      .stall_copy             (lane_stall[index])
     );
+  end
+
+  // Every lane's copy of the stall register loads the same next stall as the
+  // register in issue, so all of them agree from the first rising edge on.
+  // They are compared at the falling edge, half a cycle after they load.
+  always @(negedge clk) begin
+    assert (lane_stall == {16{stall}})
+      else $error("vdsp: a lane's copy of the stall differs from the stall of issue");
   end
 
   // load-store unit and scratchpad banks
