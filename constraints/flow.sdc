@@ -7,6 +7,12 @@ set input_delay 445
 set output_delay 555
 source constraints/ports.tcl
 
-# scan_en and test_mode change only between test phases, and every sign-off
-# mode holds them by case analysis, so the flow repairs none of their paths
-set_false_path -from [get_ports {scan_en test_mode}]
+# test_mode changes only between test phases, and every sign-off mode holds
+# it by case analysis, so the flow repairs none of its paths
+set_false_path -from [get_ports test_mode]
+
+# scan_en is timed in the shift mode alone, at the 10 ns shift clock with
+# 6 ns left after its input delay. Setup at the functional period would only
+# make repair upsize its tree, while hold does not depend on the period and
+# is repaired here.
+set_false_path -setup -from [get_ports scan_en]
