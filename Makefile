@@ -27,9 +27,9 @@ SDC = constraints/flow.sdc constraints/clock.tcl constraints/ports.tcl
 YOSYS_INPUTS = design.json $(RTL) flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/lane_regions.tcl \
     flow/lane_members.tcl flow/pdn.tcl flow/pins.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl
-CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl
-ROUTE_INPUTS = flow/global_route_setup.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl flow/tie_fanout.tcl
+CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/clock_tree_balance.tcl
+ROUTE_INPUTS = flow/global_route_setup.tcl flow/global_route_finish.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
 .PHONY: all synth floorplan place cts grt route final ci ci-function ci-xcheck ci-flow \
@@ -307,6 +307,9 @@ $(PLACED_NETLIST): $(RESULTS)/3_place.odb
 ci-scan: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift scan-shift-cases SCAN_NETLIST=$(PLACED_NETLIST)
 
+# checks kept in make/
+include $(wildcard make/*.mk)
+
 # continuous integration
 ci-function:
 	@mkdir -p build/signoff-ci
@@ -317,16 +320,30 @@ ci-function:
 ci-xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
 
+# The function checks and the flow to placement run side by side, each
+# with its own share of the cores, and their logs are printed in turn.
 CI_STEPS = ci-function ci-xcheck ci-flow
+CI_THREADS_ci-function = 6
+CI_THREADS_ci-xcheck = 1
+CI_THREADS_ci-flow = $(THREADS)
+CI_LOGS = build/ci
 ci:
-	@passed=0; \
+	@mkdir -p $(CI_LOGS)
+	@$(foreach step,$(CI_STEPS),{ $(MAKE) --no-print-directory $(step) THREADS=$(CI_THREADS_$(step)) \
+	    > $(CI_LOGS)/$(step).log 2>&1; echo $$? > $(CI_LOGS)/$(step).status; } & ) \
+	wait; \
+	passed=0; failed=""; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
+	    echo "== $$step"; cat $(CI_LOGS)/$$step.log; \
+	    if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then \
 	        passed=$$((passed + 1)); \
 	    else \
-	        echo "ci: $$passed passed, 1 failed"; exit 1; \
+	        failed="$$failed $$step"; \
 	    fi; \
 	done; \
+	if [ -n "$$failed" ]; then \
+	    echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed:$$failed"; exit 1; \
+	fi; \
 	echo "ci: $$passed passed, 0 failed"
 
 # full sign-off

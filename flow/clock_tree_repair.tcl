@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_tree_balance.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

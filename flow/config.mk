@@ -45,6 +45,7 @@ export SPINE_WIDTH = 64.8
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/tie_fanout.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lane_members.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supply_connect.tcl
 export PLACE_DENSITY = 0.60

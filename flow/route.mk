@@ -13,9 +13,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Slew and capacitance are repaired with margin, because nets grow longer
+# from placement to global route and again in detailed routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/supply_connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_finish.tcl
 
 # detailed route and fill
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/supply_connect.tcl
