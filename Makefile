@@ -30,9 +30,10 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl flow/tie_fanout.tcl
 CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/clock_tree_balance.tcl
 ROUTE_INPUTS = flow/global_route_setup.tcl flow/global_route_finish.tcl
+ECO_INPUTS = flow/eco.tcl flow/final_layers.tcl flow/lane_members.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts grt route final ci ci-function ci-xcheck ci-flow \
+.PHONY: all synth floorplan place cts grt routed route final ci ci-function ci-xcheck ci-flow \
     check-floorplan check-floorplan-cases early ci-scan timing-place congestion-place picture dr1 FORCE
 all: ci-flow
 
@@ -63,8 +64,11 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,$(STAMPS)/cts.hash $(ROUTE_INPUTS))
 
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
-	$(call stamp,$(STAMPS)/route.hash $(FINAL_INPUTS))
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call stamp,$(STAMPS)/route.hash $(ECO_INPUTS))
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
+	$(call stamp,$(STAMPS)/eco.hash $(FINAL_INPUTS))
 
 # stages
 synth: $(RESULTS)/1_synth.odb
@@ -93,9 +97,16 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
 
+routed: $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell
+
+# The repair round on the routed database gives the database that the
+# finish stage reads, in place of the flow's copy of the filled one.
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
+	$(MAKE) --no-print-directory eco ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_SDC=$(RESULTS)/5_1_grt.sdc \
+	    ECO_OUTPUT=$@ ECO_THREADS=$(THREADS)
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
@@ -389,9 +400,9 @@ dr1:
 	-DR1_STORE=turned $(OPENROAD) flow/dr1_trial.tcl
 	DR1_STORE=upright $(OPENROAD) flow/dr1_trial.tcl
 
-# post-route repair of the routed database, a stage of its own outside final
-ECO_INPUT ?= $(RESULTS)/5_route.odb
-ECO_SDC ?= $(basename $(ECO_INPUT)).sdc
+# repair round on a routed database
+ECO_INPUT ?= $(RESULTS)/5_3_fillcell.odb
+ECO_SDC ?= $(RESULTS)/5_1_grt.sdc
 ECO_OUTPUT ?= $(RESULTS)/5_4_eco.odb
 ECO_THREADS ?= 4
 eco_fill_cells = $(shell MAKEFLAGS= $(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: *//p')

@@ -63,6 +63,25 @@ define_process_corner -ext_model_index 0 X
 extract ${stem}_input.spef
 report_round before
 
+# flavour swaps
+# A cell swapped between threshold flavours keeps its footprint and pins, so
+# setup is first repaired by swaps alone, which need no new routing.
+proc violations {} {
+    return [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
+        + [sta::max_slew_violation_count]}]
+}
+
+if {[sta::endpoint_violation_count max]} {
+    timed repair_timing -setup -setup_margin 0 -sequence vt_swap
+    report_round swapped
+}
+if {![violations]} {
+    puts "eco: no violations left without new cells, so nothing is rerouted"
+    write_db $output
+    write_sdc -no_timestamp ${stem}.sdc
+    exit 0
+}
+
 # repair
 # The guides of the routed database give the incremental global router its
 # starting routes. Changed nets are estimated from those routes while every
