@@ -67,8 +67,7 @@ if {$corner ne ""} {
 
     if {$spef eq ""} {
         source $platform/setRC.tcl
-        # the clock tree step estimates clock wires on M5
-        set_wire_rc -clock -layer M5
+        # the platform's clock wire estimate, as the clock tree step uses it
         estimate_parasitics -placement
         set parasitics "estimated parasitics"
     } elseif {[file exists $spef]} {
