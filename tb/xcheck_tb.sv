@@ -52,11 +52,19 @@ module xcheck_tb;
 
   // a beat of random pixels after reset, with known flags
   task automatic offer(input logic [1:0] user, input logic last);
+    int waited = 0;
     isp_tdata <= {$urandom, $urandom, $urandom, $urandom};
     isp_tuser <= user;
     isp_tlast <= last;
     isp_tvalid <= 1'b1;
-    do @(posedge clk); while (isp_tready !== 1'b1);
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (isp_tready !== 1'b1 && waited < 100);
+    if (isp_tready !== 1'b1) begin
+      errors = errors + 1;
+      $display("cycle %0d: beat not taken within 100 cycles, isp_tready %b", cycle, isp_tready);
+    end
     isp_tvalid <= 1'b0;
     isp_tdata <= 'x;
     isp_tuser <= 'x;
