@@ -1,6 +1,5 @@
 # The program store stands upright at the west end, so the core is as tall as
-# the smallest multiple of 2.16 um that holds it, and as wide as 46%
-# utilization of the synthesized cells and macros needs. At 2.16 um rows and
+# the smallest multiple of 2.16 um that holds it. At 2.16 um rows and
 # M4 tracks meet, so with the core's bottom and top on that grid the store and
 # the banks flush with the north edge have every pin on an M4 track. The
 # south margin is 2.16 um for that reason, the others 1.08 um.
@@ -19,12 +18,14 @@ if {$store_height == 0.0} {
     error "the netlist has no fakeram_256x128"
 }
 
-set utilization 0.46
 set grid 2.16
 set margin 1.08
 set core_bottom 2.16
 set core_height [expr {ceil($store_height / $grid) * $grid}]
-set core_width [expr {round($design_area / $utilization / $core_height / 1.08) * 1.08}]
+# The width was fixed at RTL freeze, when 46% utilization of the synthesized
+# area gave 304 steps of 1.08 um. Later netlist changes leave it there, so the
+# outline that chip integration plans with stays as it is.
+set core_width [expr {304 * 1.08}]
 
 odb::dbDoubleProperty_create $block synthesized_area $design_area
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $core_bottom \

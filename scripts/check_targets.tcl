@@ -70,7 +70,11 @@ if {$corner ne ""} {
         # the platform's clock wire estimate, as the clock tree step uses it
         estimate_parasitics -placement
         set parasitics "estimated parasitics"
-    } elseif {[file exists $spef]} {
+    } elseif {[file exists $spef] || [file exists [file rootname $spef]_$corner.spef]} {
+        # global routing writes one estimate a corner
+        if {![file exists $spef]} {
+            set spef [file rootname $spef]_$corner.spef
+        }
         read_spef $spef
         set parasitics "parasitics from [file tail $spef]"
 
