@@ -33,7 +33,7 @@ ROUTE_INPUTS = flow/global_route_setup.tcl flow/global_route_finish.tcl
 ECO_INPUTS = flow/eco.tcl flow/final_layers.tcl flow/lane_members.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts grt routed route final ci ci-function ci-xcheck ci-flow \
+.PHONY: all synth floorplan place cts grt routed route final ci ci-function ci-xcheck ci-bench ci-flow \
     check-floorplan check-floorplan-cases early ci-scan timing-place congestion-place picture dr1 FORCE
 all: ci-flow
 
@@ -331,11 +331,16 @@ ci-function:
 ci-xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
 
+# register-file sizes 12 and 24, and random power-up states
+ci-bench:
+	$(MAKE) --no-print-directory bench-vreg bench-random-start BENCH_THREADS=$(THREADS)
+
 # The function checks and the flow to placement run side by side, each
 # with its own share of the cores, and their logs are printed in turn.
-CI_STEPS = ci-function ci-xcheck ci-flow
+CI_STEPS = ci-function ci-xcheck ci-bench ci-flow
 CI_THREADS_ci-function = 6
 CI_THREADS_ci-xcheck = 1
+CI_THREADS_ci-bench = 2
 CI_THREADS_ci-flow = $(THREADS)
 CI_LOGS = build/ci
 ci:

@@ -65,6 +65,8 @@ distance                  compares the cycles between two received beats
 figure                    prints a throughput figure over two received beats
 random                    offers random beats for the given cycles, then
                           resets the core while they continue
+irq rise                  waits for ``irq`` to rise and for a given beat,
+                          then compares the cycles between the two
 end                       waits for the last beat, then 64 more cycles
 ========================= ====================================================
 
@@ -84,6 +86,8 @@ Checks
 - ``irq`` is compared with the model at quiet points, after all expected
   beats have arrived and the core has had 40 idle cycles. The output FIFO
   checks compare it while ``noc_tready`` is held low.
+- The cycle in which ``irq`` rises is compared with the beat of a ``SEND``,
+  as described under Interrupt timing.
 - ``scan_out`` is not checked, because the stitched chains drive it from
   their last flip-flop and the specification leaves it undefined in
   operation.
@@ -103,12 +107,18 @@ Cycles                        Check
 ``L + 1`` to ``L + 8``        ``isp_tready`` high in at least one cycle
 from 4 on                     the next beat is offered, so it is taken in the
                               first cycle in which ``isp_tready`` is high
+from 4 on                     ``noc_tready`` follows the run's mode, so a beat
+                              left over from before the reset would be taken
+                              and fail the run
 ============================= ===============================================
+
+Every reset in the runs is 4 cycles long, the specification's minimum
+(Snowdrift-VDSP interface, section Reset), except one of 12 cycles.
 
 Runs
 ----
 
-Eleven runs take about 0.6 s together on the RTL in Verilator.
+Eleven runs take about 1.0 s together on the RTL in Verilator.
 
 ================================ ==========================================================
 Run                              Contents
@@ -128,7 +138,9 @@ Run                              Contents
                                  ``t`` and ``t + 1`` for an ALU result; write priorities
                                  (ALU over load over narrowed MAC, load over MAC in one
                                  bundle); registers 16 to 31 read 0 and are not written;
-                                 address registers seen by the next bundle
+                                 address registers seen by the next bundle; every register
+                                 number written by the ALU and sent, and loads and narrowed
+                                 results into registers 11, 12, 15, 16, 23 and 24
 ``+test=gather_stall``           gathers and scatters with one to eight elements in one
                                  bank and with two elements on one word, each timed as the
                                  delay it adds between two ``SEND`` bundles; scatter results
@@ -158,8 +170,14 @@ Run                              Contents
                                  fill must take; all stored data read back; the second
                                  review's load of the last vector, ``RELEASE`` and ``WAIT``
                                  with both buffers held and the next row held at
-                                 ``isp_tready``; a stray ``RELEASE`` (``RELEASE_ERROR``,
-                                 ``irq``, clear)
+                                 ``isp_tready``; two-, four- and eight-way conflicting
+                                 gathers in the bundle of a stalling ``WAIT``, right
+                                 before it and right after it, and a four-way one in,
+                                 right before and right after a ``SEND`` stalled by a
+                                 full output FIFO, each read at ``t + 4`` and ``t + 5``;
+                                 a stray ``RELEASE`` (``RELEASE_ERROR``, ``irq``, clear);
+                                 the cycle in which ``irq`` rises for three stray
+                                 ``RELEASE`` bundles, one behind a four-way gather
 ``+test=config_frames``          DR-6: settings, a lookup table and a program sent between
                                  frames while the first program still holds rows, and a
                                  tile-table write that passes at once; a header that ends an
@@ -174,7 +192,11 @@ Run                              Contents
                                  tile height code 7 with a stray ``RELEASE`` and a program
                                  slow enough that a third credit would overwrite a held
                                  buffer; tile columns 80 and 127 at width 32 in 258-beat
-                                 lines; width code 3; tile height 8; ``FRAME_END``
+                                 lines; width code 3; tile height 8; ``FRAME_END``;
+                                 tile-table writes inside a line (an offset changed
+                                 between the two beats of a tile, a column ahead of the
+                                 pointer, an entry made valid at the pointer, the entry
+                                 at the pointer made invalid inside a tile)
 ``+test=stream_random +seed=1``  DR-8: bursts of ``SEND`` bundles with ``noc_tready`` high
 ``+test=stream_random +seed=2``  in 50%, 12% and 85% of cycles and ISP beats offered in
                                  60%, 95% and 30%; the output register and FIFO take five
@@ -190,8 +212,98 @@ Run                              Contents
                                  at its header; a reset right after a tile-table write,
                                  after which a frame is dropped whole, so a ``WAIT`` is met
                                  only by the next frame, sent after the table is written
-                                 again; all other resets at 4 cycles
+                                 again; a reset alone in idle with ``irq`` high; a reset
+                                 in each cycle of a 13-beat register write and of a
+                                 13-beat program load, with the payload offered through
+                                 it; a reset while the output holds a beat with
+                                 ``noc_tready`` low and the FIFO full
 ================================ ==========================================================
+
+Reset and corner cases
+----------------------
+
+The reset cases below are run at the minimum length of 4 cycles unless a
+length is given. The second table lists the directed cases of the stall,
+fill, interrupt and register-file logic that the run contents above do not
+make plain.
+
+======================================= ================================================
+Reset case                              Run and stimulus
+======================================= ================================================
+alone in idle                           ``reset``: after a halted program, with ``irq``
+                                        high, and a complete program load offered as
+                                        ``isp_tready`` rises
+from a random start state               ``reset``: 300 cycles of random ISP beats, then
+                                        a reset while they continue; every run of
+                                        ``make bench-random-start`` and ``make
+                                        bench-vreg`` from random power-up contents
+in mid-traffic, a tile                  ``reset``: in the middle of a frame, with pixel
+                                        beats offered through the reset while a program
+                                        sends with ``noc_tready`` high in 60% of cycles
+in mid-traffic, a configuration packet  ``reset``: in each cycle of a register write of
+                                        12 payload beats, the payload offered through
+                                        the reset; while a register write waits at its
+                                        header
+in mid-traffic, a program load          ``reset``: in each cycle of a program load of 12
+                                        payload beats, the payload offered through the
+                                        reset
+in mid-traffic, a held NoC result       ``reset``: ``noc_tready`` low, the output
+                                        register and FIFO full and the program stalled
+in each cycle of a packet               ``reset``: 14 resets over each of the two packets
+                                        above, from the cycle after the header to past
+                                        the last beat; resets after each beat of a
+                                        program load, a register write and a scratchpad
+                                        load with the stream idle
+an access in the first cycle after it   every reset: the next ISP beat is offered from
+                                        cycle 4, and ``noc_tready`` follows the run's
+                                        mode, see Checks
+longer than the minimum                 ``reset``: 12 cycles, then a complete packet
+                                        offered as ``isp_tready`` rises
+======================================= ================================================
+
+======================================= ================================================
+Case                                    Run and stimulus
+======================================= ================================================
+a ``WAIT`` stall and a conflicting      ``fill_hazards``: two-, four- and eight-way
+gather in one bundle                    gathers in, right before and right after a
+                                        stalling ``WAIT``, read at ``t + 4`` and ``t + 5``
+a full-FIFO stall and a conflicting     ``fill_hazards``: a four-way gather in, right
+gather in one bundle                    before and right after a ``SEND`` stalled with
+                                        ``noc_tready`` low, read at ``t + 4`` and
+                                        ``t + 5``
+a tile-table write inside a line        ``tile_frames``: four control packets between the
+                                        beats of two lines, every line of both buffers
+                                        read back
+the cycle in which ``irq`` rises        ``fill_hazards``, see Interrupt timing
+``VREG_COUNT`` 12 and 24                ``make bench-vreg``, see Register-file sizes
+======================================= ================================================
+
+Each of these stall cases meets the per-lane copies of the stall register
+with two stall causes at once or back to back. The assertion in ``vdsp``
+that every copy agrees with the stall of ``issue`` is active in every run.
+
+Register-file sizes
+-------------------
+
+The sign-off bench instantiates ``vdsp`` as built, with 16 vector registers.
+``make bench-vreg`` builds the same bench in Verilator around
+``tb/vdsp_vreg.sv``, which sets ``VREG_COUNT`` to 12 and then to 24, the ends
+of the accepted range. On each size it runs every case but ``tile_frames``,
+whose fill does not depend on the count. The generator writes these cases
+with the model set to the same count (``vreg12_*`` and ``vreg24_*``), so a
+register at or above the count reads 0 and is not written. The
+``register_bound`` case, also part of ``load_use``, writes every register
+number and sends it back, and loads and narrows into the registers on each
+side of 12, 16 and 24.
+
+``make bench-random-start`` runs the eleven sign-off runs on the design as
+built from three random start states. Every run of both targets starts from
+random contents of every flip-flop and memory (``+verilator+rand+reset+2``).
+A run passes on a last line of ``BENCH PASS`` with no failure or error before
+it. Each target also runs a case that must fail: ``vreg12_bad_bound`` holds
+the beats of a 16-entry file and must fail on 12 entries, and
+``vreg12_register_bound`` must fail on the design as built. Builds and logs
+go to ``BENCH_BUILD`` (``build/bench`` by default).
 
 Workload figures
 ----------------
@@ -212,10 +324,30 @@ The gather and scatter cycle counts are measured the same way, as the
 distance between two ``SEND`` bundles eight bundles before and eight after
 the access, compared with 16 plus the conflict cycles.
 
+Interrupt timing
+----------------
+
+The specification sets ``irq`` one cycle after its status bit and the action
+of a ``RELEASE`` two cycles after its issue, but gives neither a cycle at the
+ports, and it gives no latency from a ``SEND`` to its beat. The bench
+therefore times the rise of ``irq`` against the beat of a ``SEND``. With
+``noc_tready`` high and the FIFO empty, ``irq`` rises 2 cycles after the beat
+of a ``SEND`` in the bundle of a ``RELEASE`` with no buffer held. This figure
+was measured on the RTL and is set in the generator (``IRQ_AFTER_SEND``).
+Every other distance follows from the model's issue cycles, conflict stalls
+included. The runs place the ``RELEASE`` in the bundle of the ``SEND``, three
+bundles after it, and two bundles after it behind a four-way gather. A change
+of one cycle in the interrupt path, or a ``RELEASE`` that acts before a
+conflict stall ahead of it has ended, fails the run. Whether the figure
+itself is the one that the specification intends cannot be decided at the
+ports.
+
 Results
 -------
 
-On the RTL at the time of writing, with the 1.111 ns clock:
+On the RTL with the 1.111 ns clock, from
+``signoff --only design,bench,coverage,mutants`` and
+``make bench-vreg bench-random-start`` on the working tree of 2026-12-24:
 
 ============================ ==============================================
 Check                        Result
@@ -224,9 +356,16 @@ Check                        Result
 ``loads_per_cycle``          1.0000 over 3,024 cycles (3,024 loads)
 runs passing                 11 of 11
 mutants caught               30 of 30, and 20 of 20 in control logic
-lines covered                100% (729 of 729)
+lines covered                100% (730 of 730)
 branches covered             99.3% (292 of 294)
+``make bench-vreg``          11 of 11 runs at 12 and 11 of 11 at 24;
+                             ``vreg12_bad_bound`` fails as it must
+``make bench-random-start``  33 of 33 runs; ``vreg12_register_bound``
+                             fails as it must
 ============================ ==============================================
+
+The two branches not taken are the test-mode arm of the reset synchronizer
+and the pointer past entry 63 of the tile table.
 
 Scan shift
 ----------
@@ -255,17 +394,83 @@ Four-state reset check
 ----------------------
 
 ``scripts/xcheck.sh`` runs ``tb/xcheck_tb.sv`` in Icarus from an all-X
-start. After a reset of the specified minimum length, ``irq``,
-``noc_tvalid`` and ``isp_tready`` must be known. The patch
-``tests/faults/irq_without_reset.patch``, which removes the reset of the
-interrupt register, must make it fail.
+start, with ``scan_en`` and ``test_mode`` held at 0. After a reset of the
+specified minimum length, ``irq``, ``noc_tvalid`` and ``isp_tready`` must be
+known in every cycle from the fifth rising edge on. Three ISP beats with
+random data and known flags are offered after the reset, and each must be
+taken within 100 cycles. The run ends 200 cycles later with ``XCHECK PASS``
+or ``XCHECK FAIL``. A compile error, a crash or a time-out of the simulator
+also fails the check.
+
+Without an argument the check runs on the RTL, as ``make ci-xcheck`` does.
+Given a netlist, it runs on the gates, and ``make xcheck-netlist`` runs it on
+``NETLIST``, by default the final netlist. The cell models are generated for
+each run into the build folder by ``scripts/sim/cell_models.py``. It takes
+the PDK's RVT models of the cells that the netlist uses and renames them for
+the LVT and SLVT cells, which have no models of their own, so the logic of an
+LVT or SLVT cell is that of its RVT twin. A cell without an RVT model stops
+the check. The ICGx1 clock gate uses the project's model in ``scripts/sim``
+and the SRAM macros their behavioural models in ``models``, as on the RTL.
+Every flip-flop output is delayed by 100 ps in the generated models, because
+the clock tree has no delay in this simulation and a flip-flop at the end of
+a deeper branch could otherwise take its predecessor's new value at the same
+edge.
+
+Gate models are more pessimistic than the RTL. An unknown clock-gate enable
+or mux select gives an unknown output even where both choices are equal, so
+an unknown control output on a netlist must be traced to its register before
+it is judged a reset fault or a model artefact. The check itself never makes
+that call and fails in both cases.
+
+The check must fail on these bad inputs:
+
+============================================== ======== ========================================
+Case                                           Input    Fault
+============================================== ======== ========================================
+``tests/faults/irq_without_reset.patch``       RTL      the interrupt enable and status
+                                                        registers lose their reset
+``tests/faults/netlist/irq_reset_cut.sed``     netlist  the interrupt register loads its own
+                                                        output, so its D path has no reset term
+``tests/faults/netlist/reset_sync_stuck.sed``  netlist  the second reset synchronizer stage
+                                                        loads 1, so the core reset is never
+                                                        asserted
+============================================== ======== ========================================
+
+Sign-off applies the patch as a fault.
+
+``make xcheck-netlist`` runs the check and then both netlist cases, and
+``make xcheck-netlist-cases`` runs the cases alone. Each case must fail with
+the message on its ``# expect:`` line.
+
+The runs below were made on the hand-off netlist of run ``route-1`` and on
+the synthesis and clock-tree netlists of the rebuild with the per-lane stall
+registers. No control output was unknown after reset in any of them, so
+there was no unknown output to trace. In separate runs on the RTL, the
+clock-tree netlist and the ``route-1`` netlist, with monitors added to the
+models, the enables of all 426 clock gates and nine SRAM macros were known at
+every clock edge from the ninth on.
+
+================================== ========== ========== ==================
+Input                              Result     Time (s)   Cases
+================================== ========== ========== ==================
+RTL                                pass       0.6        patch fails
+synthesis netlist (hierarchical)   pass       12         both fail
+clock-tree netlist                 pass       15         both fail
+route-1 hand-off netlist           pass       15         both fail
+================================== ========== ========== ==================
+
+Not checked here are ``noc_tdata``, ``noc_tlast``, ``noc_tuser`` and
+``scan_out``, which qualify no transfer of their own, and any cycle in the
+first four of the reset. The SRAM models take an unknown enable as inactive,
+so the check alone would not see an unknown read or write of a macro. Timing
+is not simulated, and the test modes are not run.
 
 Not covered
 -----------
 
-- The cycle in which ``irq`` rises after its status bit is set, and a bit set
-  and cleared in one cycle, which the ports do not show exactly.
-- A tile-table write inside a line, which the specification advises against.
+- A status bit set and cleared in one cycle. Neither event has a cycle at
+  the ports, so no stimulus can be placed to make them meet. The rise of
+  ``irq`` is held only to the RTL's own figure, see Interrupt timing.
 - A store to a word that the fill writes while the store is frozen by a
   ``WAIT``, and a load in the same bundle as a ``WAIT`` or ``RELEASE`` of its
   buffer, whose outcomes the specification does not settle.
@@ -273,6 +478,8 @@ Not covered
   ports that the tests could tell apart.
 - Scan capture and a reset in test mode. Scan shift is covered by the
   scan shift check above, not by this testbench.
-- ``VREG_COUNT`` other than 16.
+- ``VREG_COUNT`` from 13 to 15 and from 17 to 23, and ``tile_frames`` at any
+  size but 16. The ends of the range and the size as built are run.
+- A reset shorter than 4 cycles, which the specification does not define.
 - Beats taken in the first four cycles of a reset are allowed and treated as
   lost.

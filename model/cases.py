@@ -1,7 +1,7 @@
 import random
 
 from vdsp_model import (
-    Beat, Model, ModelError, USER_FRAME, USER_PAYLOAD, USER_PIXEL,
+    Beat, Model, ModelError, USER_FRAME, USER_PAYLOAD, USER_PIXEL, VREG_COUNT,
     control_packet, program_packet, register_packet, scratchpad_packet, REG_START,
 )
 
@@ -15,6 +15,7 @@ STIM_DIST = 0x08
 STIM_FIGURE = 0x09
 STIM_RANDOM = 0x0A
 STIM_END = 0x0B
+STIM_IRQ_RISE = 0x0C
 
 OUT_BEAT = 0x01
 OUT_SEGMENT = 0x02
@@ -46,8 +47,9 @@ def frame_beats(pixels, width, first_line=0, lines=None, frame_start=True):
 
 class Case:
 
-    def __init__(self, name):
+    def __init__(self, name, vreg_count=VREG_COUNT):
         self.name = name
+        self.vreg_count = vreg_count
         self.items = []
         self.unknown_allowed = set()
 
@@ -105,9 +107,12 @@ class Case:
     def figure(self, name, resolve):
         self.items.append(("figure", name, resolve))
 
+    def irq_rise(self, resolve, timeout=2000):
+        self.items.append(("irq_rise", resolve, timeout))
+
 
 def simulate(case, policy, seed=1):
-    model = Model()
+    model = Model(case.vreg_count)
     rng = random.Random(seed)
     stim = []
     out = []
@@ -188,7 +193,7 @@ def simulate(case, policy, seed=1):
             quiet_seen = False
         elif kind == "mode":
             stim.append(record(STIM_MODE, item[1], item[2]))
-        elif kind in ("distance", "figure"):
+        elif kind in ("distance", "figure", "irq_rise"):
             deferred.append((len(stim), item, len(model.out)))
             stim.append(None)
 
@@ -204,6 +209,10 @@ def simulate(case, policy, seed=1):
             cycles = (b.cycle + b.stall) - (a.cycle + a.stall)
             data = position[first] | (position[second] << 32) | (cycles << 64)
             stim[index] = record(STIM_DIST, 0, 0, data)
+        elif item[0] == "irq_rise":
+            beat, cycles = item[1](model, produced)
+            data = position[beat] | ((cycles & 0xFFFFFFFF) << 32) | (item[2] << 64)
+            stim[index] = record(STIM_IRQ_RISE, 0, 0, data)
         else:
             first, second, count = item[2](model, produced)
             data = position[first] | (position[second] << 32) | (count << 64)

@@ -258,6 +258,8 @@ def load_use():
     program.add(**send(9))
 
     # registers beyond the file
+    program.add(**alu("MOV", 21, imm=0x4B))
+    program.add(**alu("MOV", 22, imm=0x69))
     program.add(**alu("MOV", 20, imm=0xEE))
     program.add(**send(20))
     program.add(**alu("MOV", 3, b=21), **ld(31, 0, 0), **mac("NMUL", src=22, coef=1, dst=16))
@@ -283,7 +285,45 @@ def load_use():
         case.control([(REG_IRQ_CLEAR, IRQ_HALTED)])
         case.quiet()
         case.expect_irq()
+    run(case, bound_program())
     return case
+
+
+# register file size
+
+def register_bound():
+    case = Case("register_bound")
+    rng = random.Random(23)
+    case.reset()
+    case.scratchpad(0, random_lines(rng, 8))
+    case.registers({REG_MAC_CFG: 0, REG_IRQ_ENABLE: IRQ_HALTED})
+    run(case, bound_program())
+    return case
+
+
+def bound_program():
+    # every register number through the ALU, then loads and narrowed
+    # results on both sides of each accepted size
+    program = Program()
+    program.add(**seta(0, 0))
+    for reg in range(32):
+        program.add(**alu("MOV", reg, imm=0x40 + reg))
+    for reg in range(32):
+        program.add(**send(reg))
+    edges = (11, 12, 15, 16, 23, 24)
+    for number, reg in enumerate(edges):
+        program.add(**ld(reg, 0, 16 * number))
+    program.nop(4)
+    for reg in edges:
+        program.add(**send(reg))
+    program.add(**mac("MUL", src=1, coef=1))
+    for number, reg in enumerate(edges):
+        program.add(**mac("NMUL", src=2 + number, coef=1, dst=reg))
+    program.nop(4)
+    for reg in edges:
+        program.add(**send(reg))
+    program.add(ctrl="HALT")
+    return program
 
 
 # gathers and scatters
@@ -792,6 +832,8 @@ def fill_hazards():
         case.expect_irq()
         case.control([(REG_IRQ_CLEAR, IRQ_HALTED | IRQ_FRAME_END)])
 
+    stalled_gathers(case, rng)
+
     # a release with no buffer held
     program = Program()
     program.add(ctrl="RELEASE")
@@ -805,7 +847,164 @@ def fill_hazards():
     case.control([(REG_IRQ_CLEAR, IRQ_RELEASE_ERROR)])
     case.quiet()
     case.expect_irq()
+
+    # the cycle in which irq rises, against the beat of a SEND at a known distance
+    for before, ways in ((0, 0), (3, 0), (2, 4)):
+        program = Program()
+        program.add(**seta(2, 0x400), **alu("MOV", 1, imm=0x3A + before))
+        program.add(**seta(3, 0))
+        program.add(**ld(9, 3, 129 * 16))
+        program.nop(4)
+        sender = program.add(**send(1))
+        if ways:
+            program.add(**gather(4, 9, 2, 0x31))
+            program.nop(before - 2)
+        else:
+            program.nop(before - 1)
+        if before:
+            releaser = program.add(ctrl="RELEASE")
+        else:
+            releaser = sender
+            program.bundles[-1].update(ctrl="RELEASE")
+        program.nop(4)
+        program.add(ctrl="HALT")
+        case.program(program)
+        case.start(0)
+        case.irq_rise(irq_timing(sender, releaser))
+        case.quiet()
+        case.expect_irq()
+        case.control([(REG_IRQ_CLEAR, IRQ_RELEASE_ERROR)])
+        case.quiet()
+        case.expect_irq()
     return case
+
+
+# Cycles from the beat of a SEND to the rise of irq for a RELEASE with no
+# buffer held in the same bundle. The specification gives neither the output
+# latency of a SEND nor the cycle in which RELEASE_ERROR is set at the ports,
+# so this is the figure of the RTL, and the check holds irq to it exactly.
+IRQ_AFTER_SEND = 2
+
+
+def irq_timing(sender, releaser):
+    def resolve(model, produced):
+        beat = next(i for i in range(produced, len(model.out)) if model.out[i].pc == sender)
+        sent = model.out[beat]
+        event = next(e for e in model.release_errors
+                     if e[0] == releaser and e[1] >= sent.cycle and e[1] - sent.cycle < 16)
+        cycles = (event[1] + event[2]) - (sent.cycle + sent.stall)
+        return beat, IRQ_AFTER_SEND + cycles
+    return resolve
+
+
+def stalled_gathers(case, rng):
+    # conflicting gathers in, just before and just after a stalling WAIT, and
+    # the same around a SEND held by a full output FIFO, each with readers at
+    # t + 4 and t + 5
+    case.registers({REG_TILE_CFG: tile_config(0, 2), REG_FRAME_LINES: 8, REG_BUF_BASE0: 32,
+                    REG_BUF_BASE1: 40, REG_IRQ_ENABLE: IRQ_HALTED | IRQ_FRAME_END})
+    case.control([(REG_TILE_ENTRY, tile_entry(0, 0))])
+    case.scratchpad(64, random_lines(rng, 64)
+                    + [vector(conflict_indices(ways), 16) for ways in (2, 4, 8)])
+
+    # the buffer that the next row takes follows from every row before it
+    first = simulate(case, "stream")[2].next_buffer
+    areg = [first, first ^ 1, first, first ^ 1]
+
+    program = Program()
+    program.add(**seta(0, 32 * 16))
+    program.add(**seta(1, 40 * 16))
+    program.add(**seta(2, 0x400))
+    program.add(**seta(3, 0))
+    program.add(**ld(8, 3, 128 * 16))
+    program.add(**ld(9, 3, 129 * 16))
+    program.add(**ld(10, 3, 130 * 16))
+    program.add(**alu("MOV", 4, imm=0x11))
+    program.add(**alu("MOV", 5, imm=0x22))
+    program.add(**alu("MOV", 6, imm=0x33))
+    program.add(**alu("MOV", 7, imm=0x44))
+    program.nop(1)
+
+    # gather in the WAIT bundle
+    program.add(ctrl="WAIT", **gather(4, 9, 2, 0x13))
+    program.add(**ld(11, areg[0], 0))
+    program.add(**ld(12, areg[0], 48))
+    program.nop(1)
+    program.add(**send(4))
+    program.add(**send(4))
+
+    # gather right before the WAIT
+    program.add(**gather(5, 10, 2, 0x101))
+    program.add(ctrl="WAIT")
+    program.add(ctrl="RELEASE")
+    program.nop(1)
+    program.add(**send(5))
+    program.add(**send(5))
+    program.add(**ld(13, areg[1], 16))
+    program.add(ctrl="RELEASE")
+
+    # gather right after the WAIT
+    program.add(ctrl="WAIT")
+    program.add(**gather(6, 8, 2, 0x1F6))
+    program.add(**ld(14, areg[2], 32))
+    program.add(ctrl="RELEASE")
+    program.nop(1)
+    program.add(**send(6))
+    program.add(**send(6))
+
+    # eight-way gather in the WAIT bundle
+    program.add(ctrl="WAIT", **gather(7, 10, 2, 0x1B8))
+    program.add(**ld(15, areg[3], 48))
+    program.add(ctrl="RELEASE")
+    program.nop(1)
+    program.add(**send(7))
+    program.add(**send(7))
+    program.nop(3)
+    for reg in range(11, 16):
+        program.add(**send(reg))
+    program.add(ctrl="HALT")
+    case.program(program)
+    case.start(0)
+    for frame in range(2):
+        beats = frame_beats(pixel_source(rng), 16, lines=8)
+        case.idle(60)
+        case.beats(beats[:4])
+        case.idle(60)
+        case.beats(beats[4:])
+    case.quiet()
+    case.expect_irq()
+    case.control([(REG_IRQ_CLEAR, IRQ_HALTED | IRQ_FRAME_END)])
+
+    for position in (0, -1, 1):
+        program = Program()
+        program.add(**seta(2, 0x400))
+        program.add(**seta(3, 0))
+        program.add(**ld(9, 3, 129 * 16))
+        for reg in range(1, 7):
+            program.add(**alu("MOV", reg, imm=0x17 * reg + position))
+        program.add(**alu("MOV", 7, imm=0x5C))
+        for reg in range(1, 6):
+            program.add(**send(reg))
+        if position == 0:
+            program.add(**send(6), **gather(7, 9, 2, 0x2C8))
+        elif position < 0:
+            program.add(**gather(7, 9, 2, 0x2C8))
+            program.add(**send(6))
+        else:
+            program.add(**send(6))
+            program.add(**gather(7, 9, 2, 0x2C8))
+        program.nop(3 + min(position, 0))
+        program.add(**send(7))
+        program.add(**send(7, last=1))
+        program.add(ctrl="HALT")
+        case.mode(0, 100)
+        case.program(program)
+        case.start(0)
+        case.idle(60)
+        case.mode(100, 100)
+        case.quiet()
+        case.expect_irq()
+        case.control([(REG_IRQ_CLEAR, IRQ_HALTED)])
 
 
 # configuration between frames
@@ -987,6 +1186,46 @@ def tile_frames():
     case.control([(REG_TILE_ENTRY, tile_entry(0, 0)), (REG_TILE_ENTRY + 1, tile_entry(0, 0, valid=False))])
     case.start(0)
     case.beats(frame_beats(pixel_source(rng), 16, lines=9))
+    case.quiet()
+    case.expect_irq()
+
+    # Tile-table writes inside a line: a new offset between the two beats of a
+    # tile, a new column ahead of the pointer, an entry made valid at the
+    # pointer, and the entry at the pointer made invalid inside a tile.
+    case.control([(REG_IRQ_CLEAR, IRQ_FRAME_END)])
+    case.registers({REG_TILE_CFG: tile_config(1, 0), REG_FRAME_LINES: 2, REG_BUF_BASE0: 0,
+                    REG_BUF_BASE1: 16, REG_IRQ_ENABLE: IRQ_FRAME_END})
+    case.control([(REG_TILE_ENTRY, tile_entry(0, 0)), (REG_TILE_ENTRY + 1, tile_entry(2, 2)),
+                  (REG_TILE_ENTRY + 2, tile_entry(4, 4)),
+                  (REG_TILE_ENTRY + 3, tile_entry(0, 0, valid=False))])
+    case.scratchpad(0, random_lines(rng, 32))
+    first = simulate(case, "stream")[2].next_buffer
+    program = Program()
+    program.add(**seta(0, 16 * 16 * first))
+    program.add(**seta(1, 16 * 16 * (first ^ 1)))
+    program.add(ctrl="WAIT")
+    for line in range(12):
+        program.add(**ld(1 + line, 0, 16 * line))
+    program.add(ctrl="RELEASE")
+    for line in range(12):
+        program.add(**send(1 + line))
+    program.add(ctrl="WAIT")
+    program.add(**ld(1, 1, 0))
+    program.add(**ld(2, 1, 16))
+    program.add(ctrl="RELEASE")
+    program.nop(3)
+    program.add(**send(1))
+    program.add(**send(2, last=1), ctrl="HALT")
+    case.program(program)
+    case.start(0)
+    frame = frame_beats(pixel_source(rng), 256, lines=2)
+    case.beats(frame[:5])
+    case.control([(REG_TILE_ENTRY + 1, tile_entry(2, 6)), (REG_TILE_ENTRY + 2, tile_entry(5, 8))])
+    case.beats(frame[5:12])
+    case.control([(REG_TILE_ENTRY + 3, tile_entry(7, 10))])
+    case.beats(frame[12:17])
+    case.control([(REG_TILE_ENTRY, tile_entry(0, 0, valid=False))])
+    case.beats(frame[17:])
     case.quiet()
     case.expect_irq()
     return case
@@ -1213,14 +1452,61 @@ def reset():
     case.beats(frame_beats(pixel_source(rng), 16, lines=4))
     case.quiet()
     case.expect_irq()
+
+    # alone in idle with irq high, and a complete packet offered as isp_tready rises
+    case.start(checker_origin)
+    case.quiet()
+    case.expect_irq()
+    case.reset()
+    case.beats(program_packet(200, check_program(200, 42).words()))
+    case.start(200)
+    case.quiet()
+    case.expect_irq()
+
+    # in each cycle of a packet, with the payload offered through the reset;
+    # the remainder would change the checker's shift and interrupt enable if it
+    # were taken, or overwrite the checker if a payload beat were read as a header
+    writes = [(REG_MAC_CFG, 0x07), (REG_IRQ_ENABLE, 7), (REG_FRAME_LINES, 3)] * 4
+    for delay in range(len(writes) + 2):
+        packet = register_packet(writes)
+        case.beats(packet[:1])
+        case.reset(concurrent=packet[1:], delay=delay)
+        case.start(checker_origin)
+        case.quiet()
+        case.expect_irq()
+    size = 12
+    for delay in range(size + 2):
+        packet = program_packet(112, poison_words(checker_origin, size))
+        case.beats(packet[:1])
+        case.reset(concurrent=packet[1:], delay=delay)
+        case.start(checker_origin)
+        case.quiet()
+
+    # while the output holds a beat with noc_tready low and the FIFO is full
+    case.registers({REG_IRQ_ENABLE: IRQ_HALTED})
+    case.mode(0, 100)
+    case.start(0)
+    case.wait_beats(0)
+    case.idle(40)
+    case.reset(partial=True)
+    case.mode(100, 100)
+    case.start(checker_origin)
+    case.quiet()
+    case.expect_irq()
     return case
 
 
 CASE_BUILDERS = [workload, load_use, gather_stall, operations, fill_hazards, config_frames,
                  tile_frames, stream_random, reset]
 
+# The register-file runs leave out tile_frames, whose tile fill does not
+# depend on VREG_COUNT and whose case files are the largest.
+VREG_BUILDERS = [workload, load_use, register_bound, gather_stall, operations, fill_hazards,
+                 config_frames, stream_random, reset]
+VREG_COUNTS = (12, 24)
 
-def write_case(case):
+
+def write_case(case, note=None):
     results = []
     for policy, seed in (("stream", 1), ("program", 1), ("random", 2), ("random", 3)):
         results.append(simulate(case, policy, seed))
@@ -1231,7 +1517,8 @@ def write_case(case):
             raise ModelError("%s: the outcome depends on the order of stream and program"
                              % case.name)
     os.makedirs(CASES, exist_ok=True)
-    note = "// generated by model/gen_cases.py from the reference model; do not edit\n"
+    note = "// generated by model/gen_cases.py from the reference model%s; do not edit\n" % (
+        note or "")
     with open(os.path.join(CASES, case.name + ".stim.hex"), "w") as handle:
         handle.write(note)
         for entry in stim:
@@ -1241,7 +1528,7 @@ def write_case(case):
         for entry in reference:
             handle.write("%040x\n" % entry)
     beats = sum(1 for entry in out if entry[0] == "beat")
-    return "%-14s %6d stimulus records %5d expected beats %7d bundles" % (
+    return "%-22s %6d stimulus records %5d expected beats %7d bundles" % (
         case.name, len(stim), beats, model.counts["bundles"])
 
 
@@ -1251,6 +1538,23 @@ def main():
         if names and builder.__name__ not in names:
             continue
         print(write_case(builder()))
+
+    for count in VREG_COUNTS:
+        for builder in VREG_BUILDERS:
+            name = "vreg%d_%s" % (count, builder.__name__)
+            if names and not names & {name, builder.__name__, "vreg"}:
+                continue
+            case = builder()
+            case.name = name
+            case.vreg_count = count
+            print(write_case(case, " with VREG_COUNT %d" % count))
+
+    # The bad input of make bench-vreg-cases: the beats of a 16-entry file,
+    # which a run on 12 entries must reject.
+    if not names or names & {"register_bound", "vreg"}:
+        case = register_bound()
+        case.name = "vreg12_bad_bound"
+        print(write_case(case, " with VREG_COUNT 16, for a run on 12 entries that must fail"))
 
 
 if __name__ == "__main__":

@@ -300,6 +300,7 @@ class Model:
         self.store_log = set()
         self.counts = {"mac": 0, "ld": 0, "bundles": 0}
         self.op_cycles = {"mac": [], "ld": []}
+        self.release_errors = []
         self.reset()
 
     # reset and power-up
@@ -406,7 +407,7 @@ class Model:
                 raise ModelError("payload after START in one packet")
             self.write_register(beat.data & 0xFF, (beat.data >> 32) & 0xFFFFFFFF,
                                 packet_type == 0)
-            self.packet[3] = self.running
+            self.packet[3] = self.running and packet_type == 1
         elif packet_type == 2:
             address = (((header >> 16) & 0xFF) + index) % PROGRAM_WORDS
             self.program[address] = None if self.taint else beat.data
@@ -530,6 +531,7 @@ class Model:
             raise ModelError("fetch of unknown bundle at %d" % self.pc)
         self.land(self.cycle)
         bundle = decode(word)
+        stall = self.stall
         self.execute(bundle)
         ctrl = bundle["ctrl_op"]
         if ctrl == CTRL_OPS["WAIT"]:
@@ -544,6 +546,7 @@ class Model:
                 self.free += 1
             else:
                 self.set_status(IRQ_RELEASE_ERROR)
+                self.release_errors.append((self.pc, self.cycle, stall))
         elif ctrl == CTRL_OPS["LOOP"] and len(self.loops) < 3:
             self.opening = [bundle["loop_start"], bundle["loop_end"],
                             max(bundle["loop_count"], 1), 0]

@@ -1,5 +1,11 @@
 `timescale 1ns/1ps
 
+// The register-file runs build the bench around a wrapper that sets VREG_COUNT,
+// because the sign-off bench must instantiate vdsp itself.
+`ifndef BENCH_DUT
+`define BENCH_DUT vdsp
+`endif
+
 module vdsp_tb;
 
   localparam int STIM_DEPTH = 16384;
@@ -18,6 +24,7 @@ module vdsp_tb;
   localparam logic [7:0] STIM_FIGURE = 8'h09;
   localparam logic [7:0] STIM_RANDOM = 8'h0A;
   localparam logic [7:0] STIM_END = 8'h0B;
+  localparam logic [7:0] STIM_IRQ_RISE = 8'h0C;
 
   localparam logic [7:0] OUT_BEAT = 8'h01;
   localparam logic [7:0] OUT_SEGMENT = 8'h02;
@@ -38,7 +45,7 @@ module vdsp_tb;
   logic noc_tlast;
   logic noc_tuser;
 
-  vdsp dut (
+  `BENCH_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(1'b0),
@@ -114,6 +121,9 @@ module vdsp_tb;
   logic [7:0] flags;
   logic [15:0] argument;
   logic [127:0] data;
+
+  bit irq_watch = 1'b0;
+  int irq_rise_cycle = -1;
 
   bit failed = 1'b0;
 
@@ -324,6 +334,25 @@ module vdsp_tb;
               barrier_index = stim_index;
             end
           end
+          STIM_IRQ_RISE: begin
+            if (!irq_watch) begin
+              if (irq !== 1'b0) fail($sformatf("cycle %0d: irq already high before the rise to be timed", cycle));
+              irq_watch = 1'b1;
+              irq_rise_cycle = -1;
+            end
+            if (irq_rise_cycle >= 0 && out_index > int'(data[31:0])) begin
+              if (irq_rise_cycle - beat_cycle[data[31:0]] != int'(signed'(data[63:32]))) begin
+                fail($sformatf("irq rose %0d cycles after beat %0d, expected %0d", irq_rise_cycle - beat_cycle[data[31:0]],
+                               data[31:0], int'(signed'(data[63:32]))));
+              end
+              irq_watch = 1'b0;
+              next_record();
+            end else if (record_age > int'(data[95:64])) begin
+              fail($sformatf("watchdog: irq or beat %0d not seen by cycle %0d", data[31:0], cycle));
+            end else begin
+              busy = 1'b1;
+            end
+          end
           STIM_END: begin
             if (expected[out_index][159:152] == OUT_END && !reset_active && !reset_armed) begin
               if (record_age >= DRAIN_CYCLES) begin
@@ -358,6 +387,7 @@ module vdsp_tb;
     held_user = noc_tuser;
     held_last = noc_tlast;
     if (noc_live && noc_tvalid === 1'b1 && noc_tready === 1'b1) check_beat();
+    if (irq_watch && irq_rise_cycle < 0 && irq === 1'b1) irq_rise_cycle = cycle;
 
     if (offering && isp_tready === 1'b1) begin
       isp_tvalid <= 1'b0;
