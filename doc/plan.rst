@@ -202,6 +202,11 @@ capture   1             0           1.111 ns    at-speed scan capture
 shift     1             1           10.0 ns     scan shift
 ========= ============= =========== =========== ======================
 
+In the shift mode ``scan_en`` is not held by case analysis but timed as a
+data input at the shift clock, against its input delay of 4 ns, so that its
+tree to every scan flip-flop and clock gate is timed. The flow leaves its
+setup at the functional period out and repairs its hold.
+
 Uncertainty is 35 ps for setup and 10 ps for hold in every mode, with 5%
 on-chip variation early and late on cells and nets. Setup and hold are
 signed off at SS (0.63 V, 100 C), and hold also at FF.
@@ -383,6 +388,19 @@ to every gated flip-flop, which the tree builder balances only coarsely
 against the ungated ones, and every picosecond of skew between a launching
 and a capturing flip-flop on a short path must be paid for with hold
 buffers.
+
+The tree builder clusters the 426 clock gates as macro sinks, up to four on
+one leaf buffer within 168 um, and leaves the gates' own clock pins about
+150 ps apart. The tree is therefore balanced by branch after it is built. A
+branch is a clock gate with the flip-flops below it, or the ungated
+flip-flops on one net of the register tree. Each branch whose mean arrival
+lies more than 8 ps before the 85th percentile of all branches gets a
+``BUFx4`` in front of its gate, or at the centre of its flip-flops, and the
+step repeats until no branch is early. It runs once after the tree is
+built, with placement parasitics and the platform's clock wire estimate, and
+again on the global routes ahead of the repair of the global route stage,
+because routing lengthens the branches unevenly. The latest branches are
+left as they are, so the insertion delay is not raised.
 
 Cell flavours
 -------------

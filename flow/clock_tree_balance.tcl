@@ -11,6 +11,9 @@ set balance_cell BUFx4_ASAP7_75t_L
 set balance_rounds 6
 set balance_tolerance 8.0
 set balance_percentile 0.85
+if {![info exists ::clock_balance_parasitics]} {
+    set ::clock_balance_parasitics placement
+}
 
 proc is_flop {inst} {
     return [string match *DF* [[$inst getMaster] getName]]
@@ -94,7 +97,7 @@ proc clock_branches {} {
 set_propagated_clock [all_clocks]
 set inserted 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$::clock_balance_parasitics
     set branches [clock_branches]
     set means {}
     foreach branch $branches {
@@ -118,6 +121,10 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     puts [format "clock balance: round %d, %d branches from %.1f to %.1f ps, target %.1f ps" \
         $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
 
+    set routed [expr {$::clock_balance_parasitics eq "global_routing"}]
+    if {$routed} {
+        global_route -start_incremental
+    }
     set added 0
     foreach branch $branches mean $means {
         if {$mean eq "" || $mean > $target - $balance_tolerance} continue
@@ -131,9 +138,26 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name $name -net_name ${name}_net]
         } else {
-            set first [lindex $loads 0]
-            set group [[$first getInst] getGroup]
-            lassign [[$first getInst] getLocation] x y
+            # The buffer stands at the load nearest the loads' centre, so its
+            # net stays short and it is never placed over a macro.
+            set group [[[lindex $loads 0] getInst] getGroup]
+            set centre_x 0.0
+            set centre_y 0.0
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set centre_x [expr {$centre_x + double($load_x) / [llength $loads]}]
+                set centre_y [expr {$centre_y + double($load_y) / [llength $loads]}]
+            }
+            set nearest ""
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set distance [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set x $load_x
+                    set y $load_y
+                }
+            }
             set pins {}
             foreach iterm $loads {
                 lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -152,8 +176,11 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         incr added
     }
     puts "clock balance: round $round added $added buffers"
+    detailed_placement
+    if {$routed} {
+        global_route -end_incremental
+    }
     if {!$added} break
 }
-detailed_placement
-estimate_parasitics -placement
+estimate_parasitics -$::clock_balance_parasitics
 puts "clock balance: $inserted buffers in all"

@@ -67,7 +67,8 @@ if {$corner ne ""} {
 
     if {$spef eq ""} {
         source $platform/setRC.tcl
-        # the platform's clock wire estimate, as the clock tree step uses it
+        # the clock tree step estimates clock wires on M5
+        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
         set parasitics "estimated parasitics"
     } elseif {[file exists $spef] || [file exists [file rootname $spef]_$corner.spef]} {
