@@ -382,7 +382,7 @@ signoff-full:
 # Every later step runs even when an earlier one fails, and the target fails
 # at the end.
 SIGNOFF_BUILD = final
-SIGNOFF_STEPS = views signoff-full scan-shift targets ci-xcheck xcheck-netlist
+SIGNOFF_STEPS = views check-views check-views-cases signoff-full scan-shift targets ci-xcheck xcheck-netlist
 signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) THREADS=$(THREADS) \
 	    || { echo "signoff: $(SIGNOFF_BUILD) failed, so no step ran"; exit 1; }

@@ -308,7 +308,7 @@ from the banks to every lane. The last two start at the middle of the long
 axis, so the floorplan is built around a central spine, and the bundle
 reaches the spine in its own stage (F2 to DS) from the store at the west end.
 
-- The spine is the middle 84 um of the length. The sequencer, ``issue``,
+- The spine is the middle 64.8 um of the length. The sequencer, ``issue``,
   ``stream_in``, ``csr``, the central load-store logic and ``stream_out`` fill
   it.
 - The program store stands upright at the west core edge, flush with the
@@ -341,8 +341,8 @@ west   ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,       37
        ``scan_out``, ``irq``
 ====== ================================================================== =====
 
-The 133 north pins over the 84 um spine are 0.63 um apart, which is about
-thirteen M5 tracks. The west pins lie along the program store and reach the
+The 133 north pins over the 64.8 um spine are about 0.49 um apart, which is
+about ten M5 tracks. The west pins lie along the program store and reach the
 core over it on M5 and above.
 
 Power grid

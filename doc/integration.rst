@@ -1,0 +1,308 @@
+Snowdrift-VDSP integration
+==========================
+
+Snowdrift-VDSP is delivered to the camera-processor top as one ASAP7 hard
+macro, ``vdsp``, clocked at 900 MHz and placed four times on the chip. It is
+flat, with one clock, one reset, two 128-bit AXI4-Stream ports and sixteen
+scan chains. The top reads it through the views that ``make views`` writes
+from the final routed database:
+
+===================== ==========================================================
+View                  Contents
+===================== ==========================================================
+``vdsp.gds``          layout of the block, standard cells merged
+``vdsp.lef``          abstract: outline, pins, supply pins and obstructions
+``vdsp.v``            final netlist, without fill, tap and decap cells
+``vdsp.spef``         extracted parasitics, one set for every corner
+``vdsp.sdc``          functional-mode constraints as written by the timer
+``vdsp_SS.lib``       timing model at SS, 0.63 V, 100 C
+``vdsp_FF.lib``       timing model at FF, 0.77 V, 0 C
+===================== ==========================================================
+
+The figures below come from the layout of commit 87ecfff (runs ``route-1``
+and ``signoff-1``) and from the views written from it. That layout is not
+signed off: it misses setup by 61.6 ps at SS and hold by 9.3 ps at FF
+(``signoff-1``), and its figures will change with the next layout.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of 330.48 x 87.48 um (28,910.4 um2), fixed at RTL
+freeze. The long edges face north and south. Every signal pin is a 0.024 x
+0.096 um rectangle on the die edge. The pins of each stream are centred on
+the middle of the long axis, over the central spine that holds the stream
+logic.
+
+====== ===== ================================================== ======================= =====
+Edge   Layer Pins                                               Span (um)               Count
+====== ===== ================================================== ======================= =====
+north  M5    ``isp_tdata``, ``isp_tvalid``, ``isp_tready``,     x = 133.06 to 197.40    133
+             ``isp_tlast``, ``isp_tuser``
+south  M5    ``noc_tdata``, ``noc_tvalid``, ``noc_tready``,     x = 133.06 to 197.30    132
+             ``noc_tlast``, ``noc_tuser``
+west   M4    ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,    y = 3.26 to 85.22       37
+             ``scan_in``, ``scan_out``, ``irq``
+====== ===== ================================================== ======================= =====
+
+North and south pins stand 0.48 to 0.53 um apart. On the west edge each
+chain's ``scan_in`` and ``scan_out`` lie at the height of the band that the
+chain covers, and ``scan_en`` (y = 39.70 um), ``test_mode`` (42.00),
+``clk`` (44.26), ``rst_n`` (46.51) and ``irq`` (48.82) lie at mid height.
+Positions are the lower-left corners of the pins in the abstract of
+``route-1``.
+
+Layers and keep-outs
+--------------------
+
+Signals route on M1 to M7. M8 and M9 carry the power grid only. The abstract
+blocks M1 to M9, and the threshold-voltage implant layers, over the whole
+outline except a strip 0.6 um wide at the east edge, in which the GDS has no
+shape. The chip therefore routes nothing over the block. It reaches the
+signal pins from outside the outline, on M4 at the west edge and on M5 at the
+north and south edges. The abstract carries no antenna data, because the kit
+has no antenna rules.
+
+Supply pins and IR drop
+-----------------------
+
+``VDD`` and ``VSS`` are pins on M9 only: 15 ``VDD`` and 16 ``VSS`` stripes,
+1.6 um wide, running north to south from y = 2.15 to 86.41 um. Stripes of one
+net repeat every 21.6 um, ``VSS`` from x = 4.28 um and ``VDD`` from
+x = 7.48 um. The chip's grid must reach them from above through V9, or with
+its own M9 straps laid over them, because every other part of M9 over the
+block is blocked.
+
+Because the drop inside the block adds to the drop of the chip's grid above
+it, the specification's limit of 2% per rail is the block's own share. With
+ideal supplies at the M9 pins, the static drop on the workload is 1.85%
+(13.0 mV) on ``VSS`` and 1.82% (12.7 mV) on ``VDD``, worst at bank 7
+(``signoff-1``). It rests on the SRAMs' stated powers and is an estimate. The
+chip's grid must hold its own drop to the chip's budget less these 2%.
+
+Clock
+-----
+
+``clk`` enters at the west edge and carries ``core_clk``: 1.111 ns in
+operation and at-speed capture, 10 ns in scan shift. A trunk takes it to the
+middle of the core, where the tree is balanced over the whole length. The
+ISP and the NoC bridge are synchronous to it, so the block has no clock
+domain crossing.
+
+Every port budget counts from the mean clock arrival at the block's
+registers, so the chip balances the block's ``clk`` pin against this mean
+arrival:
+
+====================================== ========== ========== ==========
+Figure                                 SS         TT         FF
+====================================== ========== ========== ==========
+mean register arrival (ps)             458.9      348.3      286.6
+arrival range, timing view (ps)        346.7 to              214.3 to
+                                       625.4                 416.5
+``clk`` pin capacitance (fF)           14.7                  15.2
+====================================== ========== ========== ==========
+
+The mean arrivals are from ``signoff-1``. The range is the timing views'
+rising-edge clock tree path (``route-1``), without the 5% on-chip variation.
+The clock skew over all flip-flops is 263.7 ps at SS, far above the
+specification's budget of 100 ps (``signoff-1``, ``make targets``), and the registers
+at the ports lie within 45.9 ps of the mean at SS.
+
+Port timing
+-----------
+
+The constraints are in ``constraints/``, one SDC per mode, each sourcing
+``constraints/clock.tcl`` and ``constraints/ports.tcl``. Uncertainty is 35 ps
+for setup and 10 ps for hold in every mode, with 5% on-chip variation. Inputs
+are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF.
+
+======= ============= =========== ========= ============== ===============
+Mode    ``test_mode`` ``scan_en`` Period    Input delay    Output delay
+======= ============= =========== ========= ============== ===============
+func    0             0           1.111 ns  0 to 445 ps    0 to 555 ps
+capture 1             0           1.111 ns  0 to 445 ps    0 to 555 ps
+shift   1             1           10.0 ns   0 to 4,000 ps  0 to 4,000 ps
+======= ============= =========== ========= ============== ===============
+
+The delays apply to every input and output, the scan ports included. The two
+ready signals follow the same rule, so ``isp_tready`` is an output and
+``noc_tready`` an input. Inside the block an input has 631 ps and an output
+521 ps. ``noc_tready`` is the one unregistered input. It enables the output
+register directly, so it uses its whole budget. ``rst_n`` has no input delay.
+It is bounded by a maximum delay of 1,111 ps in every mode and has no hold
+relation to ``clk``. ``scan_en`` and ``test_mode`` are held by case analysis
+in every mode, so they are static to the chip and are not timed in the
+timing views. In ``vdsp.sdc`` the port delays refer to the clock pin of one
+register at the mean arrival
+(``gen_lane[7].u_lane/u_mac_lane/result[0]$_DFF_P_/CLK`` in ``route-1``), so
+that file serves timing of the block's own netlist.
+
+The timing views are written for the functional mode. Their arcs count from
+the clock edge at the ``clk`` pin, so they contain the clock tree. At 5 fF
+they give (``route-1``):
+
+=============================================== ================ ================
+Arc                                             SS (ps)          FF (ps)
+=============================================== ================ ================
+setup, ISP inputs                               -245.0 to -132.7 -188.8 to -104.1
+setup, ``noc_tready``                           -36.3 to -28.4   -53.1 to -52.2
+hold, inputs                                    263.3 to 333.4   205.0 to 231.9
+clock to output, ISP, NoC and ``irq``           527.1 to 656.5   327.1 to 377.7
+clock to output, ``scan_out``                   520.4 to 579.2   320.0 to 358.1
+=============================================== ================ ================
+
+Note that the views leave out the on-chip variation. ``write_timing_model``
+ignores ``set_timing_derate``, so at SS the setup arcs are about 30 ps
+smaller and the clock-to-output arcs about 30 ps shorter than the block's own
+derated timing (``isp_tvalid`` setup -132.7 ps in the view, -102.9 ps
+derated). The chip must cover this margin at the block's ports until the
+views carry the derates. The clock-to-output arcs of the views also differ
+from the timer's own report of the same paths by up to 14.9 ps at SS and
+6.8 ps at FF, in both directions (see Checking the views).
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``. It must stay low for
+at least 4 cycles of ``clk``. It passes a two-flop synchronizer and reaches
+every unit through one or two register stages. In test mode the
+synchronizer is bypassed and ``rst_n`` acts directly, so the tester controls
+the reset. The behaviour at the ports (Snowdrift-VDSP interface, section
+Reset) is as follows:
+
+- ``isp_tready`` falls one cycle before the input logic enters reset and is
+  high again at most 8 cycles after ``rst_n`` rises. A beat offered in the
+  first cycle in which it is high is accepted.
+- ``noc_tvalid`` and ``irq`` are low from at most 4 cycles after ``rst_n``
+  falls until the core produces a beat or an interrupt.
+- The ISP is not reset with the block. After a reset the block drops
+  configuration payload beats until the next header beat, and pixel beats
+  until the next start of frame.
+
+Scan
+----
+
+Every functional flip-flop is a scan flip-flop on one of 16 chains. The
+chains are stitched by location after placement and hold 569 to 571
+flip-flops each, 9,107 in all, with 1,435 buffers on links (``signoff-1``,
+``make scan-shift`` on the final netlist). Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. Links take the ``QN`` output of the scan
+flip-flops and may pass inverters, so the polarity of each chain follows from
+the netlist.
+
+============= ============ ===============================================
+Port          Level        Use
+============= ============ ===============================================
+``test_mode`` 1 in test    bypasses the reset synchronizer, static
+``scan_en``   1 in shift   selects ``scan_in`` at every scan flip-flop and
+                           opens every clock gate
+``clk``                    100 MHz in shift, 900 MHz in capture
+============= ============ ===============================================
+
+``scan_out`` is not defined in operation. In the layout of ``route-1`` each
+``scan_out`` is driven straight from the last flip-flop of its chain. The
+stitching now puts a buffer at each ``scan_out``, and the next layout will
+carry it.
+
+Stream ports
+------------
+
+Both streams follow AXI4-Stream without ``TKEEP``, ``TSTRB`` or ``TID``. A
+beat transfers on a rising edge of ``clk`` at which valid and ready are both
+high. The beat kinds, configuration packets and the outcome of every request
+are given in the Snowdrift-VDSP interface (sections Input stream and Output
+stream).
+
+=============== ===== ============================================================
+Port            Width Protocol
+=============== ===== ============================================================
+``isp_tdata``   128   sixteen pixels or a configuration word
+``isp_tuser``   2     beat kind: 0 pixel, 1 start of frame, 2 payload, 3 header
+``isp_tlast``   1     last beat of an image line or of a packet
+``isp_tvalid``  1     from the ISP
+``isp_tready``  1     registered, low in reset; falls when the two-entry input
+                      buffer is full
+``noc_tdata``   128   result vector
+``noc_tuser``   1     first beat of a result block
+``noc_tlast``   1     last beat of a result block
+``noc_tvalid``  1     registered, low in reset; the beat holds until taken
+``noc_tready``  1     from the NoC bridge, unregistered inside the block
+``irq``         1     level interrupt, registered
+=============== ===== ============================================================
+
+The output holds up to four beats in a FIFO behind its register. No beat is
+dropped or repeated. A ``SEND`` that finds the FIFO full stalls the core
+until there is room.
+
+Power
+-----
+
+The sign-off run measures the workload of the testbench (a 3x3 convolution at
+1.111 ns, 16 MACs a cycle) at TT in the functional mode, with the activity of
+a simulation without cell delays, so glitch power is left out
+(``signoff-1``):
+
+======================================== ==========
+Part                                     Power (mW)
+======================================== ==========
+clock network                            6.8
+sequential cells                         5.5
+combinational cells                      6.8
+standard cells, subtotal                 19.1
+SRAMs, stated powers (8 x 1.5 + 2.5)     14.5
+estimate for the block                   33.6
+======================================== ==========
+
+The sign-off figure of 76.0 mW counts 56.9 mW for the macros, which is the
+power tables of the SRAM models (42.4 mW) and the stated powers (14.5 mW)
+together. The SRAM models are placeholders whose tables stand for no real
+memory, so the estimate above takes the stated powers alone. It amounts to
+about 48 mA at the 0.7 V of the typical corner.
+
+Checking the views
+------------------
+
+``make check-views`` reads the views in ``build/views`` (or ``VIEWS_DIR``)
+as the top would, with ``scripts/check_views.py``, and prints one line per
+item and then ``VIEWS PASS`` or ``VIEWS FAIL``. It checks the outline, the
+side, layer and centring of every pin, that the LEF, the netlist, the SPEF
+and both timing views list the same ports in the same directions, that the
+obstructions of the abstract cover every shape of the GDS on M1 to M9, that
+the GDS labels each pin inside its LEF rectangle, and that the supply pins
+are ``VDD`` and ``VSS`` on M9 only. For the timing views it checks the cell,
+the clock pin, an arc at every timed port and that FF is faster than SS, and
+it times six inputs and seven outputs with OpenSTA from the kit's Liberty at
+one corner, ``vdsp.v``, ``vdsp.spef`` and ``vdsp.sdc``. Their setup and
+clock-to-output arcs, and the clock insertion delay, must agree with the
+timer's report within 1 ps. ``make check-views-cases`` runs the check on
+damaged copies (``tests/cases/views``), each of which must fail with its own
+message.
+
+On the views of ``route-1`` the check fails on 15 of 65 items:
+
+- The setup arcs of all six inputs and the insertion delays agree with the
+  timer to within 0.01 ps at both corners.
+- The clock-to-output arcs do not. At 5 fF the view gives ``isp_tready``
+  551.8 ps against the timer's 566.7 ps and ``noc_tvalid`` 616.2 ps against
+  602.2 ps at SS. Thirteen of the fourteen compared arcs are more than 1 ps
+  off. A model written afresh from the same netlist gives other values again,
+  so ``write_timing_model`` does not reproduce the block's output paths.
+- Both timing views declare ``VDD`` and ``VSS`` as plain input pins rather
+  than ``pg_pin``. The netlist has no supply ports, so a chip netlist that
+  instantiates the block leaves them as unconnected inputs.
+
+Not checked
+-----------
+
+- The layout of ``route-1`` misses setup, hold and slew at sign-off, and
+  every timing figure here is of that layout.
+- The timing views cover the functional mode at SS and FF. Capture and shift
+  have no view, so the chip times them with ``constraints/capture.sdc`` and
+  ``constraints/shift.sdc`` on the netlist. There is no TT view.
+- Hold arcs of the views were not compared with the timer.
+- The GDS contains the nine SRAMs as empty cells, because the kit's SRAM
+  macros have no layout. Chip DRC and LVS need their layouts from elsewhere.
+- No chip-level DRC, LVS or timing has been run with these views.
+- The ``area`` of the timing views (14,190.6 um2) is the area of the cells
+  and macros, not the 28,910.4 um2 footprint.
+- Power and IR drop rest on the SRAMs' stated powers and typical-only timing
+  views, and are estimates.
