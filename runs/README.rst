@@ -162,3 +162,13 @@ working tree, so their commit column is empty.
      -
      -
      -
+   * - `cts-3 <cts-3.rst>`_
+     - fa34833
+     - clock tree balanced by branch; global route without repair on the session's placement
+     - -1.0 at the tree
+     -
+     - +8.6 at the tree
+     - 0
+     -
+     -
+     - 75,755

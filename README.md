@@ -17,8 +17,9 @@ columns south of them and the central units in the middle.
 
 ## Targets and results
 
-Not signed off. The first full sign-off run (`signoff-1`, layout of commit
-87ecfff) ended `SIGNOFF FAIL`, with slack, clocks and electrical failing and
+Not signed off. The figures are those of the last full sign-off run
+(`signoff-1`, layout of commit 87ecfff) unless a row names another run. It
+ended `SIGNOFF FAIL`, with slack, clocks and electrical failing and
 the 26 other checks passing. Each figure names its run; the runs are in
 `runs/`, and every miss stands in `signoff/pending`.
 
@@ -37,7 +38,7 @@ the 26 other checks passing. Each figure names its run; the runs are in
 | DRC, LVS, antennas | clean | 0 router violations, DRC and LVS passed; the kit has no antenna rules | `signoff-1` |
 | SLVT share | at most 25% of cells | 0.8% | `make targets` |
 | static IR drop | at most 2% per rail | 1.85% (13.0 mV), an estimate on the SRAMs' stated powers | `signoff-1` |
-| clock tree | plan budgets: skew 100 ps, insertion 550 ps | skew 263.7 ps, insertion 646.2 ps at SS; clock slew 234 ps at 25 pins, missed | `make targets`, `signoff-1` |
+| clock tree | plan budgets: skew 100 ps, insertion 550 ps | routed: skew 263.7 ps, insertion 646.2 ps at SS; clock slew 234 ps at 25 pins, missed. Balanced tree, global route parasitics: skew 145.7 ps, insertion 631.9 ps at SS, missed | `make targets` on `signoff-1`'s layout; `cts-3` (XA) |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff-1` |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff-1` |
 
@@ -45,34 +46,62 @@ the 26 other checks passing. Each figure names its run; the runs are in
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the full RTL at `VREG_COUNT` = 16, the
-reference model and its generated cases, the self-checking testbench, coverage
-and mutants in CI, the four-state reset check, the constraints of the three
-modes, the flow to a routed GDS with no router violation, the hand-off views
-(`make views`), the scan shift simulation through all 16 chains of the final
-netlist, and the first full sign-off run.
+reference model and its generated cases, the self-checking testbench with the
+reset cases at the minimum length and the directed stall, tile-table and
+interrupt cases, the bench at `VREG_COUNT` 12 and 24 and from random power-up
+states, coverage and mutants in CI, the four-state reset check on the RTL and
+on gate-level netlists, the constraints of the three modes, the flow to a
+routed GDS with no router violation (`route-1`), the hand-off views (`make
+views`) and their read-back check (`make check-views`), the integration notes
+(`doc/integration.rst`), the scan shift simulation through all 16 chains,
+and the first full sign-off run.
 
-RTL freeze is declared at commit e2262ba: the first route called for no RTL
-change. The outline figures are in `doc/plan.rst` (Floorplan, RTL freeze).
+RTL freeze was declared at commit e2262ba. One RTL change followed, at the
+cause of `signoff-1`'s setup miss: every lane keeps its own copy of the stall
+register (commit 8890156), with an assertion that the copies agree. The core
+width is held at its freeze value (`flow/outline.tcl`).
+
+Changed since the routed database of `signoff-1`, and not yet routed (the
+closure build of commit fa34833 reached the clock tree stage in this
+session, run `cts-3`):
+
+- the per-lane stall copies;
+- `scan_en` timed in the shift mode, and its hold repaired in the flow;
+- a buffer at each `scan_out`, one tie cell for each tie load, slew and
+  capacitance repaired with 20% margin;
+- the clock tree balanced by branch after it is built: 53 ps of skew and
+  506 ps of insertion at SS with placement parasitics, against 113 ps and
+  503 ps before;
+- M2 and M3 kept half and 60% free at global route, against the detailed
+  router's 48,738 first-pass violations of `route-1`;
+- the repair round on the routed database as a stage of `make route`
+  (`flow/eco.tcl`), which swaps threshold flavours first and reroutes only
+  when swaps leave violations.
 
 Open:
 
-- The clock tree is the main cause of the timing misses. It is built
-  against a clock wire on M5, and once routed it is 40% slower and its
-  skew reaches 264 ps at SS (run `route-1`). Setup misses by 61.6 ps on the
-  stall broadcast to the clock-gate enables, hold by 9.3 ps at FF on scan
-  links, 25 flip-flops see a clock slew of 234 ps, and 426 signal pins are
-  over Liberty's slew limit. No repair ran after detailed routing. A repair
-  round on the routed database (`make eco`, run `eco-1`) closes setup and
-  hold by estimate, but its detailed route did not finish.
-- The routed database predates the buffer that stitching now puts at each
-  `scan_out` (sign-off's port buffer check). A `make signoff` from this
-  commit rebuilds the layout with it.
-- The placed cell count is 56% over the requirements' estimate of 50,000;
-  no setting of `VREG_COUNT` reaches it (`doc/plan.rst`, Units).
-- The program store could not be routed turned R90 (run `dr1-trial-route`),
-  so it stands upright and the die is 3.78:1.
-- Power (76.0 mW on the workload) and IR drop rest on the SRAMs' stated
-  powers and typical-only timing views, and are estimates.
+- The design is not signed off, and nobody has run `make signoff` end to end.
+  The last full sign-off run is `signoff-1`, on the layout of 87ecfff.
+- Clock tree: with global route parasitics the balanced tree still has
+  146 ps of skew and 632 ps of insertion at SS (run `cts-3`, XA), against
+  budgets of 100 ps and 550 ps; routing lengthens the register-file
+  branches of lanes 4 to 6 most. Balancing again on the global routes
+  stopped OpenROAD with a floating-point exception inside `insert_buffer`
+  (`dpl::Opendp::pointOffMacro`).
+- The placed cell count (75,755 at the clock tree of the closure build) is
+  about 50% over the requirements' estimate of 50,000; no setting of
+  `VREG_COUNT` reaches it (`doc/plan.rst`, Units).
+- The die is 3.78:1, under the 3.8 that the project took for "about 4:1",
+  because the program store could not be routed turned (`dr1-trial-route`).
+- The Liberty views fail the read-back check on clock-to-output: OpenROAD's
+  `write_timing_model` leaves the output wire out (up to 15 ps at SS in the
+  views of `route-1`), and it declares VDD and VSS as signal pins. The views
+  carry no on-chip variation; `doc/integration.rst` gives the margin.
+- Sign-off's IR drop and power of `signoff-1` count the SRAMs twice: their
+  models' power tables (42.4 mW) and the stated powers (14.5 mW) add to the
+  56.9 mW of macro power it reports.
+- Not done: the spine's empty south half, the flow report's count of 207
+  setup endpoints against sign-off's 28, and a routed repair round.
 
 ## Layout of the repository
 
@@ -95,17 +124,20 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command on the function checks (lock, design, bench,
-coverage, mutants), the four-state reset check, and the flow through
+It runs, side by side, the sign-off command on the function checks (lock,
+design, bench, coverage, mutants), the four-state reset check, the bench at
+12 and 24 registers and from random power-up states, and the flow through
 placement with the floorplan check, the early sign-off run and the scan
 shift simulation of the placed netlist.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make
-place`, `cts`, `grt`, `route` and `final` are its stages), writes the
-hand-off views, runs the full sign-off and then the project's own scripts:
-`make scan-shift` (every chain of the final netlist), `make targets`
-(utilization, outline, SLVT share, cell count, clock skew and insertion
-delay) and the four-state check. It takes about 4 hours on 14 threads,
+place`, `cts`, `grt`, `route` and `final` are its stages, the repair round
+included in `route`), writes the
+hand-off views and reads them back (`make check-views`), runs the full
+sign-off and then the project's own scripts: `make scan-shift` (every chain
+of the final netlist), `make targets` (utilization, outline, SLVT share,
+cell count, clock skew and insertion delay) and the four-state check on the
+RTL and on the final netlist. It takes about 4 hours on 14 threads,
 most of it in detailed routing. `make views` writes the GDS, abstract LEF,
 netlist, SPEF, SDC and Liberty at SS and at FF into `build/views`, each
 Liberty view in a session with one corner loaded.
