@@ -308,9 +308,13 @@ from the banks to every lane. The last two start at the middle of the long
 axis, so the floorplan is built around a central spine, and the bundle
 reaches the spine in its own stage (F2 to DS) from the store at the west end.
 
-- The spine is the middle 64.8 um of the length. The sequencer, ``issue``,
-  ``stream_in``, ``csr``, the central load-store logic and ``stream_out`` fill
-  it.
+- The spine is the middle 64.8 um of the length. It is kept free of lane
+  columns for the central units, but no region holds them there. The placer
+  puts the load-store logic in its north half next to the banks and
+  ``stream_out`` at the noc pins, while the sequencer, ``issue``,
+  ``stream_in`` and ``csr`` settle between the program store and the spine
+  (run ``place-spine``). A narrower spine and a region for ``issue`` were
+  both placed and made setup worse, so the spine keeps its width.
 - The program store stands upright at the west core edge, flush with the
   north edge, with its pins facing east.
 - The banks stand upright in one row along the north edge, four on each side

@@ -172,3 +172,23 @@ working tree, so their commit column is empty.
      -
      -
      - 75,755
+   * - `place-spine-narrow <place-spine.rst>`_
+     -
+     - placement, spine 43.2 um wide, not adopted
+     - -65.0
+     - -2,600.2
+     - +0.7
+     -
+     -
+     - 9,722.7
+     - 69,500
+   * - `place-spine-fence <place-spine.rst>`_
+     -
+     - placement, region for issue, load rotate and stream_out, not adopted
+     - -100.8
+     - -1,238.3
+     - -2.2
+     -
+     -
+     - 9,726.4
+     - 69,569
