@@ -121,7 +121,7 @@ VIEWS_GDS = $(RESULTS)/6_final.gds
 VIEWS_STAMP = $(STAMPS)/views.hash
 VIEWS_SDC = constraints/func.sdc
 VIEW_INPUTS = flow/view_abstract.tcl flow/view_constraints.tcl flow/view_timing.tcl \
-    $(VIEWS_SDC) constraints/clock.tcl constraints/ports.tcl
+    scripts/timing_view.py $(VIEWS_SDC) constraints/clock.tcl constraints/ports.tcl
 VIEWS = $(addprefix $(VIEWS_DIR)/vdsp,.lef .v .sdc _SS.lib _FF.lib .spef .gds)
 VIEW_ENV = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC)
 
@@ -170,13 +170,17 @@ $(VIEWS_DIR)/vdsp.sdc: $(VIEWS_STAMP) | $(VIEWS_ODB)
 # Each corner is written in a session of its own, because with both corners
 # loaded write_timing_model gives the fast view the slow clock-to-output,
 # which hides hold at the top. The driving cell would be counted into every
-# arc, so it is left out.
+# arc, so it is left out. The model's clock-to-output tables and supply pins
+# are replaced by the arcs measured in the same session.
 $(VIEWS_DIR)/vdsp_%.lib: $(VIEWS_STAMP) | $(VIEWS_ODB)
 	@mkdir -p $(VIEWS_DIR)/logs
 	@echo "views: $* timing view, log in $(VIEWS_DIR)/logs/timing_$*.log"
-	@$(VIEW_ENV) SDC_NO_DRIVER=1 VIEWS_LIBS='$(view_libs_$*)' VIEWS_CORNER=$* VIEWS_LIBERTY=$@.tmp \
+	@$(VIEW_ENV) SDC_NO_DRIVER=1 VIEWS_LIBS='$(view_libs_$*)' VIEWS_CORNER=$* \
+	    VIEWS_MODEL=$(VIEWS_DIR)/logs/model_$*.lib VIEWS_ARCS=$(VIEWS_DIR)/logs/arcs_$*.txt \
 	    $(OPENROAD) flow/view_timing.tcl > $(VIEWS_DIR)/logs/timing_$*.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/logs/timing_$*.log; exit 1; }
+	@$(PYTHON) scripts/timing_view.py $(VIEWS_DIR)/logs/model_$*.lib $(VIEWS_DIR)/logs/arcs_$*.txt $@.tmp \
+	    >> $(VIEWS_DIR)/logs/timing_$*.log 2>&1 || { tail -n 5 $(VIEWS_DIR)/logs/timing_$*.log; exit 1; }
 	mv $@.tmp $@
 
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners
@@ -190,7 +194,8 @@ $(VIEWS_DIR)/vdsp.gds: $(VIEWS_STAMP) | $(VIEWS_ODB)
 	cp $(VIEWS_GDS) $@.tmp
 	mv $@.tmp $@
 
-# an empty database must stop the views
+# An empty database must stop the views, and so must measured arcs that
+# miss an output of the model.
 VIEWS_CASES_DIR = build/views-cases
 views-cases:
 	@mkdir -p $(VIEWS_CASES_DIR)
@@ -200,6 +205,17 @@ views-cases:
 	    echo "tests/cases/views/empty.odb: the views were written from an empty database"; exit 1; \
 	else \
 	    echo "tests/cases/views/empty.odb: failed as expected"; grep -m 1 ERROR $(VIEWS_CASES_DIR)/make.log; \
+	fi
+	@$(PYTHON) scripts/timing_view.py tests/cases/views/model_one_output.lib tests/cases/views/arcs_one_output.txt \
+	    $(VIEWS_CASES_DIR)/one_output.lib > $(VIEWS_CASES_DIR)/one_output.log 2>&1 \
+	    || { echo "tests/cases/views/arcs_one_output.txt: no timing view, see $(VIEWS_CASES_DIR)/one_output.log"; exit 1; }
+	@if $(PYTHON) scripts/timing_view.py tests/cases/views/model_one_output.lib tests/cases/views/arcs_fall_missing.txt \
+	    $(VIEWS_CASES_DIR)/fall_missing.lib > $(VIEWS_CASES_DIR)/fall_missing.log 2>&1; then \
+	    echo "tests/cases/views/arcs_fall_missing.txt: a timing view was written without the fall arcs"; exit 1; \
+	elif ! grep -q 'irq cell_fall: not measured' $(VIEWS_CASES_DIR)/fall_missing.log; then \
+	    echo "tests/cases/views/arcs_fall_missing.txt: failed without the expected message, see $(VIEWS_CASES_DIR)/fall_missing.log"; exit 1; \
+	else \
+	    echo "tests/cases/views/arcs_fall_missing.txt: failed as expected"; cat $(VIEWS_CASES_DIR)/fall_missing.log; \
 	fi
 
 # picture of the routed block for the run records: M3, M4 and M7 of the GDS

@@ -137,8 +137,15 @@ register at the mean arrival
 that file serves timing of the block's own netlist.
 
 The timing views are written for the functional mode. Their arcs count from
-the clock edge at the ``clk`` pin, so they contain the clock tree. At 5 fF
-they give (``route-1``):
+the clock edge at the ``clk`` pin, so they contain the clock tree. Setup,
+hold and clock tree arcs are single values, taken with an ideal transition at
+``clk`` and at the inputs. The clock-to-output tables are indexed by the load
+on the block's pin, from 1.44 to 92.16 fF, and are measured with the timer at
+each of these loads on the routed parasitics. The output pins therefore have
+no capacitance of their own, and the wire from each output buffer to its pin
+is inside the table. ``VDD`` and ``VSS`` are power and ground pins
+(``pg_pin``) at the corner's voltage, and every signal pin is related to
+them. At 5 fF the views give (``route-1``):
 
 =============================================== ================ ================
 Arc                                             SS (ps)          FF (ps)
@@ -146,18 +153,31 @@ Arc                                             SS (ps)          FF (ps)
 setup, ISP inputs                               -245.0 to -132.7 -188.8 to -104.1
 setup, ``noc_tready``                           -36.3 to -28.4   -53.1 to -52.2
 hold, inputs                                    263.3 to 333.4   205.0 to 231.9
-clock to output, ISP, NoC and ``irq``           527.1 to 656.5   327.1 to 377.7
-clock to output, ``scan_out``                   520.4 to 579.2   320.0 to 358.1
+clock to output, seven compared outputs         527.4 to 602.2   327.7 to 371.1
 =============================================== ================ ================
 
-Note that the views leave out the on-chip variation. ``write_timing_model``
-ignores ``set_timing_derate``, so at SS the setup arcs are about 30 ps
-smaller and the clock-to-output arcs about 30 ps shorter than the block's own
-derated timing (``isp_tvalid`` setup -132.7 ps in the view, -102.9 ps
-derated). The chip must cover this margin at the block's ports until the
-views carry the derates. The clock-to-output arcs of the views also differ
-from the timer's own report of the same paths by up to 14.9 ps at SS and
-6.8 ps at FF, in both directions (see Checking the views).
+The views of ``route-1`` were written before the clock-to-output tables were
+measured, so that row gives the timer's arrival at the seven outputs that the
+views check compares (see Checking the views), and ``scan_out`` has no figure.
+
+The views carry nominal delays, without the specification's 5% on-chip
+variation. ``write_timing_model`` ignores ``set_timing_derate``, and a derate
+inside the views would be applied a second time by the chip, whose cell-delay
+derates reach the block's arcs as they reach any cell. The chip applies the
+variation to the block as follows:
+
+- Its cell-delay derates (0.95 early, 1.05 late) scale the clock-to-output
+  and clock tree arcs. Every delay in these arcs is a cell or net delay that
+  the block's own timing derates by the same factor, so the result is the
+  block's derated arrival (``isp_tready`` at SS: 566.69 ps nominal and
+  595.03 ps derated in ``route-1``, 1.05 times the nominal).
+- Setup and hold arcs are timing checks, which cell-delay derates leave
+  unchanged. The block's derated setup exceeds the arc by 5% of the input's
+  path to its register plus 5% of the capture insertion, which is 24.5 to
+  32.7 ps at SS and 15.2 to 19.4 ps at FF on the six inputs that the check
+  compares (``route-1``). The chip must leave this margin at the block's
+  inputs. Hold needs the same margin from the early path and the late
+  insertion, which has not been measured.
 
 Reset
 -----
@@ -273,22 +293,36 @@ the clock pin, an arc at every timed port and that FF is faster than SS, and
 it times six inputs and seven outputs with OpenSTA from the kit's Liberty at
 one corner, ``vdsp.v``, ``vdsp.spef`` and ``vdsp.sdc``. Their setup and
 clock-to-output arcs, and the clock insertion delay, must agree with the
-timer's report within 1 ps. ``make check-views-cases`` runs the check on
-damaged copies (``tests/cases/views``), each of which must fail with its own
-message.
+timer's report within 1 ps. A clock-to-output table is read at the load of
+the constraints plus the pin's own capacitance, which a timer adds to the
+load of the net. ``make check-views-cases`` runs the check on damaged copies
+(``tests/cases/views``), each of which must fail with its own message.
 
-On the views of ``route-1`` the check fails on 15 of 65 items:
+On the views of ``route-1`` the check failed on 15 of 65 items. Both timing
+views declared ``VDD`` and ``VSS`` as plain input pins, which a chip netlist
+leaves unconnected, and 13 of the 14 compared clock-to-output arcs missed the
+timer by up to 14.9 ps in both directions. ``write_timing_model`` builds each
+of these tables from the arrival at the constraints' 5 fF plus the output
+buffer's delay curve, anchored at the capacitance of the wire inside the
+block alone, and gives the pin that wire as capacitance (12.4 fF on
+``isp_tready``). The table therefore holds the timer's arrival at the wire's
+capacitance instead of at 5 fF, its wire delay does not grow with the load,
+and a chip timer reads it at the load plus 12.4 fF.
 
-- The setup arcs of all six inputs and the insertion delays agree with the
-  timer to within 0.01 ps at both corners.
-- The clock-to-output arcs do not. At 5 fF the view gives ``isp_tready``
-  551.8 ps against the timer's 566.7 ps and ``noc_tvalid`` 616.2 ps against
-  602.2 ps at SS. Thirteen of the fourteen compared arcs are more than 1 ps
-  off. A model written afresh from the same netlist gives other values again,
-  so ``write_timing_model`` does not reproduce the block's output paths.
-- Both timing views declare ``VDD`` and ``VSS`` as plain input pins rather
-  than ``pg_pin``. The netlist has no supply ports, so a chip netlist that
-  instantiates the block leaves them as unconnected inputs.
+The views are now written with measured tables and supply pins. Written from
+the clock-tree database of the closure build at commit c2283ed, with
+parasitics estimated from placement and the GDS of ``route-1`` in place of a
+GDS of that database, they pass all 65 items. The same database gave the
+following differences between the views and the timer before and after the
+change:
+
+====================================== ================= =================
+Compared arcs                          Before (ps)       After (ps)
+====================================== ================= =================
+clock to output, SS                    -21.41 to +10.67  -0.04 to -0.01
+clock to output, FF                    -9.79 to +4.80    -0.06 to +0.03
+setup and insertion, SS and FF         within 0.01       within 0.01
+====================================== ================= =================
 
 Not checked
 -----------
@@ -298,7 +332,9 @@ Not checked
 - The timing views cover the functional mode at SS and FF. Capture and shift
   have no view, so the chip times them with ``constraints/capture.sdc`` and
   ``constraints/shift.sdc`` on the netlist. There is no TT view.
-- Hold arcs of the views were not compared with the timer.
+- Hold arcs of the views were not compared with the timer. The
+  clock-to-output tables hold the late arrival, which the chip also reads
+  for hold at the block's outputs.
 - The GDS contains the nine SRAMs as empty cells, because the kit's SRAM
   macros have no layout. Chip DRC and LVS need their layouts from elsewhere.
 - No chip-level DRC, LVS or timing has been run with these views.

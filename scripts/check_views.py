@@ -763,6 +763,11 @@ def arc_value(pin, kind, transition, load=None):
     return table_value(tables[0], load if load is not None else 0.0)
 
 
+# A timer adds the pin capacitance of a model's output to the load of its net.
+def pin_capacitance(pin):
+    return float(pin.attributes.get('capacitance', 0.0))
+
+
 def check_timing(report, corner, cell, timing, loads):
     pins = liberty_pins(cell)
     for port in INPUTS:
@@ -782,12 +787,14 @@ def check_timing(report, corner, cell, timing, loads):
         try:
             arrival, transition = timing[('nominal', 'to', port)]
             derated, _ = timing[('derated', 'to', port)]
-            value = arc_value(pins[port], 'rising_edge', transition, loads[port])
+            own = pin_capacitance(pins[port])
+            value = arc_value(pins[port], 'rising_edge', transition, loads[port] + own)
         except (KeyError, ValueError) as error:
             report.item(name, False, f'{port}: {error}')
             continue
         report.item(name, abs(value - arrival) <= TOLERANCE,
-                    f'{port} {"rise" if transition == "^" else "fall"} {value:.2f} ps at {loads[port]} fF, '
+                    f'{port} {"rise" if transition == "^" else "fall"} {value:.2f} ps at {loads[port]} fF'
+                    + (f' and {own} fF of pin capacitance' if own else '') + ', '
                     f'timer {arrival:.2f} ps (at most {TOLERANCE} ps apart; {derated:.2f} ps with the derates)')
     name = f'liberty/{corner}/insertion'
     try:
@@ -832,7 +839,8 @@ def check_corners(report, slow, fast, loads):
         for mark in ('^', 'v'):
             load = loads.get(name, 0.0)
             try:
-                if arc_value(fast_pins[name], 'rising_edge', mark, load) >= arc_value(pin, 'rising_edge', mark, load):
+                if arc_value(fast_pins[name], 'rising_edge', mark, load + pin_capacitance(fast_pins[name])) >= \
+                        arc_value(pin, 'rising_edge', mark, load + pin_capacitance(pin)):
                     slower.append(name)
             except ValueError as error:
                 slower.append(f'{name} ({error})')
