@@ -63,6 +63,21 @@ define_process_corner -ext_model_index 0 X
 extract ${stem}_input.spef
 report_round before
 
+# incremental global route
+# The guides of the routed database give the incremental global router its
+# starting routes. Changed nets are estimated from those routes while every
+# other net keeps its extracted parasitics, so the SPEF is read again after
+# the estimate. The router must hold its routes before any cell changes,
+# because a master swap calls back into it (a swap before it crashed in
+# grt::GlobalRouter::addDirtyNet).
+set block [ord::get_db_block]
+timed remove_fillers
+timed global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    timed read_spef -corner $corner ${stem}_input.spef
+}
+
 # flavour swaps
 # A cell swapped between threshold flavours keeps its footprint and pins, so
 # setup is first repaired by swaps alone, which need no new routing.
@@ -77,24 +92,15 @@ if {[sta::endpoint_violation_count max]} {
 }
 if {![violations]} {
     puts "eco: no violations left without new cells, so nothing is rerouted"
+    timed filler_placement $::env(ECO_FILL_CELLS)
+    global_connect
     write_db $output
     write_sdc -no_timestamp ${stem}.sdc
     exit 0
 }
 
 # repair
-# The guides of the routed database give the incremental global router its
-# starting routes. Changed nets are estimated from those routes while every
-# other net keeps its extracted parasitics, so the SPEF is read again after
-# the estimate.
-set block [ord::get_db_block]
-timed remove_fillers
-timed global_route -start_incremental
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    timed read_spef -corner $corner ${stem}_input.spef
-}
-
+# Cells swapped above count as unchanged, because their wires still fit.
 set before [dict create]
 foreach inst [$block getInsts] {
     set pins [connections $inst]
