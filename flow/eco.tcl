@@ -111,25 +111,8 @@ timed repair_design
 timed repair_timing -setup -setup_margin 0 -repair_tns 100
 timed repair_timing -hold -hold_margin 5
 
-# hold leftovers
-# repair_timing -hold gives up on a few endpoints (RSZ-0064), such as scan
-# links into a branch that global routing made late. Each endpoint left with
-# setup slack to spare gets one more buffer in front of its pin a round.
-for {set round 1} {$round <= 12} {incr round} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
-                      -endpoint_path_count 1 -slack_max 5] {
-        lappend pins [get_property $path endpoint]
-    }
-    set added 0
-    foreach pin $pins {
-        if {[get_property $pin slack_max] < 30} continue
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_eco -net_name hold_eco_net
-        incr added
-    }
-    puts "eco: hold round $round added $added buffers"
-    if {!$added} break
-}
+source [file join [file dirname [info script]] hold_leftovers.tcl]
+repair_hold_leftovers eco
 report_round repaired
 
 # legalize

@@ -14,3 +14,9 @@ proc detailed_placement {args} {
     uplevel #0 [list source $::lane_members_script]
     legalize_cells {*}$args
 }
+
+# Setup is repaired at global route with a margin. The flow's estimate there
+# read +0.1 ps after repair while the routed and extracted database read
+# -40.6 ps at SS (route-2), so the margin covers what routing adds and the
+# routed repair round has only swaps left to do.
+set ::env(SETUP_SLACK_MARGIN) 30
