@@ -5,10 +5,17 @@ source [file join [file dirname [info script]] supply_connect.tcl]
 # FF on the gather arbiter's scan links), and each of them would cost a
 # routed repair round with a full detailed route. They are buffered here,
 # and then legalized and routed globally as the flow does after its own
-# repair: timing is not read between the incremental route's start and end,
-# where the parasitics are inconsistent (EST-0104).
+# repair. At this point of the stage the first timing query stopped the
+# tool with EST-0104 (inconsistent parasitics state), in two builds, so the
+# parasitics are estimated again first. Should the loop stop all the same,
+# the stage goes on without it, legalizes what it added, and says so; the
+# routed repair round then has the hold leftovers to do.
 source [file join [file dirname [info script]] hold_leftovers.tcl]
-if {[repair_hold_leftovers grt]} {
+estimate_parasitics -global_routing
+if {[catch {repair_hold_leftovers grt} err]} {
+    puts "grt: the hold leftover loop stopped, and the routed repair round takes its place: $err"
+}
+if {[llength [get_cells -quiet hold_grt*]]} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
