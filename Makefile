@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow
     flow/lane_members.tcl flow/pdn.tcl flow/pins.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl flow/tie_fanout.tcl
 CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/clock_tree_balance.tcl
-ROUTE_INPUTS = flow/global_route_setup.tcl flow/global_route_finish.tcl flow/hold_leftovers.tcl
+ROUTE_INPUTS = flow/global_route_setup.tcl flow/global_route_finish.tcl flow/hold_leftovers.tcl flow/grt_hold.tcl
 ECO_INPUTS = flow/eco.tcl flow/hold_leftovers.tcl flow/final_layers.tcl flow/lane_members.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
@@ -96,6 +96,22 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
+	$(MAKE) --no-print-directory grt-hold THREADS=$(THREADS)
+
+# The hold endpoints that the stage's repair leaves are buffered in a session
+# of their own, which rewrites the stage's database and parasitics. Should it
+# fail, the stage's database goes too, so that the stage is run again.
+GRT_LOG = $(BUILD)/logs/asap7/vdsp/base/5_1_grt_hold.log
+.PHONY: grt-hold
+grt-hold:
+	@echo "grt-hold: hold leftovers of $(RESULTS)/5_1_grt.odb, log in $(GRT_LOG)"
+	@GRT_HOLD_INPUT=$(RESULTS)/5_1_grt.odb GRT_HOLD_OUTPUT=$(RESULTS)/5_1_grt_hold.odb \
+	    GRT_HOLD_SDC=$(RESULTS)/5_1_grt.sdc GRT_HOLD_SPEF=$(RESULTS)/5_1_grt.spef FLOW_HOME=$(FLOW_HOME) \
+	    GRT_HOLD_SLOW_LIBS='$(call corner_libs,SLOW)' GRT_HOLD_FAST_LIBS='$(call corner_libs,FAST)' \
+	    GRT_HOLD_DONT_USE='$(DONT_USE)' $(OPENROAD) flow/grt_hold.tcl > $(GRT_LOG) 2>&1 \
+	    || { tail -n 20 $(GRT_LOG); rm -f $(RESULTS)/5_1_grt.odb; exit 1; }
+	@grep '^grt-hold' $(GRT_LOG)
+	mv $(RESULTS)/5_1_grt_hold.odb $(RESULTS)/5_1_grt.odb
 
 routed: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
