@@ -192,3 +192,23 @@ working tree, so their commit column is empty.
      -
      - 9,726.4
      - 69,569
+   * - `route-2 <route-2.rst>`_
+     - b2488ba
+     - detailed route and fill, 0 router violations; repair round stopped (tool crash, then machine stop)
+     - -24.8 at global route, -40.6 routed
+     -
+     - -57.2 at global route, -57.3 routed
+     - 0
+     - 0
+     -
+     - 78,446
+   * - `route-3 <route-3.rst>`_
+     - f309423
+     - global route and hold leftovers; stopped in detailed route at the landing time
+     - +15.4 at global route
+     -
+     - +1.9 at global route
+     - 0
+     -
+     - 14,468 (design area at global route, macros included)
+     - 78,512

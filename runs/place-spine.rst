@@ -120,5 +120,6 @@ the lane-pair group moved from 52 endpoints at -70.3 ps to 14 at -34.9 ps.
 The base was placed on 10 threads and the two trials on 4, so placements
 that differ only in the thread count or in an unrelated region differ by
 about 35 ps, and neither change gains more than that on any group. The
-spine stays 64.8 um wide and without a region. Not checked on these placements: the floorplan check, the early sign-off run,
-global routing and hold beyond the placement figure.
+spine stays 64.8 um wide and without a region. Not checked on these
+placements: the floorplan check, the early sign-off run, global routing
+and hold beyond the placement figure.

@@ -1,0 +1,111 @@
+Closure of the sign-off misses, class by class
+===============================================
+
+``signoff-1`` (layout of commit 87ecfff) ended ``SIGNOFF FAIL`` on slack,
+clocks and electrical. Its misses fall into the classes below, worked in
+the order of cause, since the clock tree drives most of the others. Each
+class names its record. The release build (``route-3``, commit f309423)
+has reached global route and was stopped in detailed routing, so the last
+column is a global route figure and no class is closed at sign-off yet.
+
+=== ======================= ============================ ============================ ===============================
+#   Class                   ``signoff-1``, routed        ``route-3``, global route    Record
+=== ======================= ============================ ============================ ===============================
+1   clock tree              skew 263.7 ps, insertion     skew 196.0 ps, insertion     ``cts-3``, ``route-2``,
+                            646.2 ps, SRAM skew 167.0 ps 709.1 ps, SRAM skew 54.2 ps  ``route-3``
+                            at SS                        at SS
+2   setup, stall broadcast  -61.6 ps, 28 endpoints       +15.4 ps, 0 endpoints        ``stall-copies``, ``route-3``
+3   hold at FF              -9.3 ps, 23 scan links       +1.9 ps, 0 endpoints         ``route-2``, ``route-3``
+4   signal slew and fanout  426 pins over 320 ps at SS   not measured at global       below
+                                                         route
+5   port buffers            16 ``scan_out`` unbuffered   buffered by stitching        below
+6   flow against sign-off   207 endpoints against 28     same 38 endpoints            ``route-2``, ``route-3``
+                                                         (``route-2``), same worst
+                                                         path (``route-3``)
+7   routed repair round     stopped in detailed route    not reached                  ``eco-1``, ``route-2``
+                            (``eco-1``)
+=== ======================= ============================ ============================ ===============================
+
+1. Clock tree
+-------------
+
+Three attempts: the stock tree with the SRAMs hung on the register tree
+(``cts-1``, ``cts-2``), the clock held to M5 to M7 at global route
+(``grt-2``, which did not converge) and balancing by branch after the tree
+is built (``cts-3``). Balancing took the skew with placement parasitics
+from 113.2 to 53.0 ps, but routing lengthens the branches unevenly, and
+with global route parasitics the skew is 196.0 ps and the insertion 709.1
+ps at SS. The latest flip-flops sit behind balancing buffers with long
+wires of their own (``route-2``). The rule of double width on the upper
+levels, and a tree built against global routes, were not measured. The
+class stays open in ``signoff/pending``.
+
+The gated branches (426 clock gates, about 21 flip-flops each) are not
+what keeps the skew up: the spread with placement parasitics is set by the
+gates' own arrivals, which the balancing evens out (``cts-3``).
+
+2. Setup on the stall broadcast
+-------------------------------
+
+Every lane keeps its own copy of the stall register (commit 8890156),
+with a bench assertion that the copies agree. The copies' paths met setup
+at global route in ``route-3``; the worst setup endpoint there is the gather
+arbiter at +15.4 ps. See ``stall-copies``.
+
+3. Hold at FF
+-------------
+
+The leftovers that the flow's hold repair gives up on (``RSZ-0064``) are
+the gather arbiter's scan links, row 28 to row 25, whose capture clock
+arrives late behind a long leaf wire and two balancing buffers
+(``route-2``). ``make grt-hold`` buffers them after the global route stage,
+-56.3 to +5.6 ps at FF in the flow's session, +1.9 ps in a session with
+the fast corner alone (``route-3``). Chain order was not changed for these
+links. The routed repair round carries the same loop for what routing
+adds.
+
+4. Signal slew and fanout
+-------------------------
+
+The fixes are in the flow since commit b8900b1: one tie cell for each tie
+load, placed before placement (``flow/tie_fanout.tcl``), and slew and
+capacitance repaired with 20% margin (``SLEW_MARGIN``, ``CAP_MARGIN``).
+In ``route-2`` and ``route-3`` the repair at global route found 238 slew
+violations and inserted 346 buffers in 214 nets. The routed slews have not
+been measured on a new layout yet, and the routed repair round repairs slew
+too.
+
+5. Port buffers
+---------------
+
+Scan stitching puts a buffer at each ``scan_out`` since commit e90afe5;
+the scan shift simulation of the placed netlist in CI passes through the
+buffers. Sign-off's port check has not run on a new layout.
+
+6. The flow's constraints against sign-off's
+--------------------------------------------
+
+With the global route parasitics of ``route-2``, the flow's SDC and
+sign-off's functional and capture SDCs gave the same 38 setup endpoints
+and the same worst path at SS; in ``route-3`` the flow's SDC and the
+functional SDC gave the same worst path (+15.4 ps). The flow's constraints
+therefore time what sign-off times. The flow's own session, with both
+corners loaded and the changed nets estimated, read +0.1 ps where a
+session with one corner read -24.8 ps in ``route-2``, and +7.0 against
++15.4 ps in ``route-3``; the difference is not explained. The setup
+margin of 30 ps at global route covers it.
+
+7. Repair on the routed database
+--------------------------------
+
+``flow/eco.tcl`` is the stage ``make route``, part of ``make signoff``.
+It extracts the routed parasitics, swaps threshold flavours first and
+writes the database without rerouting when swaps leave no violation;
+otherwise it repairs slew, setup and hold with every unchanged cell
+locked, rips up only the changed nets and routes them again. The detailed
+router still works through every window of the die (``eco-1``), so the
+stage is meant to need swaps only, which is why setup and hold are now
+met at global route with margin. Its first run on a routed database
+stopped the tool in a threshold swap (fixed in commit b2488ba), and its
+second was cut off with the machine (``route-2``). It has not yet run to
+the end.

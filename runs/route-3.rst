@@ -1,0 +1,118 @@
+Release build: global route with a setup margin and the hold leftovers
+=======================================================================
+
+A clean build from synthesis in a separate checkout on a build folder of its
+own, on 14 threads, with ``make final`` and then the rest of ``make
+signoff``. Its stages up to the clock tree are those of ``route-2`` (the
+same inputs), and they gave the same figures: 3,324 hold buffers in the
+clock tree stage, and at global route the same congestion to the cell.
+
+Global route, first and second attempt
+--------------------------------------
+
+The global route hook now buffers the hold endpoints that the flow's repair
+leaves (``flow/hold_leftovers.tcl``), and the setup repair there works to a
+margin of 30 ps. With that margin the repair took the 1,366 endpoints under
+30 ps from -157.3 ps to +30.1 ps with 82 buffers, 729 cells resized (587 of
+them threshold swaps), 18 pin swaps and 7 clones. Hold repair then found
+1,488 endpoints, took the worst from -164.0 ps to -56.2 ps with 5 buffers
+and gave up on the gather arbiter's scan links (``RSZ-0064``) as in
+``route-2``. The two repairs took 30 minutes together. The flow's report at
+the end of the stage gave +7.0 ps of setup slack, against -34.9 ps in
+``route-2``.
+
+Both attempts stopped in the hook, at the first timing query of the loop:
+
+.. code-block:: text
+
+   source .../flow/global_route_finish.tcl
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: global_route.tcl, 121 EST-0104
+
+The first attempt queried after ``global_route -start_incremental``, the
+second before it. Between the flow's last estimate of the parasitics and
+the hook, the flow redefines the clock twice to write its reference
+constraints. A session of the project's own that loaded the clock tree
+database, routed it globally and ran the loop in the same two orders,
+without that step, passed both (two rounds of 100 buffers each, legalized
+and routed incrementally). The hook now estimates the parasitics again
+before the loop, and lets the stage go on without the loop if it stops,
+so that a third failure costs only the hold leftovers and not the stage.
+Each attempt cost 52 to 56 minutes.
+
+Hold leftovers after the stage (``make grt-hold``)
+--------------------------------------------------
+
+A third attempt at the same step in the hook also stopped with EST-0104,
+after the parasitics had been estimated again, and the hook let the stage
+finish without it. The step therefore moved out of the stage: ``make
+grt-hold`` (``flow/grt_hold.tcl``, commit f309423) reads the stage's
+database in a session of its own, runs the legalizer once (in a session
+without it, ``insert_buffer`` stopped the tool with a floating-point
+exception in ``dpl::Opendp::pointOffMacro``, the fault met in ``cts-3``),
+buffers the leftovers, legalizes and routes the new nets incrementally and
+writes the database and the global route parasitics again. The hook's
+attempt added nothing to the database, so the stage's database of the
+third attempt equals what the hook of f309423 gives, and ``make grt-hold``
+ran on it:
+
+.. code-block:: text
+
+   grt-hold before: worst max slack at slow 7.0 ps
+   grt-hold before: worst min slack at fast -56.3 ps
+   grt-hold before: setup violations 0, hold violations 2
+   grt-hold after: worst max slack at slow 7.0 ps
+   grt-hold after: worst min slack at fast 5.6 ps
+   grt-hold after: setup violations 0, hold violations 0
+   grt-hold: 13 buffers
+
+It took 4 minutes, and the legalizer moved no cell in its first call.
+
+Timing at global route, one corner a session
+--------------------------------------------
+
+Sessions of the project's own with one corner's libraries, the written
+global route parasitics of that corner and sign-off's functional
+constraints, on the database after ``make grt-hold``:
+
+=================== ============ =========== ==================================================
+Check               Worst (ps)   Endpoints   Worst endpoint
+                                 under zero
+=================== ============ =========== ==================================================
+setup at SS         +15.4        0           ``u_lsu/u_gather_arbiter/row[55]``, D
+hold at FF          +1.9         0           ``u_stream_in/gen_skid[1].stored[23]``, D
+=================== ============ =========== ==================================================
+
+The flow's constraints (``flow.sdc``) gave the same setup figure and paths
+at SS as sign-off's functional constraints. Against ``route-2`` (-24.8 ps
+setup and -57.2 ps hold in the same kind of session), setup at global route
+is met with 15 ps to spare and hold with 2 ps.
+
+``make targets`` on the same database and parasitics:
+
+.. code-block:: text
+
+   FAIL aspect_ratio 3.78 (3.80 to 4.20)
+   PASS slvt_share 1.1% (at most 25%)
+   FAIL placed_cells 78512 (45000 to 55000, none unplaced)
+   FAIL insertion_delay_slow 709.1 ps (at most 550.0 ps)
+   FAIL clock_skew_slow 196.0 ps (at most 100.0 ps)
+   PASS sram_clock_skew_slow 54.2 ps (at most 60.0 ps)
+   PASS insertion_delay_fast 477.6 ps (at most 550.0 ps)
+   FAIL clock_skew_fast 160.2 ps (at most 100.0 ps)
+   PASS sram_clock_skew_fast 40.8 ps (at most 60.0 ps)
+   TARGETS FAIL
+
+The clock tree figures equal those of ``route-2``: the setup margin and the
+hold buffers changed no clock net.
+
+Detailed route
+--------------
+
+Detailed routing started from this database at 22:40 on 14 threads. It
+takes about two and a half hours (``route-2``), so it could not end before
+the session's six-hour landing time, and the build was stopped with it.
+The build's later stages (the repair round, final, views and sign-off)
+have not run. With setup and hold met at global route, the repair round is
+expected to need threshold swaps only, and no second detailed route; that
+is not yet shown.

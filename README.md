@@ -11,36 +11,47 @@ packets arrive on a 128-bit AXI4-Stream from the ISP, and results leave on a
 
 ![routed design](runs/route-1.png)
 
-The routed design of run `route-1` (M3, M4 and M7 of the GDS): the program
-store stands at the west end, the eight banks along the north edge, the lane
-columns south of them and the central units in the middle.
+The last routed design, of run `route-1` (M3, M4 and M7 of the GDS): the
+program store stands at the west end, the eight banks along the north edge,
+the lane columns south of them and the central units in the middle. The
+release build (`route-3`) has the same floorplan and has not been routed yet.
+
+## Status
+
+**Not signed off, and release 1.0 is not made.** The last full sign-off run
+is `signoff-1`, on the layout of commit 87ecfff, and it ended `SIGNOFF
+FAIL`. The release build of commit f309423 (`route-3`) reached global
+route, with setup and hold met there, and was in detailed routing when this
+README was written; `make signoff` has not run end to end. Whatever a
+complete run does not meet will not reach `SIGNOFF PASS` either: the cell
+count and the outline's aspect ratio miss their targets by construction,
+and the clock tree misses its skew and insertion budgets (see Open).
 
 ## Targets and results
 
-Not signed off. The figures are those of the last full sign-off run
-(`signoff-1`, layout of commit 87ecfff) unless a row names another run. It
-ended `SIGNOFF FAIL`, with slack, clocks and electrical failing and
-the 26 other checks passing. Each figure names its run; the runs are in
-`runs/`, and every miss stands in `signoff/pending`.
+Each figure names its run; the runs and their records are in `runs/`, and
+every miss stands in `signoff/pending`. `signoff-1` is routed and extracted
+(commit 87ecfff); `route-3` is the release build at global route, with
+the global route parasitics (commit f309423).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | `signoff-1`, routed | `route-3`, global route |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup -61.6 ps at SS in the functional and capture modes, 28 endpoints, missed | `signoff-1` |
-| hold at SS and FF | no violation | +18.4 ps at SS, -9.3 ps at FF on 23 scan links, missed | `signoff-1` |
-| shift mode | 100 MHz | setup met after a constraint fix on `rst_n` (-3.54 ns before); hold as above | `signoff-1` |
-| MACs per cycle | 16 | 16.0 | `signoff-1` (bench `workload`) |
-| vector loads per cycle | 1 | 1.0 | `signoff-1` (bench `workload`) |
-| load-to-use | at most 5 cycles | 5 | bench `load_use` |
-| gather | 1 cycle without conflicts, 8 at worst | 1 to 8 | bench `gather_stall` |
-| placed cells | about 50,000 | 77,929 placed (70,753 at synthesis), missed | `signoff-1` |
-| outline | about 4:1 at 46% starting utilization | die 330.48 x 87.48 um (3.78:1, 28,910 um2), core 328.32 x 84.24 um (3.90:1), 46.1% at floorplan, 52.0% placed | `signoff-1`, `make targets` |
-| signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check and by sign-off's routing check | `signoff-1` |
-| DRC, LVS, antennas | clean | 0 router violations, DRC and LVS passed; the kit has no antenna rules | `signoff-1` |
-| SLVT share | at most 25% of cells | 0.8% | `make targets` |
-| static IR drop | at most 2% per rail | 1.85% (13.0 mV), an estimate on the SRAMs' stated powers | `signoff-1` |
-| clock tree | plan budgets: skew 100 ps, insertion 550 ps | routed: skew 263.7 ps, insertion 646.2 ps at SS; clock slew 234 ps at 25 pins, missed. Balanced tree, global route parasitics: skew 145.7 ps, insertion 631.9 ps at SS, missed | `make targets` on `signoff-1`'s layout; `cts-3` (XA) |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff-1` |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff-1` |
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup -61.6 ps, 28 endpoints, missed | setup +15.4 ps, 0 endpoints under zero, sign-off's constraints with the slow corner alone (+7.0 ps in the flow's session) |
+| hold at SS and FF | no violation | -9.3 ps at FF on 23 scan links, missed | +1.9 ps at FF with the fast corner alone (+5.6 ps in the flow's session), after `make grt-hold` |
+| shift mode | 100 MHz | setup met after a constraint fix on `rst_n` (-3.54 ns before) | not measured |
+| MACs per cycle | 16 | 16.0 (bench `workload`) | same RTL |
+| vector loads per cycle | 1 | 1.0 (bench `workload`) | same RTL |
+| load-to-use | at most 5 cycles | 5 (bench `load_use`) | same RTL |
+| gather | 1 cycle without conflicts, 8 at worst | 1 to 8 (bench `gather_stall`) | same RTL |
+| placed cells | about 50,000 | 77,929, missed | 78,512, missed |
+| outline | about 4:1 at 46% starting utilization | die 330.48 x 87.48 um (3.78:1), core 3.90:1, 46.1% at floorplan | same outline, 46.2% |
+| signal layers | M1 to M7, M8 and M9 power only | held | held by the floorplan check |
+| DRC, LVS, antennas | clean | 0 router violations, DRC and LVS passed; the kit has no antenna rules | not routed |
+| SLVT share | at most 25% of cells | 0.8% | 1.1% |
+| static IR drop | at most 2% per rail | 1.85% (13.0 mV), on the SRAMs' stated powers | not run |
+| clock tree | plan budgets: skew 100 ps, insertion 550 ps, SRAM skew 60 ps | skew 263.7 ps, insertion 646.2 ps, SRAM skew 167.0 ps at SS, missed | skew 196.0 ps, insertion 709.1 ps, missed; SRAM skew 54.2 ps, met (SS) |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | same RTL and bench |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | same RTL and bench |
 
 ## What is closed and what is open
 
@@ -52,56 +63,70 @@ interrupt cases, the bench at `VREG_COUNT` 12 and 24 and from random power-up
 states, coverage and mutants in CI, the four-state reset check on the RTL and
 on gate-level netlists, the constraints of the three modes, the flow to a
 routed GDS with no router violation (`route-1`), the hand-off views (`make
-views`) and their read-back check (`make check-views`), the integration notes
+views`) with measured clock-to-output tables and supply pins, their
+read-back check (`make check-views`, 65 of 65 items on the clock tree
+database of the closure build), the integration notes
 (`doc/integration.rst`), the scan shift simulation through all 16 chains,
 and the first full sign-off run.
 
 RTL freeze was declared at commit e2262ba. One RTL change followed, at the
 cause of `signoff-1`'s setup miss: every lane keeps its own copy of the stall
-register (commit 8890156), with an assertion that the copies agree. The core
-width is held at its freeze value (`flow/outline.tcl`).
+register (commit 8890156), with an assertion that the copies agree
+(`runs/stall-copies.rst`). The core width is held at its freeze value
+(`flow/outline.tcl`).
 
-Changed since the routed database of `signoff-1`, and not yet routed (the
-closure build of commit fa34833 reached the clock tree stage in this
-session, run `cts-3`):
+Changed since the routed database of `signoff-1`, each judged at global
+route (`route-2`, `route-3`) and not yet routed to the end:
 
 - the per-lane stall copies;
 - `scan_en` timed in the shift mode, and its hold repaired in the flow;
 - a buffer at each `scan_out`, one tie cell for each tie load, slew and
   capacitance repaired with 20% margin;
-- the clock tree balanced by branch after it is built: 53 ps of skew and
-  506 ps of insertion at SS with placement parasitics, against 113 ps and
-  503 ps before;
-- M2 and M3 kept half and 60% free at global route, against the detailed
-  router's 48,738 first-pass violations of `route-1`;
+- the clock tree balanced by branch after it is built (`cts-3`);
+- M2 and M3 kept half and 60% free at global route: the detailed router's
+  first pass fell from 48,738 to 39,201 violations and the step from 2 h 40
+  to 2 h 24 on 14 threads (`route-2`);
+- setup repaired at global route to a margin of 30 ps: the flow's slack at
+  the end of the stage went from -34.9 ps (`route-2`) to +7.0 ps
+  (`route-3`);
+- the hold endpoints that the flow's repair leaves buffered after the global
+  route stage (`make grt-hold`): -56.3 to +5.6 ps at FF with 13 buffers
+  (`route-3`);
 - the repair round on the routed database as a stage of `make route`
   (`flow/eco.tcl`), which swaps threshold flavours first and reroutes only
-  when swaps leave violations.
+  when swaps leave violations. It has not finished on a routed database yet:
+  its first attempt stopped the tool in a threshold swap (fixed in commit
+  b2488ba), and the second was cut off with the machine (`route-2`).
 
 Open:
 
-- The design is not signed off, and nobody has run `make signoff` end to end.
-  The last full sign-off run is `signoff-1`, on the layout of 87ecfff.
-- Clock tree: with global route parasitics the balanced tree still has
-  146 ps of skew and 632 ps of insertion at SS (run `cts-3`, XA), against
-  budgets of 100 ps and 550 ps; routing lengthens the register-file
-  branches of lanes 4 to 6 most. Balancing again on the global routes
-  stopped OpenROAD with a floating-point exception inside `insert_buffer`
-  (`dpl::Opendp::pointOffMacro`).
-- The placed cell count (75,755 at the clock tree of the closure build) is
-  about 50% over the requirements' estimate of 50,000; no setting of
-  `VREG_COUNT` reaches it (`doc/plan.rst`, Units).
+- The design is not signed off, `make signoff` has not run end to end, and
+  release 1.0 is not made. The release build `route-3` was in detailed
+  routing when this was written.
+- Clock tree: skew 196.0 ps and insertion 709.1 ps at SS with global route
+  parasitics (`route-3`), against budgets of 100 ps and 550 ps. Routing
+  lengthens the branches unevenly, and the balancing buffers that the
+  tree stage adds carry long wires (`route-2`). Three attempts are on
+  record: the stock tree (`cts-1`, `cts-2`), the clock held to M5 to M7
+  (`grt-2`, did not converge) and balancing by branch (`cts-3`).
+  Balancing again on the global routes stopped the tool inside
+  `insert_buffer` (`cts-3`).
+- The placed cell count (78,512 in `route-3`) is about 57% over the
+  requirements' estimate of 50,000; no setting of `VREG_COUNT` reaches it
+  (`doc/plan.rst`, Units).
 - The die is 3.78:1, under the 3.8 that the project took for "about 4:1",
   because the program store could not be routed turned (`dr1-trial-route`).
-- The Liberty views fail the read-back check on clock-to-output: OpenROAD's
-  `write_timing_model` leaves the output wire out (up to 15 ps at SS in the
-  views of `route-1`), and it declares VDD and VSS as signal pins. The views
-  carry no on-chip variation; `doc/integration.rst` gives the margin.
+- The views carry no on-chip variation; `doc/integration.rst` gives the
+  margin. Their figures there are still those of `route-1`.
 - Sign-off's IR drop and power of `signoff-1` count the SRAMs twice: their
-  models' power tables (42.4 mW) and the stated powers (14.5 mW) add to the
-  56.9 mW of macro power it reports.
-- Not done: the spine's empty south half, the flow report's count of 207
-  setup endpoints against sign-off's 28, and a routed repair round.
+  models' power tables (42.4 mW) and the stated powers that the locked
+  limits add (14.5 mW) make the 56.9 mW of macro power it reports.
+- The flow's own session and a session with one corner loaded from the
+  written parasitics disagree at global route (`route-2`: +0.1 against
+  -24.8 ps); the setup margin of `route-3` covers it, but its cause is not
+  found.
+- Not done: the spine's empty south half stays (`runs/place-spine.rst`:
+  no region that would fill it met timing).
 
 ## Layout of the repository
 
@@ -137,8 +162,9 @@ hand-off views and reads them back (`make check-views`), runs the full
 sign-off and then the project's own scripts: `make scan-shift` (every chain
 of the final netlist), `make targets` (utilization, outline, SLVT share,
 cell count, clock skew and insertion delay) and the four-state check on the
-RTL and on the final netlist. It takes about 4 hours on 14 threads,
-most of it in detailed routing. `make views` writes the GDS, abstract LEF,
+RTL and on the final netlist. It takes about 5 hours on 14 threads,
+about half of it in detailed routing. `make grt` includes `make grt-hold`,
+which buffers the global route's hold leftovers in a session of its own. `make views` writes the GDS, abstract LEF,
 netlist, SPEF, SDC and Liberty at SS and at FF into `build/views`, each
 Liberty view in a session with one corner loaded.
 
