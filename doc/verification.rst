@@ -465,6 +465,15 @@ first four of the reset. The SRAM models take an unknown enable as inactive,
 so the check alone would not see an unknown read or write of a macro. Timing
 is not simulated, and the test modes are not run.
 
+The assertion that every lane's copy of the stall equals the stall of
+``issue`` reports an error at the first four falling edges of the RTL run,
+which starts from unknown values: the copies and the register are unknown
+until the reset reaches them, and an unknown comparison counts as a miss.
+The check still passes, since it judges the ports from the end of the
+reset on. The assertion is not gated by the reset, so in the four-state
+run it says nothing about those four cycles; in the two-state bench runs
+it holds from the first edge.
+
 Not covered
 -----------
 
