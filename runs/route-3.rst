@@ -30,14 +30,15 @@ Both attempts stopped in the hook, at the first timing query of the loop:
    Error: global_route.tcl, 121 EST-0104
 
 The first attempt queried after ``global_route -start_incremental``, the
-second before it. Between the flow's last estimate of the parasitics and
-the hook, the flow redefines the clock twice to write its reference
-constraints. A session of the project's own that loaded the clock tree
-database, routed it globally and ran the loop in the same two orders,
-without that step, passed both (two rounds of 100 buffers each, legalized
-and routed incrementally). The hook now estimates the parasitics again
-before the loop, and lets the stage go on without the loop if it stops,
-so that a third failure costs only the hold leftovers and not the stage.
+second before it. A session of the project's own that loaded the clock tree
+database, routed it globally and ran the loop in the same two orders
+passed both (two rounds of 100 buffers each, legalized and routed
+incrementally). Sessions on the stage's database that repeated the steps
+which the flow runs between its last estimate and the hook (redefining the
+clock twice as the flow does to write its reference constraints, writing
+the guides, ``global_connect``) and then queried timing did not stop
+either, so the cause is not found. The hook then estimated the parasitics
+again before the loop and let the stage go on if the loop stopped.
 Each attempt cost 52 to 56 minutes.
 
 Hold leftovers after the stage (``make grt-hold``)
