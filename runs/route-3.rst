@@ -114,7 +114,8 @@ Detailed routing started from this database at 22:40 on 14 threads, beside
 a CI run on the remaining cores. Its first pass ended with 39,320
 violations (``route-2``: 39,201) after about 70 minutes. The step takes
 about two and a half hours (``route-2``), so it could not end before the
-session's six-hour landing time, and the build was stopped with it.
+session's six-hour landing time. It was stopped in its second pass, to give
+the cores to the CI run of the landing commit.
 The build's later stages (the repair round, final, views and sign-off)
 have not run. With setup and hold met at global route, the repair round is
 expected to need threshold swaps only, and no second detailed route; that
