@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl flow/tie_fanout.tcl
 CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/clock_tree_balance.tcl
 ROUTE_INPUTS = flow/global_route_setup.tcl flow/global_route_finish.tcl flow/hold_leftovers.tcl flow/grt_hold.tcl
-ECO_INPUTS = flow/eco.tcl flow/hold_leftovers.tcl flow/final_layers.tcl flow/lane_members.tcl
+ECO_INPUTS = flow/eco.tcl flow/clock_slew.tcl flow/hold_leftovers.tcl flow/final_layers.tcl flow/lane_members.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
 .PHONY: all synth floorplan place cts grt routed route final ci ci-function ci-xcheck ci-bench ci-flow \
@@ -368,7 +368,9 @@ ci-bench:
 	$(MAKE) --no-print-directory bench-vreg bench-random-start BENCH_THREADS=$(THREADS)
 
 # The function checks and the flow to placement run side by side, each
-# with its own share of the cores, and their logs are printed in turn.
+# with its own share of the cores, and their logs are printed in turn. The
+# others end while the flow is still in synthesis and the floorplan, which
+# run on one core, so the flow's placement can be given the whole machine.
 CI_STEPS = ci-function ci-xcheck ci-bench ci-flow
 CI_THREADS_ci-function = 6
 CI_THREADS_ci-xcheck = 1
@@ -442,7 +444,10 @@ ECO_INPUT ?= $(RESULTS)/5_3_fillcell.odb
 ECO_SDC ?= $(RESULTS)/5_1_grt.sdc
 ECO_OUTPUT ?= $(RESULTS)/5_4_eco.odb
 ECO_THREADS ?= 4
-eco_fill_cells = $(shell MAKEFLAGS= $(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: *//p')
+flow_var = $(shell MAKEFLAGS= $(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
+eco_fill_cells = $(call flow_var,FILL_CELLS)
+# the typical corner, for the clock slew that sign-off judges there
+eco_typical_libs = $(call flow_var,TC_NLDM_LIB_FILES) $(call flow_var,ADDITIONAL_LIBS)
 
 .PHONY: eco
 eco:
@@ -451,6 +456,7 @@ eco:
 	@ECO_INPUT=$(ECO_INPUT) ECO_SDC=$(ECO_SDC) ECO_OUTPUT=$(ECO_OUTPUT) FLOW_HOME=$(FLOW_HOME) \
 	    ECO_SLOW_LIBS='$(call corner_libs,SLOW)' ECO_FAST_LIBS='$(call corner_libs,FAST)' \
 	    ECO_DONT_USE='$(DONT_USE)' ECO_FILL_CELLS='$(eco_fill_cells)' \
+	    ECO_TYPICAL_LIBS='$(eco_typical_libs)' ECO_THREADS=$(ECO_THREADS) \
 	    openroad -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl > $(basename $(ECO_OUTPUT)).log 2>&1 \
 	    || { tail -n 20 $(basename $(ECO_OUTPUT)).log; exit 1; }
 	@grep '^eco ' $(basename $(ECO_OUTPUT)).log

@@ -63,6 +63,27 @@ define_process_corner -ext_model_index 0 X
 extract ${stem}_input.spef
 report_round before
 
+# clock slew at the typical corner, in a session of its own (clock_slew.tcl)
+proc clock_slew {odb spef list} {
+    set ::env(CLOCK_SLEW_ODB) $odb
+    set ::env(CLOCK_SLEW_SPEF) $spef
+    set ::env(CLOCK_SLEW_SDC) $::env(ECO_SDC)
+    set ::env(CLOCK_SLEW_LIBS) $::env(ECO_TYPICAL_LIBS)
+    set ::env(CLOCK_SLEW_OUT) $list
+    set log [file rootname $list].log
+    exec openroad -no_init -exit -threads $::env(ECO_THREADS) $::script_dir/clock_slew.tcl > $log 2>@1
+    set summary [exec grep {^clock_slew:} $log]
+    puts "eco $summary"
+    set file [open $list]
+    set nets [split [string trim [read $file]] "\n"]
+    close $file
+    return [lsearch -all -inline -not -exact $nets ""]
+}
+set script_dir [file dirname [file normalize [info script]]]
+set ::env(CLOCK_SLEW_LIMIT) 60.0
+set ::env(CLOCK_SLEW_MARGIN) 5.0
+set clock_nets [clock_slew $input ${stem}_input.spef ${stem}_clock_slew_input.txt]
+
 # incremental global route
 # The guides of the routed database give the incremental global router its
 # starting routes. Changed nets are estimated from those routes while every
@@ -90,7 +111,7 @@ if {[sta::endpoint_violation_count max]} {
     timed repair_timing -setup -setup_margin 0 -sequence vt_swap
     report_round swapped
 }
-if {![violations]} {
+if {![violations] && ![llength $clock_nets]} {
     puts "eco: no violations left without new cells, so nothing is rerouted"
     timed filler_placement $::env(ECO_FILL_CELLS)
     global_connect
@@ -105,6 +126,43 @@ set before [dict create]
 foreach inst [$block getInsts] {
     set pins [connections $inst]
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
+# A clock buffer whose leaf net is over the typical corner's clock slew
+# limit moves to the centre of its loads and gets twice the drive. The round
+# changes no other clock cell, and names those that it leaves.
+proc escape {name} {
+    return [string map {\[ \\[ \] \\]} $name]
+}
+foreach line $clock_nets {
+    lassign $line net_name driver_name cell slew
+    set net [$block findNet $net_name]
+    set inst [$block findInst $driver_name]
+    if {$net eq "NULL" || $inst eq "NULL"
+        || ![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $cell -> drive flavour]} {
+        puts "eco: clock net $net_name, $slew ps at typical, is driven by $driver_name ($cell),\
+            which the round leaves as it is"
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set box [$inst getBBox]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2 - ([$box xMax] - [$box xMin]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2 - ([$box yMax] - [$box yMin]) / 2}]
+    set stronger [dict get {2 BUFx4 3 BUFx6f 4 BUFx8 5 BUFx10 6 BUFx12f 8 BUFx16f 10 BUFx24 12 BUFx24 16 BUFx24
+        24 BUFx24} $drive]_ASAP7_75t_$flavour
+    puts "eco: clock net $net_name, $slew ps at typical: $driver_name from $cell at [$inst getLocation]\
+        to $stronger at $x $y"
+    $inst setLocation $x $y
+    replace_cell [get_cells [escape $driver_name]] $stronger
 }
 
 timed repair_design
@@ -184,3 +242,4 @@ report_round after
 
 write_db $output
 write_sdc -no_timestamp ${stem}.sdc
+clock_slew $output ${stem}.spef ${stem}_clock_slew.txt
