@@ -42,7 +42,7 @@ all: ci-flow
 # stage is redone for new content and never for a new date alone.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ echo '$(TOOLS)'; echo '$(SYNTH_DONT_USE)'; cat $(1); } | sha256sum > $@.new
+	@{ echo '$(TOOLS)'; echo '$(SYNTH_DONT_USE)'; $(if $(2),echo '$(2)';) cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -65,7 +65,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,$(STAMPS)/cts.hash $(ROUTE_INPUTS))
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call stamp,$(STAMPS)/route.hash $(ECO_INPUTS))
+	$(call stamp,$(STAMPS)/route.hash $(ECO_INPUTS),ECO_REROUTE=$(ECO_REROUTE))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stamp,$(STAMPS)/eco.hash $(FINAL_INPUTS))
@@ -122,7 +122,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory eco ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_SDC=$(RESULTS)/5_1_grt.sdc \
-	    ECO_OUTPUT=$@ ECO_THREADS=$(THREADS)
+	    ECO_OUTPUT=$@ ECO_THREADS=$(THREADS) ECO_REROUTE=$(ECO_REROUTE)
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
@@ -444,6 +444,8 @@ ECO_INPUT ?= $(RESULTS)/5_3_fillcell.odb
 ECO_SDC ?= $(RESULTS)/5_1_grt.sdc
 ECO_OUTPUT ?= $(RESULTS)/5_4_eco.odb
 ECO_THREADS ?= 4
+# 0 ends the round after the threshold swaps, with no second detailed route
+ECO_REROUTE ?= 1
 flow_var = $(shell MAKEFLAGS= $(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
 eco_fill_cells = $(call flow_var,FILL_CELLS)
 # the typical corner, for the clock slew that sign-off judges there
@@ -456,7 +458,7 @@ eco:
 	@ECO_INPUT=$(ECO_INPUT) ECO_SDC=$(ECO_SDC) ECO_OUTPUT=$(ECO_OUTPUT) FLOW_HOME=$(FLOW_HOME) \
 	    ECO_SLOW_LIBS='$(call corner_libs,SLOW)' ECO_FAST_LIBS='$(call corner_libs,FAST)' \
 	    ECO_DONT_USE='$(DONT_USE)' ECO_FILL_CELLS='$(eco_fill_cells)' \
-	    ECO_TYPICAL_LIBS='$(eco_typical_libs)' ECO_THREADS=$(ECO_THREADS) \
+	    ECO_TYPICAL_LIBS='$(eco_typical_libs)' ECO_THREADS=$(ECO_THREADS) ECO_REROUTE=$(ECO_REROUTE) \
 	    openroad -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl > $(basename $(ECO_OUTPUT)).log 2>&1 \
 	    || { tail -n 20 $(basename $(ECO_OUTPUT)).log; exit 1; }
 	@grep '^eco ' $(basename $(ECO_OUTPUT)).log

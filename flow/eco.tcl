@@ -111,12 +111,26 @@ if {[sta::endpoint_violation_count max]} {
     timed repair_timing -setup -setup_margin 0 -sequence vt_swap
     report_round swapped
 }
-if {![violations] && ![llength $clock_nets]} {
-    puts "eco: no violations left without new cells, so nothing is rerouted"
+# Threshold swaps keep every wire, so the routed parasitics still hold.
+proc write_swapped {} {
     timed filler_placement $::env(ECO_FILL_CELLS)
     global_connect
-    write_db $output
-    write_sdc -no_timestamp ${stem}.sdc
+    write_db $::output
+    write_sdc -no_timestamp ${::stem}.sdc
+    clock_slew $::output ${::stem}_input.spef ${::stem}_clock_slew.txt
+}
+if {![violations] && ![llength $clock_nets]} {
+    puts "eco: no violations left without new cells, so nothing is rerouted"
+    write_swapped
+    exit 0
+}
+# With ECO_REROUTE = 0 the round ends after the swaps, and names what it
+# leaves, because new cells need a second detailed route of the die.
+if {!$::env(ECO_REROUTE)} {
+    puts "eco: rerouting is off (ECO_REROUTE = 0), so [sta::endpoint_violation_count max] setup,\
+        [sta::endpoint_violation_count min] hold and [sta::max_slew_violation_count] slew\
+        violations and [llength $clock_nets] clock nets over the typical clock slew limit are left"
+    write_swapped
     exit 0
 }
 
