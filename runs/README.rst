@@ -204,7 +204,7 @@ working tree, so their commit column is empty.
      - 78,446
    * - `route-3 <route-3.rst>`_
      - f309423
-     - global route and hold leftovers; stopped in detailed route at the landing time
+     - global route and hold leftovers; detailed route, 6 violations after nine passes, still running
      - +15.4 at global route
      -
      - +1.9 at global route

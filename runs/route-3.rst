@@ -110,13 +110,29 @@ hold buffers changed no clock net.
 Detailed route
 --------------
 
-Detailed routing started from this database at 22:40 on 14 threads, beside
+A first attempt started from this database at 22:40 on 14 threads, beside
 a CI run on the remaining cores. Its first pass ended with 39,320
-violations (``route-2``: 39,201) after about 70 minutes. The step takes
-about two and a half hours (``route-2``), so it could not end before the
-session's six-hour landing time. It was stopped in its second pass, to give
-the cores to the CI run of the landing commit.
-The build's later stages (the repair round, final, views and sign-off)
-have not run. With setup and hold met at global route, the repair round is
-expected to need threshold swaps only, and no second detailed route; that
-is not yet shown.
+violations after about 70 minutes, and it was stopped in its second pass
+at the session's landing time, to give the cores to the CI run of the
+landing commit.
+
+The second attempt ran ``make routed`` on the same database (the content
+stamps left every earlier stage as it was) on 13 threads, with a CI run
+at the lowest priority on the remaining two cores for its first two
+passes. Violations after each pass, against ``route-2``:
+
+============ ======= ====== ====== ===== ==== ==== ==== ==== ====
+Pass         0       1      2      3     4    5    6    7    8
+============ ======= ====== ====== ===== ==== ==== ==== ==== ====
+route-2      39,201  8,149  6,983  321   48   27   13   13   0
+route-3      39,320  8,396  7,101  406   76   17   10   6     6
+============ ======= ====== ====== ===== ==== ==== ==== ==== ====
+
+The first pass gave the same count as the first attempt on 14 threads.
+The passes took 65, 87, 73 and 48 minutes, then 12 minutes or less each,
+so the first nine passes took 5 hours 10 minutes, against 2 hours 24
+minutes for the whole step in ``route-2`` on 14 threads. The six
+violations left after the ninth pass are five metal spacings on M3 and
+one short on M2. The router then started its passes over the stubborn
+tiles, which were still running when this record was written; the wire
+length was 768,238 um with 1,012,765 vias.

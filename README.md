@@ -20,8 +20,9 @@ release build (`route-3`) has the same floorplan and has not been routed yet.
 
 **Not signed off, and release 1.0 is not made.** The last full sign-off run
 is `signoff-1`, on the layout of commit 87ecfff, and it ended `SIGNOFF
-FAIL`. The release build of commit f309423 (`route-3`) reached global
-route, with setup and hold met there, and was in detailed routing when this
+FAIL`. The release build (`route-3`, stages to global route from commit
+f309423, whose inputs later commits leave unchanged) met setup and hold at
+global route and was in the last passes of detailed routing when this
 README was written; `make signoff` has not run end to end. Whatever a
 complete run does not meet will not reach `SIGNOFF PASS` either: the cell
 count and the outline's aspect ratio miss their targets by construction,
@@ -94,7 +95,13 @@ route (`route-2`, `route-3`) and not yet routed to the end:
   (`route-3`);
 - the repair round on the routed database as a stage of `make route`
   (`flow/eco.tcl`), which swaps threshold flavours first and reroutes only
-  when swaps leave violations. It has not finished on a routed database yet:
+  when swaps leave violations. It also lists the clock nets over
+  sign-off's clock slew limit of 60 ps at the typical corner, in a session
+  with that corner alone (`flow/clock_slew.tcl`), and gives each such
+  buffer twice the drive in the middle of its loads; at global route one
+  net was over (79.3 ps, five stall copies across lanes 9 to 13).
+  `ECO_REROUTE=0` ends the round after the swaps and names what they
+  leave. It has not finished on a routed database yet:
   its first attempt stopped the tool in a threshold swap (fixed in commit
   b2488ba), and the second was cut off with the machine (`route-2`).
 
@@ -153,7 +160,12 @@ It runs, side by side, the sign-off command on the function checks (lock,
 design, bench, coverage, mutants), the four-state reset check, the bench at
 12 and 24 registers and from random power-up states, and the flow through
 placement with the floorplan check, the early sign-off run and the scan
-shift simulation of the placed netlist.
+shift simulation of the placed netlist. On a machine with nothing else
+running it took 42 minutes (2,543 s) with 8 threads for the flow; its
+longest step is global placement, which took 19 minutes on 14 threads in
+`route-3`. The flow now gets 14 threads, since the other steps end while it
+is still in synthesis; its time on a quiet machine has not been measured
+since (a run beside detailed routing took 2 hours 16 minutes).
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make
 place`, `cts`, `grt`, `route` and `final` are its stages, the repair round
