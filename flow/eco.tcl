@@ -107,10 +107,37 @@ proc violations {} {
         + [sta::max_slew_violation_count]}]
 }
 
+# Nets that had wires before the swaps. Threshold swaps by repair_timing
+# on the routed database took the wires off the nets of the swapped cells
+# (route-3: two swaps, seven nets without wires), although a plain
+# swapMaster keeps them, so those nets go to the detailed router, and a
+# round that may not reroute stops.
+proc routed_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+proc unrouted {nets} {
+    set lost {}
+    foreach net $nets {
+        if {[$net getWire] eq "NULL"} {
+            lappend lost $net
+        }
+    }
+    return $lost
+}
+set routed [routed_nets]
+
 if {[sta::endpoint_violation_count max]} {
     timed repair_timing -setup -setup_margin 0 -sequence vt_swap
     report_round swapped
 }
+set lost [unrouted $routed]
+puts "eco: [llength $lost] nets lost their wires in the swaps"
 # Threshold swaps keep every wire, so the routed parasitics still hold.
 proc write_swapped {} {
     timed filler_placement $::env(ECO_FILL_CELLS)
@@ -119,13 +146,17 @@ proc write_swapped {} {
     write_sdc -no_timestamp ${::stem}.sdc
     clock_slew $::output ${::stem}_input.spef ${::stem}_clock_slew.txt
 }
-if {![violations] && ![llength $clock_nets]} {
+if {![violations] && ![llength $clock_nets] && ![llength $lost]} {
     puts "eco: no violations left without new cells, so nothing is rerouted"
     write_swapped
     exit 0
 }
 # With ECO_REROUTE = 0 the round ends after the swaps, and names what it
 # leaves, because new cells need a second detailed route of the die.
+if {!$::env(ECO_REROUTE) && [llength $lost]} {
+    error "eco: rerouting is off (ECO_REROUTE = 0), but [llength $lost] nets lost their wires in the swaps:\
+        [lmap net [lrange $lost 0 9] {$net getName}]"
+}
 if {!$::env(ECO_REROUTE)} {
     puts "eco: rerouting is off (ECO_REROUTE = 0), so [sta::endpoint_violation_count max] setup,\
         [sta::endpoint_violation_count min] hold and [sta::max_slew_violation_count] slew\
@@ -245,6 +276,11 @@ write_db ${stem}_repaired.odb
 # can be taken up from it.
 timed detailed_route -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1
 puts "eco: [detailed_route_num_drvs] violations left by detailed_route"
+set lost [unrouted $routed]
+if {[llength $lost]} {
+    error "eco: [llength $lost] nets routed in the input have no wires after detailed_route:\
+        [lmap net [lrange $lost 0 9] {$net getName}]"
+}
 
 timed filler_placement $::env(ECO_FILL_CELLS)
 global_connect
