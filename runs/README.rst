@@ -204,11 +204,21 @@ working tree, so their commit column is empty.
      - 78,446
    * - `route-3 <route-3.rst>`_
      - f309423
-     - global route and hold leftovers; detailed route, 6 violations after nine passes, still running
-     - +15.4 at global route
+     - detailed route (0 violations), repair round ended after two threshold swaps, which left seven nets without wires; final
+     - +15.4 at global route, -32.6 routed, +0.8 after swaps
      -
-     - +1.9 at global route
+     - +1.9 at global route, -5.5 routed
      - 0
-     -
+     - 0 (router)
      - 14,468 (design area at global route, macros included)
+     - 78,512
+   * - `signoff-2 <signoff-2.rst>`_
+     - 61fceb5
+     - full sign-off run of route-3, FAIL (routing, drc, lvs, parasitics, slack, clocks, electrical)
+     - +1.0, not taken as met (open nets)
+     -
+     - -30.0
+     - 0
+     - 22,169 markers, 39,868 router rule violations
+     - 10,706
      - 78,512

@@ -109,3 +109,13 @@ met at global route with margin. Its first run on a routed database
 stopped the tool in a threshold swap (fixed in commit b2488ba), and its
 second was cut off with the machine (``route-2``). It has not yet run to
 the end.
+
+In ``route-3`` the routed database read -32.6 ps of setup at SS on 5
+endpoints, -5.5 ps of hold at FF on 12 endpoints and 86 slew pins, so
+global route's margin did not leave the stage with swaps only. Two swaps
+met setup, but ``repair_timing`` left the seven nets of the swapped cells
+without wires, and the database written without rerouting was open
+(``signoff-2``). The round now stops in that case unless it may reroute
+(commit 2bb61dd). Its run with rerouting was killed out of memory (30 GB)
+in the first pass of its detailed route, beside the sign-off run.
+Port buffers (class 5) pass in ``signoff-2``.

@@ -136,3 +136,53 @@ violations left after the ninth pass are five metal spacings on M3 and
 one short on M2. The router then started its passes over the stubborn
 tiles, which were still running when this record was written; the wire
 length was 768,238 um with 1,012,765 vias.
+
+The step ended with no violation after its first stubborn-tile pass: 5
+hours 37 minutes in all, with a peak of 34.8 GB. The routed wire length is
+768,246 um with 1,012,793 vias.
+
+Repair round on the routed database
+-----------------------------------
+
+``make final THREADS=14 ECO_REROUTE=0``, so the round ended after its
+threshold swaps: with the route stage at 5 hours 37 minutes, a second
+detailed route of the die would not have ended within the session. The
+round read the routed database with its extracted parasitics, both
+corners in one session:
+
+============================== ============ =============
+Figure                         routed       after swaps
+============================== ============ =============
+setup at SS (ps)               -32.6        +0.8
+setup endpoints under zero     5            0
+hold at FF (ps)                -5.5         -5.5
+hold endpoints under zero      12           12
+pins over the slew limit       86           86
+clock slew at TT, worst (ps)   94.9         94.9
+============================== ============ =============
+
+Two threshold swaps cleared setup (27 seconds). The worst setup path
+before them ran from the stall register of ``issue`` to the gather
+arbiter's ``row[40]``; the worst hold path runs from ``noc_tready`` to
+``u_stream_out/read_pointer[1]``. The typical corner's session
+(``flow/clock_slew.tcl``) found one clock net over 55 ps, the leaf net of
+the five stall copies in lanes 9 to 13 (79.3 ps at global route), whose
+buffer the round would have moved and strengthened had it rerouted. The
+hold, slew and clock slew misses that the swaps leave need new cells and
+a second detailed route.
+
+The swapped database was not what the round took it for: the two swaps,
+made by ``repair_timing``, left the seven nets of the two swapped cells
+without wires, and the final stage and sign-off read it so (``signoff-2``:
+seven open nets). A plain ``swapMaster`` of the same cell, with or without
+the incremental global route started, keeps the wires, so the loss comes
+with the repair command. The round now stops in that case unless it may
+reroute (commit 2bb61dd).
+
+A second round with rerouting, on a copy of the routed database and 8
+threads, moved the stall copies' clock buffer to the middle of its loads
+as ``BUFx8``, repaired 86 slew pins and 12 hold endpoints (estimated at FF
++5.1 ps, setup at SS +0.8 ps, no slew violation), and ripped up 922 of
+1,221 changed nets. Its detailed route reached 10% of the first pass in
+about 25 minutes beside the sign-off run, and was then killed by the
+kernel's out-of-memory handler, at 30 GB.

@@ -9,21 +9,22 @@ banks with unaligned loads, gathers and scatters. Tiles and configuration
 packets arrive on a 128-bit AXI4-Stream from the ISP, and results leave on a
 128-bit AXI4-Stream to the NoC bridge.
 
-![routed design](runs/route-1.png)
+![routed design](runs/route-3.png)
 
-The last routed design, of run `route-1` (M3, M4 and M7 of the GDS): the
+The routed design of run `route-3` (M3, M4 and M7 of the GDS): the
 program store stands at the west end, the eight banks along the north edge,
-the lane columns south of them and the central units in the middle. The
-release build (`route-3`) has the same floorplan and has not been routed yet.
+the lane columns south of them and the central units in the middle.
 
 ## Status
 
 **Not signed off, and release 1.0 is not made.** The last full sign-off run
-is `signoff-1`, on the layout of commit 87ecfff, and it ended `SIGNOFF
-FAIL`. The release build (`route-3`, stages to global route from commit
-f309423, whose inputs later commits leave unchanged) met setup and hold at
-global route and was in the last passes of detailed routing when this
-README was written; `make signoff` has not run end to end. Whatever a
+is `signoff-2`, on the final database of `route-3` (stages to global route
+from commit f309423, detailed route, repair round and final stage from
+commit 61fceb5, with `ECO_REROUTE=0`), and it ended `SIGNOFF FAIL`. The
+repair round's two threshold swaps left seven nets without wires, so that
+database is open, and sign-off also counts router-rule and DRC violations
+whose cause is not yet found (see Open). `make signoff` has not run end to
+end. Whatever a
 complete run does not meet will not reach `SIGNOFF PASS` either: the cell
 count and the outline's aspect ratio miss their targets by construction,
 and the clock tree misses its skew and insertion budgets (see Open).
@@ -31,28 +32,30 @@ and the clock tree misses its skew and insertion budgets (see Open).
 ## Targets and results
 
 Each figure names its run; the runs and their records are in `runs/`, and
-every miss stands in `signoff/pending`. `signoff-1` is routed and extracted
-(commit 87ecfff); `route-3` is the release build at global route, with
-the global route parasitics (commit f309423).
+every miss stands in `signoff/pending` or in the Open list below.
+`signoff-1` is routed and extracted (commit 87ecfff); `route-3` is the
+release build at global route, with the global route parasitics (commit
+f309423); `signoff-2` is the full sign-off run of its final database
+(commit 61fceb5), in which seven nets have no wires.
 
-| Target | Specification | `signoff-1`, routed | `route-3`, global route |
-|---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup -61.6 ps, 28 endpoints, missed | setup +15.4 ps, 0 endpoints under zero, sign-off's constraints with the slow corner alone (+7.0 ps in the flow's session) |
-| hold at SS and FF | no violation | -9.3 ps at FF on 23 scan links, missed | +1.9 ps at FF with the fast corner alone (+5.6 ps in the flow's session), after `make grt-hold` |
-| shift mode | 100 MHz | setup met after a constraint fix on `rst_n` (-3.54 ns before) | not measured |
-| MACs per cycle | 16 | 16.0 (bench `workload`) | same RTL |
-| vector loads per cycle | 1 | 1.0 (bench `workload`) | same RTL |
-| load-to-use | at most 5 cycles | 5 (bench `load_use`) | same RTL |
-| gather | 1 cycle without conflicts, 8 at worst | 1 to 8 (bench `gather_stall`) | same RTL |
-| placed cells | about 50,000 | 77,929, missed | 78,512, missed |
-| outline | about 4:1 at 46% starting utilization | die 330.48 x 87.48 um (3.78:1), core 3.90:1, 46.1% at floorplan | same outline, 46.2% |
-| signal layers | M1 to M7, M8 and M9 power only | held | held by the floorplan check |
-| DRC, LVS, antennas | clean | 0 router violations, DRC and LVS passed; the kit has no antenna rules | not routed |
-| SLVT share | at most 25% of cells | 0.8% | 1.1% |
-| static IR drop | at most 2% per rail | 1.85% (13.0 mV), on the SRAMs' stated powers | not run |
-| clock tree | plan budgets: skew 100 ps, insertion 550 ps, SRAM skew 60 ps | skew 263.7 ps, insertion 646.2 ps, SRAM skew 167.0 ps at SS, missed | skew 196.0 ps, insertion 709.1 ps, missed; SRAM skew 54.2 ps, met (SS) |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | same RTL and bench |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | same RTL and bench |
+| Target | Specification | `signoff-1`, routed | `route-3`, global route | `signoff-2`, routed |
+|---|---|---|---|---|
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup -61.6 ps, 28 endpoints, missed | setup +15.4 ps, 0 endpoints under zero, sign-off's constraints with the slow corner alone (+7.0 ps in the flow's session) | +1.0 ps, not taken as met: the stall register's output net is open (-32.6 ps routed before the swaps) |
+| hold at SS and FF | no violation | -9.3 ps at FF on 23 scan links, missed | +1.9 ps at FF with the fast corner alone (+5.6 ps in the flow's session), after `make grt-hold` | -30.0 ps at FF on 7 endpoints, -7.4 ps at TT, missed |
+| shift mode | 100 MHz | setup met after a constraint fix on `rst_n` (-3.54 ns before) | not measured | setup +820 ps, hold as the functional mode |
+| MACs per cycle | 16 | 16.0 (bench `workload`) | same RTL | 16.0 |
+| vector loads per cycle | 1 | 1.0 (bench `workload`) | same RTL | 1.0 |
+| load-to-use | at most 5 cycles | 5 (bench `load_use`) | same RTL | same RTL |
+| gather | 1 cycle without conflicts, 8 at worst | 1 to 8 (bench `gather_stall`) | same RTL | same RTL |
+| placed cells | about 50,000 | 77,929, missed | 78,512, missed | 78,512, missed |
+| outline | about 4:1 at 46% starting utilization | die 330.48 x 87.48 um (3.78:1), core 3.90:1, 46.1% at floorplan | same outline, 46.2% | same outline |
+| signal layers | M1 to M7, M8 and M9 power only | held | held by the floorplan check | held |
+| DRC, LVS, antennas | clean | 0 router violations, DRC and LVS passed; the kit has no antenna rules | not routed | 7 open nets, 39,868 router-rule violations, 22,169 DRC markers, missed |
+| SLVT share | at most 25% of cells | 0.8% | 1.1% | not measured |
+| static IR drop | at most 2% per rail | 1.85% (13.0 mV), on the SRAMs' stated powers | not run | 1.85% (13.0 mV), same basis |
+| clock tree | plan budgets: skew 100 ps, insertion 550 ps, SRAM skew 60 ps | skew 263.7 ps, insertion 646.2 ps, SRAM skew 167.0 ps at SS, missed | skew 196.0 ps, insertion 709.1 ps, missed; SRAM skew 54.2 ps, met (SS) | sign-off's skew figure 202.3 ps, missed; clock slew at TT 94.9 ps against 60, port skew 66.6 ps against 55.6, missed |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | same RTL and bench | 100%, 99.3% |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | same RTL and bench | 100%, 100% |
 
 ## What is closed and what is open
 
@@ -101,15 +104,32 @@ route (`route-2`, `route-3`) and not yet routed to the end:
   buffer twice the drive in the middle of its loads; at global route one
   net was over (79.3 ps, five stall copies across lanes 9 to 13).
   `ECO_REROUTE=0` ends the round after the swaps and names what they
-  leave. It has not finished on a routed database yet:
-  its first attempt stopped the tool in a threshold swap (fixed in commit
-  b2488ba), and the second was cut off with the machine (`route-2`).
+  leave, and stops if the swaps leave nets without wires. The setting
+  enters the stage's content stamp, so any later target run without it
+  redoes the round with rerouting. With rerouting the round has not
+  finished on a routed database yet: its first attempt stopped the tool in
+  a threshold swap (fixed in commit b2488ba), the second was cut off with
+  the machine (`route-2`), and the third was killed out of memory beside a
+  sign-off run (`route-3`).
 
 Open:
 
 - The design is not signed off, `make signoff` has not run end to end, and
-  release 1.0 is not made. The release build `route-3` was in detailed
-  routing when this was written.
+  release 1.0 is not made (`runs/signoff-2.rst`).
+- Open nets: in `route-3` the routed repair round's two threshold swaps,
+  made by `repair_timing`, took the wires off the seven nets of the two
+  swapped cells, and the round without rerouting wrote that database. The
+  round now stops in that case (commit 2bb61dd), so a closed database
+  needs the round with rerouting, whose detailed route has not yet ended
+  on this design (killed out of memory beside the sign-off run).
+- Router rules and DRC: sign-off counts 39,868 router-rule violations
+  (corner spacing on M2 to M7) and 22,169 DRC markers, mostly `V1.M2.EN.2`,
+  and 13 database shapes missing from the GDS, where the detailed router
+  ended with none and `signoff-1` had none; cause not found.
+- Hold at FF (-30.0 ps), 86 slew pins at SS, the clock slew of one leaf
+  net at TT (94.9 ps) and the port skew of `u_stream_out/noc_tlast`
+  (66.6 ps against 55.6 ps) in `signoff-2`; the first three are what the
+  repair round repairs when it reroutes.
 - Clock tree: skew 196.0 ps and insertion 709.1 ps at SS with global route
   parasitics (`route-3`), against budgets of 100 ps and 550 ps. Routing
   lengthens the branches unevenly, and the balancing buffers that the
@@ -124,10 +144,12 @@ Open:
 - The die is 3.78:1, under the 3.8 that the project took for "about 4:1",
   because the program store could not be routed turned (`dr1-trial-route`).
 - The views carry no on-chip variation; `doc/integration.rst` gives the
-  margin. Their figures there are still those of `route-1`.
-- Sign-off's IR drop and power of `signoff-1` count the SRAMs twice: their
-  models' power tables (42.4 mW) and the stated powers that the locked
-  limits add (14.5 mW) make the 56.9 mW of macro power it reports.
+  margin. Their figures there are still those of `route-1`; the views of
+  `route-3`'s final database were written and read back (`make
+  check-views`, 65 of 65 items), but that database is open.
+- Sign-off's IR drop and power count the SRAMs twice: their models' power
+  tables (42.5 mW in `signoff-2`) and the stated powers that the locked
+  limits add (14.5 mW) make the 57.0 mW of macro power it reports.
 - The flow's own session and a session with one corner loaded from the
   written parasitics disagree at global route (`route-2`: +0.1 against
   -24.8 ps); the setup margin of `route-3` covers it, but its cause is not
