@@ -9,9 +9,15 @@ proc timed {args} {
     puts "eco: [lindex $args 0] [lrange $args 1 end] took [expr {[clock seconds] - $start}] s"
 }
 
-proc extract {spef} {
-    timed extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    timed write_spef $spef
+# Extraction runs in a session of its own (extract.tcl) on a written
+# database, because extract_parasitics rewrites the wires of the database
+# that it runs on.
+set script_dir [file dirname [file normalize [info script]]]
+proc extract {odb spef} {
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_SPEF) $spef
+    timed exec openroad -no_init -exit -threads $::env(ECO_THREADS) $::script_dir/extract.tcl \
+        > [file rootname $spef]_extract.log 2>@1
     foreach corner {slow fast} {
         timed read_spef -corner $corner $spef
     }
@@ -59,8 +65,7 @@ source [file join [file dirname [info script]] final_layers.tcl]
 set_dont_use $::env(ECO_DONT_USE)
 
 # timing of the routed input
-define_process_corner -ext_model_index 0 X
-extract ${stem}_input.spef
+extract $input ${stem}_input.spef
 report_round before
 
 # clock slew at the typical corner, in a session of its own (clock_slew.tcl)
@@ -79,7 +84,6 @@ proc clock_slew {odb spef list} {
     close $file
     return [lsearch -all -inline -not -exact $nets ""]
 }
-set script_dir [file dirname [file normalize [info script]]]
 set ::env(CLOCK_SLEW_LIMIT) 60.0
 set ::env(CLOCK_SLEW_MARGIN) 5.0
 set clock_nets [clock_slew $input ${stem}_input.spef ${stem}_clock_slew_input.txt]
@@ -287,9 +291,8 @@ global_connect
 check_placement -verbose
 
 # timing of the result
-extract ${stem}.spef
-report_round after
-
 write_db $output
 write_sdc -no_timestamp ${stem}.sdc
+extract $output ${stem}.spef
+report_round after
 clock_slew $output ${stem}.spef ${stem}_clock_slew.txt
