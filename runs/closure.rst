@@ -119,3 +119,7 @@ without wires, and the database written without rerouting was open
 (commit 2bb61dd). Its run with rerouting was killed out of memory (30 GB)
 in the first pass of its detailed route, beside the sign-off run.
 Port buffers (class 5) pass in ``signoff-2``.
+The round's database also broke the router's rules and the DRC deck
+throughout, because ``extract_parasitics`` had rewritten every wire of the
+session that wrote it; the round now extracts in a session of its own
+(``flow/extract.tcl``).

@@ -186,3 +186,9 @@ as ``BUFx8``, repaired 86 slew pins and 12 hold endpoints (estimated at FF
 1,221 changed nets. Its detailed route reached 10% of the first pass in
 about 25 minutes beside the sign-off run, and was then killed by the
 kernel's out-of-memory handler, at 30 GB.
+
+Its extraction, in the same session, had also rewritten every wire of the
+routed database (the 258 wire entries of net ``_00_`` became 50), so the
+written database broke the router's rules and the DRC deck
+(``signoff-2``). The round now extracts in a session of its own on a
+written database (``flow/extract.tcl``).

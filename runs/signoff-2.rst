@@ -75,15 +75,21 @@ The repair round now lists the nets that lose their wires and stops when it
 may not reroute (commit 2bb61dd); run on the same routed database it named
 the same seven nets and stopped.
 
-Router rules and DRC, cause not found. Sign-off's check of the router's
+Router rules and DRC. Sign-off's check of the router's
 rules counts 39,868 violations (corner spacing on M2 to M7: 1,278, 7,482,
 3,689, 678, 12 and 2; end-of-line keep-out on M2), where the detailed
 router ended with none, and the deck counts 22,169 markers on the 62
 windows that it drew, mostly ``V1.M2.EN.2`` (19,842) and corner spacing on
 M2 and M3, together with 13 shapes of the database that the GDS lacks.
-``signoff-1`` had none of these. Whether they are in the detailed router's
-database already, or come from the repair round or the final stage, was
-not read before the session's end.
+``signoff-1`` had none of these. The cause is the repair round's
+extraction: ``extract_parasitics`` rewrites every wire of the database that
+it runs on (the 258 wire entries of net ``_00_`` in the routed database
+became 50, in a session that only extracted), and the round wrote its
+database from that session. Every one of the 78,835 routed nets differs
+between the routed database and the round's output. ``signoff-1`` read
+the routed database directly, with no repair round. The round now
+extracts in a session of its own on a written database and reads only the
+SPEF (``flow/extract.tcl``, commit 1587df7).
 
 Timing and electrical:
 

@@ -22,8 +22,8 @@ is `signoff-2`, on the final database of `route-3` (stages to global route
 from commit f309423, detailed route, repair round and final stage from
 commit 61fceb5, with `ECO_REROUTE=0`), and it ended `SIGNOFF FAIL`. The
 repair round's two threshold swaps left seven nets without wires, so that
-database is open, and sign-off also counts router-rule and DRC violations
-whose cause is not yet found (see Open). `make signoff` has not run end to
+database is open, and its extraction had rewritten every wire, which
+sign-off counts as router-rule and DRC violations (see Open). `make signoff` has not run end to
 end. Whatever a
 complete run does not meet will not reach `SIGNOFF PASS` either: the cell
 count and the outline's aspect ratio miss their targets by construction,
@@ -125,7 +125,9 @@ Open:
 - Router rules and DRC: sign-off counts 39,868 router-rule violations
   (corner spacing on M2 to M7) and 22,169 DRC markers, mostly `V1.M2.EN.2`,
   and 13 database shapes missing from the GDS, where the detailed router
-  ended with none and `signoff-1` had none; cause not found.
+  ended with none. The repair round wrote its database from a session in
+  which `extract_parasitics` had rewritten every wire; it now extracts in
+  a session of its own (`flow/extract.tcl`), not yet run through sign-off.
 - Hold at FF (-30.0 ps), 86 slew pins at SS, the clock slew of one leaf
   net at TT (94.9 ps) and the port skew of `u_stream_out/noc_tlast`
   (66.6 ps against 55.6 ps) in `signoff-2`; the first three are what the
