@@ -88,6 +88,115 @@ set ::env(CLOCK_SLEW_LIMIT) 60.0
 set ::env(CLOCK_SLEW_MARGIN) 5.0
 set clock_nets [clock_slew $input ${stem}_input.spef ${stem}_clock_slew_input.txt]
 
+# Clock arrivals of the port registers
+# Sign-off holds the clock pins of the registers on port paths to within 5%
+# of the period of their mean, at every corner. The tree's balancing step
+# delays early branches towards a target of the whole tree, so a branch of
+# port registers can end up late against the other port registers (route-3:
+# the output registers of the stream to the NoC, behind one balancing
+# buffer). A balancing buffer whose port registers lie more than half that
+# limit from the mean, and would lie nearer the mean without it, is taken
+# out. The slow corner gives the late arrivals, the fast corner the early
+# ones, both from the session's parasitics.
+set port_skew_limit [expr {0.05 * [get_property [lindex [all_clocks] 0] period]}]
+proc port_registers {} {
+    set pins {}
+    foreach port [get_ports {isp_* noc_* irq rst_n}] {
+        if {[get_property $port direction] eq "output"} {
+            set found [get_fanin -to $port -startpoints_only -flat]
+        } else {
+            set found [get_fanout -from $port -endpoints_only -flat]
+        }
+        foreach pin $found {
+            if {[get_property $pin is_port]} continue
+            set inst [get_cells -of_objects $pin]
+            if {![string match *DF* [get_property $inst ref_name]]} continue
+            lappend pins [get_full_name $inst]/CLK
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc port_arrivals {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set p [get_pins [escape $pin]]
+        lappend arrivals [list $pin [get_property $p arrival_max_rise] [get_property $p arrival_min_rise]]
+    }
+    return $arrivals
+}
+proc port_skew_report {label pins} {
+    set arrivals [port_arrivals $pins]
+    foreach index {1 2} corner {slow fast} {
+        set sum 0.0
+        foreach entry $arrivals {
+            set sum [expr {$sum + [lindex $entry $index]}]
+        }
+        set mean [expr {$sum / [llength $arrivals]}]
+        set worst 0.0
+        set worst_pin ""
+        set over 0
+        foreach entry $arrivals {
+            set deviation [expr {abs([lindex $entry $index] - $mean)}]
+            if {$deviation > $worst} {
+                set worst $deviation
+                set worst_pin [lindex $entry 0]
+            }
+            if {$deviation > $::port_skew_limit} {
+                incr over
+            }
+        }
+        puts [format "eco port skew %s %s: %d port registers, mean %.1f ps, worst %.1f ps at %s,\
+            %d over %.1f ps" $label $corner [llength $arrivals] $mean $worst $worst_pin $over $::port_skew_limit]
+    }
+    return $arrivals
+}
+proc escape {name} {
+    return [string map {\[ \\[ \] \\]} $name]
+}
+proc port_skew_buffers {pins} {
+    set arrivals [port_arrivals $pins]
+    set means {}
+    foreach index {1 2} {
+        set sum 0.0
+        foreach entry $arrivals {
+            set sum [expr {$sum + [lindex $entry $index]}]
+        }
+        lappend means [expr {$sum / [llength $arrivals]}]
+    }
+    set buffers [dict create]
+    foreach entry $arrivals {
+        set pin [get_pins [escape [lindex $entry 0]]]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set inst [get_cells -of_objects $driver]
+        if {![string match clock_balance* [get_full_name $inst]]} continue
+        set input [get_pins -of_objects $inst -filter "direction==input"]
+        set now [lrange $entry 1 2]
+        set without [list [get_property $input arrival_max_rise] [get_property $input arrival_min_rise]]
+        set late 0
+        set nearer 1
+        foreach a $now b $without mean $means {
+            if {abs($a - $mean) > $::port_skew_limit / 2} {
+                set late 1
+            }
+            if {abs($b - $mean) >= abs($a - $mean)} {
+                set nearer 0
+            }
+        }
+        if {$late && $nearer} {
+            dict set buffers [get_full_name $inst] 1
+        }
+    }
+    return [dict keys $buffers]
+}
+set port_pins [port_registers]
+if {![llength $port_pins]} {
+    error "eco: no port register found"
+}
+port_skew_report before $port_pins
+set port_buffers [port_skew_buffers $port_pins]
+puts "eco: [llength $port_buffers] balancing buffers late on port registers: $port_buffers"
+
 # incremental global route
 # The guides of the routed database give the incremental global router its
 # starting routes. Changed nets are estimated from those routes while every
@@ -150,7 +259,7 @@ proc write_swapped {} {
     write_sdc -no_timestamp ${::stem}.sdc
     clock_slew $::output ${::stem}_input.spef ${::stem}_clock_slew.txt
 }
-if {![violations] && ![llength $clock_nets] && ![llength $lost]} {
+if {![violations] && ![llength $clock_nets] && ![llength $port_buffers] && ![llength $lost]} {
     puts "eco: no violations left without new cells, so nothing is rerouted"
     write_swapped
     exit 0
@@ -180,9 +289,6 @@ foreach inst [$block getInsts] {
 # A clock buffer whose leaf net is over the typical corner's clock slew
 # limit moves to the centre of its loads and gets twice the drive. The round
 # changes no other clock cell, and names those that it leaves.
-proc escape {name} {
-    return [string map {\[ \\[ \] \\]} $name]
-}
 foreach line $clock_nets {
     lassign $line net_name driver_name cell slew
     set net [$block findNet $net_name]
@@ -214,6 +320,25 @@ foreach line $clock_nets {
     replace_cell [get_cells [escape $driver_name]] $stronger
 }
 
+# The balancing buffers found late on port registers are taken out: their
+# loads go back onto the buffer's input net.
+foreach name $port_buffers {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+        incr loads
+    }
+    set routed [lsearch -all -inline -not -exact $routed $output]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts "eco: balancing buffer $name taken out, its $loads loads on [$input getName]"
+}
+
 timed repair_design
 timed repair_timing -setup -setup_margin 0 -repair_tns 100
 timed repair_timing -hold -hold_margin 5
@@ -221,6 +346,7 @@ timed repair_timing -hold -hold_margin 5
 source [file join [file dirname [info script]] hold_leftovers.tcl]
 repair_hold_leftovers eco
 report_round repaired
+port_skew_report repaired $port_pins
 
 # legalize
 # Only new and resized cells may move, so every other placed cell is locked
@@ -278,8 +404,40 @@ write_db ${stem}_repaired.odb
 # only around the ripped nets, so this step costs at least as much as the
 # route stage. The repaired database is written first, so that the routing
 # can be taken up from it.
-timed detailed_route -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1
-puts "eco: [detailed_route_num_drvs] violations left by detailed_route"
+# The router can stop with DRT-1231 on a pin of a net that the round did not
+# touch (a pin without an access point). Those nets' wires are destroyed too
+# and the route is run again, up to three times; the router's messages are
+# kept in a log for each attempt, from which the pins are read.
+set attempt 1
+while {[catch {tee -file ${stem}_detailed_route_$attempt.log [list timed detailed_route \
+            -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
+    if {$message ne "DRT-1231" || $attempt >= 3} {
+        error "eco: detailed_route stopped ($message) in attempt $attempt"
+    }
+    set file [open ${stem}_detailed_route_$attempt.log]
+    set text [read $file]
+    close $file
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    set ripped_again 0
+    foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for pin $pin in DRT-1231"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ripped_again
+        }
+        puts "eco: DRT-1231 at $pin, net [$net getName] ripped up"
+    }
+    if {!$ripped_again} {
+        error "eco: DRT-1231 in attempt $attempt, but no routed net at its pins"
+    }
+    incr attempt
+}
+puts "eco: [detailed_route_num_drvs] violations left by detailed_route in attempt $attempt"
 set lost [unrouted $routed]
 if {[llength $lost]} {
     error "eco: [llength $lost] nets routed in the input have no wires after detailed_route:\
@@ -295,4 +453,5 @@ write_db $output
 write_sdc -no_timestamp ${stem}.sdc
 extract $output ${stem}.spef
 report_round after
+port_skew_report after $port_pins
 clock_slew $output ${stem}.spef ${stem}_clock_slew.txt
