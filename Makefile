@@ -407,9 +407,11 @@ define full_verdict
 	esac
 endef
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff-full:
 	@mkdir -p build/signoff
-	signoff run signoff/vdsp.toml -j $(THREADS) --out build/signoff/full 2>&1 | tee build/signoff/full.log
+	signoff run signoff/vdsp.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full 2>&1 | tee build/signoff/full.log
 	$(call full_verdict,build/signoff/full.log)
 
 # Nothing can be judged without the layout, so a failed build stops here.
