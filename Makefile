@@ -415,25 +415,33 @@ signoff-full:
 	$(call full_verdict,build/signoff/full.log)
 
 # Nothing can be judged without the layout, so a failed build stops here.
-# Every later step runs even when an earlier one fails, and the target fails
-# at the end.
+# The views and the checks of the database run side by side, each line of
+# steps in order, with a log per step in build/signoff. Every step runs even
+# when an earlier one fails, and the target fails at the end.
 SIGNOFF_BUILD = final
-SIGNOFF_STEPS = views check-views check-views-cases signoff-full scan-shift targets ci-xcheck xcheck-netlist
+SIGNOFF_VIEW_STEPS = views check-views check-views-cases
+SIGNOFF_CHECK_STEPS = signoff-full scan-shift targets ci-xcheck xcheck-netlist
 signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) THREADS=$(THREADS) \
 	    || { echo "signoff: $(SIGNOFF_BUILD) failed, so no step ran"; exit 1; }
-	@passed=0; failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        echo "signoff: $$step failed"; failed="$$failed $$step"; \
-	    fi; \
-	done; \
+	@mkdir -p build/signoff
+	@steps() { \
+	    list=$$1; shift; : > build/signoff/$$list.failed; \
+	    for step in "$$@"; do \
+	        if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > build/signoff/$$step.log 2>&1; then \
+	            echo "signoff: $$step passed"; \
+	        else \
+	            echo "signoff: $$step failed, see build/signoff/$$step.log"; echo $$step >> build/signoff/$$list.failed; \
+	        fi; \
+	    done; \
+	}; \
+	steps views $(SIGNOFF_VIEW_STEPS) & steps checks $(SIGNOFF_CHECK_STEPS) & wait; \
+	total=$(words $(SIGNOFF_VIEW_STEPS) $(SIGNOFF_CHECK_STEPS)); \
+	failed=$$(cat build/signoff/views.failed build/signoff/checks.failed); \
 	if [ -n "$$failed" ]; then \
-	    echo "signoff: $$passed passed, $$(echo $$failed | wc -w) failed:$$failed"; exit 1; \
+	    echo "signoff: $$((total - $$(echo $$failed | wc -w))) passed, $$(echo $$failed | wc -w) failed:" $$failed; exit 1; \
 	fi; \
-	echo "signoff: $$passed passed, 0 failed"
+	echo "signoff: $$total passed, 0 failed"
 
 # trial route of the turned program store, and of the upright one as a control
 # The turned trial stops in pin access (DRT-0073), so its failure is not fatal here.
