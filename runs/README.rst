@@ -222,3 +222,13 @@ working tree, so their commit column is empty.
      - 22,169 markers, 39,868 router rule violations
      - 10,706
      - 78,512
+   * - `eco-3 <eco-3.rst>`_
+     - b3640f2
+     - repair round with rerouting on route-3, detailed route running
+     - +0.8 (estimate before routing)
+     -
+     - +5.1 at FF (estimate before routing)
+     - 0
+     - 9 (router, pass 7)
+     -
+     -

@@ -23,8 +23,10 @@ from commit f309423, detailed route, repair round and final stage from
 commit 61fceb5, with `ECO_REROUTE=0`), and it ended `SIGNOFF FAIL`. The
 repair round's two threshold swaps left seven nets without wires, so that
 database is open, and its extraction had rewritten every wire, which
-sign-off counts as router-rule and DRC violations (see Open). `make signoff` has not run end to
-end. Whatever a
+sign-off counts as router-rule and DRC violations (see Open). The repair
+round with rerouting is running on `route-3`'s routed database (`eco-3`,
+commit b3640f2), and its detailed route was down to nine violations when
+this was written. `make signoff` has not run end to end. Whatever a
 complete run does not meet will not reach `SIGNOFF PASS` either: the cell
 count and the outline's aspect ratio miss their targets by construction,
 and the clock tree misses its skew and insertion budgets (see Open).
@@ -103,14 +105,22 @@ route (`route-2`, `route-3`) and not yet routed to the end:
   with that corner alone (`flow/clock_slew.tcl`), and gives each such
   buffer twice the drive in the middle of its loads; at global route one
   net was over (79.3 ps, five stall copies across lanes 9 to 13).
+  It also times the clock arrivals of the port registers and takes out a
+  balancing buffer whose port registers lie more than half of sign-off's
+  port skew limit from their mean and would lie nearer without it (four
+  buffers in `eco-3`, in front of the NoC stream's output registers).
+  When the detailed route stops with DRT-1231 (a pin without an access
+  point) on a net that the round did not touch, the round rips that net up
+  too and routes again, up to three attempts (`eco-3`: two scan-enable
+  nets, one retry).
   `ECO_REROUTE=0` ends the round after the swaps and names what they
   leave, and stops if the swaps leave nets without wires. The setting
   enters the stage's content stamp, so any later target run without it
-  redoes the round with rerouting. With rerouting the round has not
-  finished on a routed database yet: its first attempt stopped the tool in
-  a threshold swap (fixed in commit b2488ba), the second was cut off with
-  the machine (`route-2`), and the third was killed out of memory beside a
-  sign-off run (`route-3`).
+  redoes the round with rerouting. With rerouting the round's first
+  attempt stopped the tool in a threshold swap (fixed in commit b2488ba),
+  the second was cut off with the machine (`route-2`), the third was
+  killed out of memory beside a sign-off run (`route-3`), and the fourth
+  is `eco-3`.
 
 Open:
 
@@ -193,12 +203,14 @@ since (a run beside detailed routing took 2 hours 16 minutes).
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make
 place`, `cts`, `grt`, `route` and `final` are its stages, the repair round
-included in `route`), writes the
-hand-off views and reads them back (`make check-views`), runs the full
-sign-off and then the project's own scripts: `make scan-shift` (every chain
-of the final netlist), `make targets` (utilization, outline, SLVT share,
-cell count, clock skew and insertion delay) and the four-state check on the
-RTL and on the final netlist. It takes about 5 hours on 14 threads,
+included in `route`). It then runs two lines of steps side by side, with a
+log for each step in `build/signoff`: the hand-off views and their
+read-back (`make check-views` and its damaged cases), and the full sign-off
+followed by the project's own scripts, `make scan-shift` (every chain of
+the final netlist), `make targets` (utilization, outline, SLVT share, cell
+count, clock skew and insertion delay) and the four-state check on the RTL
+and on the final netlist. `make signoff SIGNOFF_ARGS=--record` also writes
+the sign-off run's figures to `runs/signoff.csv`. It takes about 5 hours on 14 threads,
 about half of it in detailed routing. `make grt` includes `make grt-hold`,
 which buffers the global route's hold leftovers in a session of its own. `make views` writes the GDS, abstract LEF,
 netlist, SPEF, SDC and Liberty at SS and at FF into `build/views`, each
