@@ -324,19 +324,19 @@ foreach line $clock_nets {
 # loads go back onto the buffer's input net.
 foreach name $port_buffers {
     set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
+    set source_net [[$inst findITerm A] getNet]
+    set buffered_net [[$inst findITerm Y] getNet]
     set loads 0
-    foreach iterm [$output getITerms] {
+    foreach iterm [$buffered_net getITerms] {
         if {[$iterm getInst] eq $inst} continue
         $iterm disconnect
-        $iterm connect $input
+        $iterm connect $source_net
         incr loads
     }
-    set routed [lsearch -all -inline -not -exact $routed $output]
+    set routed [lsearch -all -inline -not -exact $routed $buffered_net]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    puts "eco: balancing buffer $name taken out, its $loads loads on [$input getName]"
+    odb::dbNet_destroy $buffered_net
+    puts "eco: balancing buffer $name taken out, its $loads loads on [$source_net getName]"
 }
 
 timed repair_design
@@ -449,6 +449,9 @@ global_connect
 check_placement -verbose
 
 # timing of the result
+if {$output ne $::env(ECO_OUTPUT)} {
+    error "eco: the output path was overwritten ($output)"
+}
 write_db $output
 write_sdc -no_timestamp ${stem}.sdc
 extract $output ${stem}.spef
