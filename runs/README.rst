@@ -224,11 +224,11 @@ working tree, so their commit column is empty.
      - 78,512
    * - `eco-3 <eco-3.rst>`_
      - b3640f2
-     - repair round with rerouting on route-3, detailed route running
-     - +0.8 (estimate before routing)
+     - repair round with rerouting on route-3, routed and extracted
+     - +0.5 (both corners in one session)
      -
-     - +5.1 at FF (estimate before routing)
+     - +3.9 at FF
      - 0
-     - 9 (router, pass 7)
+     - 0 (router)
      -
      -

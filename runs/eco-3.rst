@@ -70,14 +70,54 @@ again, as it now does for up to three attempts.
 The second attempt worked through every window of the die in its first
 passes, as the route stage does:
 
-============ ======= ====== ====== ===== ==== ==== == ==
-Pass         0       1      2      3     4    5    6  7
-============ ======= ====== ====== ===== ==== ==== == ==
-violations   12,724  3,741  3,288  156   38   24   9  9
-============ ======= ====== ====== ===== ==== ==== == ==
+============ ======= ====== ====== ===== ==== ==== == == ==
+Pass         0       1      2      3     4    5    6  7  8
+============ ======= ====== ====== ===== ==== ==== == == ==
+violations   12,724  3,741  3,288  156   38   24   9  9  0
+============ ======= ====== ====== ===== ==== ==== == == ==
 
-The first four passes took 50, 60, 48 and 47 minutes with a peak of
-36.6 GB, against 65, 87, 73 and 48 minutes in the route stage of
-``route-3``; the later passes took under 10 minutes each until the
-router reached its passes over the stubborn tiles, which were still
-running when this record was written.
+The first four passes took 50, 60, 48 and 47 minutes, against 65, 87, 73
+and 48 minutes in the route stage of ``route-3``. The passes after them
+took 3 to 10 minutes each, and the last, over the stubborn tiles, about 25.
+The second attempt took 4 hours 27 minutes (15,999 s) with a peak of
+36.6 GB, and ended with no violation.
+
+After the round
+---------------
+
+The round extracts its result in a session of its own and times it with
+both corners:
+
+.. code-block:: text
+
+   eco after slow: worst setup 0.5 ps, worst hold 10.0 ps
+   eco after fast: worst setup 331.7 ps, worst hold 3.9 ps
+   eco after: setup violations 0, hold violations 0, max slew violations 12
+   eco port skew after slow: 407 port registers, mean 594.2 ps, worst 47.1 ps
+   eco port skew after fast: 407 port registers, mean 327.8 ps, worst 39.2 ps
+   eco clock_slew: 9550 clock pins, worst 50.7 ps at gen_lane[9].u_lane/stall_copy$_DFF_P_/CLK
+
+Setup, hold at FF, the port registers and the clock slew at TT are met in
+this session. Twelve pins are still over the slew limit at SS: the round
+repaired all 86 on its estimate, and the routed wires came out longer than
+estimated.
+
+Output path
+-----------
+
+The round wrote its database to a file named after a net
+(``_60d3ef2380550000_p_odb__dbNet``) in the checkout, and not to
+``5_route.odb``. The loop that takes balancing buffers out named its two
+nets ``input`` and ``output`` at the top level of the script, which
+overwrote the round's input and output paths. The extraction, the
+after-report and the clock slew session read the written file, so the
+figures above are those of the new database, but the final stage read the
+previous ``5_route.odb``. The loop's nets are renamed and the round stops
+if its output path has changed before it writes (commit 2632084).
+
+To avoid repeating the 4.5-hour round, the written file was moved to
+``5_route.odb`` by hand, the content stamps were brought up to the fixed
+script with ``make build/flow/stamps/final.hash``, and the database was
+touched, so that ``make signoff`` redid the final stage and nothing
+before it. The fix changes no step of the round, so a clean build gives
+the same database under its proper name.

@@ -24,9 +24,12 @@ commit 61fceb5, with `ECO_REROUTE=0`), and it ended `SIGNOFF FAIL`. The
 repair round's two threshold swaps left seven nets without wires, so that
 database is open, and its extraction had rewritten every wire, which
 sign-off counts as router-rule and DRC violations (see Open). The repair
-round with rerouting is running on `route-3`'s routed database (`eco-3`,
-commit b3640f2), and its detailed route was down to nine violations when
-this was written. `make signoff` has not run end to end. Whatever a
+round with rerouting has run on `route-3`'s routed database (`eco-3`,
+commit b3640f2): 0 router violations, and in its own session setup
++0.5 ps at SS, hold +3.9 ps at FF, clock slew 50.7 ps at TT and the port
+registers within 47.1 ps of their mean, with 12 pins over the slew
+limit. `make signoff` is running on that database; it has not yet run
+end to end. Whatever a
 complete run does not meet will not reach `SIGNOFF PASS` either: the cell
 count and the outline's aspect ratio miss their targets by construction,
 and the clock tree misses its skew and insertion budgets (see Open).
