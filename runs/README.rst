@@ -231,4 +231,14 @@ working tree, so their commit column is empty.
      - 0
      - 0 (router)
      -
+     - 78,654
+   * - `signoff-3 <signoff-3.rst>`_
+     - 2632084
+     - full sign-off run of eco-3 (release 1.0), OPEN (electrical: slew)
+     - +0.5
      -
+     - +5.0
+     - 0
+     - 0
+     - 10,717
+     - 78,654

@@ -26,6 +26,30 @@ column is a global route figure and no class is closed at sign-off yet.
                             (``eco-1``)
 === ======================= ============================ ============================ ===============================
 
+The final database of the repair round with rerouting (``eco-3``) was
+signed off in ``signoff-3`` (commit 2632084), which ended ``SIGNOFF OPEN``:
+
+=== ======================= =================================================== ==========
+#   Class                   ``signoff-3``, routed                                State
+=== ======================= =================================================== ==========
+1   clock tree              skew 202.6 ps, insertion 689.0 ps, SRAM skew        open
+                            60.3 ps at SS (``make targets``)
+2   setup, stall broadcast  +0.5 ps at SS, 0 endpoints                          closed
+3   hold                    +5.0 ps at FF, +11.8 ps at TT                        closed
+4   signal slew and fanout  12 pins over 320 ps at SS, worst 393 ps              open
+5   port buffers            passed                                              closed
+6   flow against sign-off   the round's session read +0.5 ps, as sign-off did   closed
+7   routed repair round     ran to the end with rerouting (``eco-3``)           closed
+8   port registers          32.5 to 53.4 ps against 55.6 ps                     closed
+=== ======================= =================================================== ==========
+
+Class 8 came up in ``signoff-2``, where the output registers of the NoC
+stream lay 66.6 ps (SS) and 73.7 ps (FF) after the mean clock arrival of
+the port registers. They sat behind balancing buffers that the tree stage
+had added towards the whole tree's target. The repair round now takes out
+such a buffer when its port registers lie more than half the limit from
+the mean and would lie nearer without it (four buffers in ``eco-3``).
+
 1. Clock tree
 -------------
 

@@ -9,58 +9,71 @@ banks with unaligned loads, gathers and scatters. Tiles and configuration
 packets arrive on a 128-bit AXI4-Stream from the ISP, and results leave on a
 128-bit AXI4-Stream to the NoC bridge.
 
-![routed design](runs/route-3.png)
+![routed design](runs/eco-3.png)
 
-The routed design of run `route-3` (M3, M4 and M7 of the GDS): the
-program store stands at the west end, the eight banks along the north edge,
-the lane columns south of them and the central units in the middle.
+The final layout of release 1.0 (run `eco-3`; M3, M4 and M7 of the GDS):
+the program store stands at the west end, the eight banks along the north
+edge, the lane columns south of them and the central units in the middle.
 
 ## Status
 
-**Not signed off, and release 1.0 is not made.** The last full sign-off run
-is `signoff-2`, on the final database of `route-3` (stages to global route
-from commit f309423, detailed route, repair round and final stage from
-commit 61fceb5, with `ECO_REROUTE=0`), and it ended `SIGNOFF FAIL`. The
-repair round's two threshold swaps left seven nets without wires, so that
-database is open, and its extraction had rewritten every wire, which
-sign-off counts as router-rule and DRC violations (see Open). The repair
-round with rerouting has run on `route-3`'s routed database (`eco-3`,
-commit b3640f2): 0 router violations, and in its own session setup
-+0.5 ps at SS, hold +3.9 ps at FF, clock slew 50.7 ps at TT and the port
-registers within 47.1 ps of their mean, with 12 pins over the slew
-limit. `make signoff` is running on that database; it has not yet run
-end to end. Whatever a
-complete run does not meet will not reach `SIGNOFF PASS` either: the cell
-count and the outline's aspect ratio miss their targets by construction,
-and the clock tree misses its skew and insertion budgets (see Open).
+**Not signed off.** Release 1.0 is made from the final database of `eco-3`
+and its sign-off run `signoff-3` (commit 2632084), which ended
+`SIGNOFF OPEN`: every check of the sign-off command passed except the
+signal slew limit, on 12 pins at SS (worst 393 ps against 320 ps), which
+`signoff/pending` lists. Setup is met by 0.5 ps at SS, hold at every
+corner, and DRC, LVS, routing, parasitics, IR drop and the clock checks
+pass. The project's own `make targets` fails: the cell count and the
+outline's aspect ratio miss by construction, the clock tree misses its
+skew and insertion budgets, and the SRAM clock skew at SS is 0.3 ps over
+its budget (see Open). `make signoff` therefore ends with one failed step.
+The release run did not rebuild the layout from a clean checkout
+(`runs/signoff-3.rst`).
 
 ## Targets and results
 
 Each figure names its run; the runs and their records are in `runs/`, and
 every miss stands in `signoff/pending` or in the Open list below.
-`signoff-1` is routed and extracted (commit 87ecfff); `route-3` is the
-release build at global route, with the global route parasitics (commit
-f309423); `signoff-2` is the full sign-off run of its final database
-(commit 61fceb5), in which seven nets have no wires.
+`signoff-3` is the sign-off run of release 1.0 (final database of `eco-3`,
+commit 2632084), with `make targets` on the same database. `signoff-2` is
+the previous full run (commit 61fceb5), whose database had seven open
+nets, and `signoff-1` the first (commit 87ecfff).
 
-| Target | Specification | `signoff-1`, routed | `route-3`, global route | `signoff-2`, routed |
+| Target | Specification | `signoff-3`, routed (release 1.0) | `signoff-2`, routed | `signoff-1`, routed |
 |---|---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup -61.6 ps, 28 endpoints, missed | setup +15.4 ps, 0 endpoints under zero, sign-off's constraints with the slow corner alone (+7.0 ps in the flow's session) | +1.0 ps, not taken as met: the stall register's output net is open (-32.6 ps routed before the swaps) |
-| hold at SS and FF | no violation | -9.3 ps at FF on 23 scan links, missed | +1.9 ps at FF with the fast corner alone (+5.6 ps in the flow's session), after `make grt-hold` | -30.0 ps at FF on 7 endpoints, -7.4 ps at TT, missed |
-| shift mode | 100 MHz | setup met after a constraint fix on `rst_n` (-3.54 ns before) | not measured | setup +820 ps, hold as the functional mode |
-| MACs per cycle | 16 | 16.0 (bench `workload`) | same RTL | 16.0 |
-| vector loads per cycle | 1 | 1.0 (bench `workload`) | same RTL | 1.0 |
-| load-to-use | at most 5 cycles | 5 (bench `load_use`) | same RTL | same RTL |
-| gather | 1 cycle without conflicts, 8 at worst | 1 to 8 (bench `gather_stall`) | same RTL | same RTL |
-| placed cells | about 50,000 | 77,929, missed | 78,512, missed | 78,512, missed |
-| outline | about 4:1 at 46% starting utilization | die 330.48 x 87.48 um (3.78:1), core 3.90:1, 46.1% at floorplan | same outline, 46.2% | same outline |
-| signal layers | M1 to M7, M8 and M9 power only | held | held by the floorplan check | held |
-| DRC, LVS, antennas | clean | 0 router violations, DRC and LVS passed; the kit has no antenna rules | not routed | 7 open nets, 39,868 router-rule violations, 22,169 DRC markers, missed |
-| SLVT share | at most 25% of cells | 0.8% | 1.1% | not measured |
-| static IR drop | at most 2% per rail | 1.85% (13.0 mV), on the SRAMs' stated powers | not run | 1.85% (13.0 mV), same basis |
-| clock tree | plan budgets: skew 100 ps, insertion 550 ps, SRAM skew 60 ps | skew 263.7 ps, insertion 646.2 ps, SRAM skew 167.0 ps at SS, missed | skew 196.0 ps, insertion 709.1 ps, missed; SRAM skew 54.2 ps, met (SS) | sign-off's skew figure 202.3 ps, missed; clock slew at TT 94.9 ps against 60, port skew 66.6 ps against 55.6, missed |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | same RTL and bench | 100%, 99.3% |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | same RTL and bench | 100%, 100% |
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +0.5 ps at SS, met | +1.0 ps, not taken as met (open nets) | -61.6 ps, 28 endpoints, missed |
+| hold at SS, TT and FF | no violation | +10.0, +11.8 and +5.0 ps, met | -30.0 ps at FF, -7.4 ps at TT, missed | -9.3 ps at FF, missed |
+| shift mode | 100 MHz | setup +816 ps, hold as the functional mode, met | setup +820 ps | met after a constraint fix on `rst_n` |
+| MACs per cycle | 16 | 16.0 (bench `workload`) | 16.0 | 16.0 |
+| vector loads per cycle | 1 | 1.0 (bench `workload`) | 1.0 | 1.0 |
+| load-to-use | at most 5 cycles | 5 (bench `load_use`) | same RTL | 5 |
+| gather | 1 cycle without conflicts, 8 at worst | 1 to 8 (bench `gather_stall`) | same RTL | 1 to 8 |
+| placed cells | about 50,000 | 78,654, missed | 78,512, missed | 77,929, missed |
+| outline | about 4:1 at 46% starting utilization | die 330.48 x 87.48 um (3.78:1), core 3.90:1, 46.2% at floorplan; die ratio missed | same outline | same outline, 46.1% |
+| signal layers | M1 to M7, M8 and M9 power only | held (routing check) | held | held |
+| DRC, LVS, antennas | clean | 0 router violations, 0 open nets, DRC and LVS passed; the kit has no antenna rules | 7 open nets, 39,868 router-rule violations, 22,169 DRC markers | clean |
+| signal slew | Liberty's 320 ps | 12 pins at SS, worst 393 ps, missed (pending) | 86 pins, worst 450 ps | 426 pins, worst 569 ps |
+| SLVT share | at most 25% of cells | 1.1% | not measured | 0.8% |
+| static IR drop | at most 2% per rail | 1.85% (13.0 mV), on the SRAMs' stated powers and their models' tables | 1.85% | 1.85% |
+| clock tree | plan budgets: skew 100 ps, insertion 550 ps, SRAM skew 60 ps | skew 202.6 ps, insertion 689.0 ps, SRAM skew 60.3 ps at SS, missed; clock slew 50.7 ps at TT and port skew 32.5 to 53.4 ps against 55.6, met | skew 202.3 ps; clock slew 94.9 ps, port skew 66.6 ps, missed | skew 263.7 ps, insertion 646.2 ps, SRAM skew 167.0 ps |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | 100%, 99.3% | 100%, 99.3% |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 100% | 100%, 100% |
+
+## Release 1.0
+
+Release 1.0 of `vdsp` is the final database of `eco-3` with the views
+that `make views` wrote from it: GDS, abstract LEF, final netlist, SPEF,
+the SDC of each mode and Liberty at SS and FF (`doc/integration.rst`).
+Its sign-off verdict is `SIGNOFF OPEN` (not signed off) in run
+`signoff-3`, whose figures come from commit 2632084 and are recorded in
+`runs/signoff.csv`. The views were read back by `make check-views` (65 of
+65 items), the scan shift simulation passed on every chain, and the
+four-state check passed on the RTL and on the final netlist; `make
+targets` failed as listed above. The layout was not rebuilt from a clean
+checkout for this run: the stages up to detailed routing were reused by
+their content stamps, and the repair round's database was moved into
+place by hand after a fix to its output path (`runs/eco-3.rst`). The
+commit that records the release is tagged `v1.0`.
 
 ## What is closed and what is open
 
@@ -73,10 +86,11 @@ states, coverage and mutants in CI, the four-state reset check on the RTL and
 on gate-level netlists, the constraints of the three modes, the flow to a
 routed GDS with no router violation (`route-1`), the hand-off views (`make
 views`) with measured clock-to-output tables and supply pins, their
-read-back check (`make check-views`, 65 of 65 items on the clock tree
-database of the closure build), the integration notes
-(`doc/integration.rst`), the scan shift simulation through all 16 chains,
-and the first full sign-off run.
+read-back check (`make check-views`, 65 of 65 items on the views of
+release 1.0), the integration notes (`doc/integration.rst`), the scan
+shift simulation through all 16 chains, the routed repair round with
+rerouting (`eco-3`), and a sign-off run in which only the slew limit
+stays open (`signoff-3`).
 
 RTL freeze was declared at commit e2262ba. One RTL change followed, at the
 cause of `signoff-1`'s setup miss: every lane keeps its own copy of the stall
@@ -85,7 +99,7 @@ register (commit 8890156), with an assertion that the copies agree
 (`flow/outline.tcl`).
 
 Changed since the routed database of `signoff-1`, each judged at global
-route (`route-2`, `route-3`) and not yet routed to the end:
+route (`route-2`, `route-3`) and routed in `route-3` and `eco-3`:
 
 - the per-lane stall copies;
 - `scan_en` timed in the shift mode, and its hold repaired in the flow;
@@ -127,44 +141,39 @@ route (`route-2`, `route-3`) and not yet routed to the end:
 
 Open:
 
-- The design is not signed off, `make signoff` has not run end to end, and
-  release 1.0 is not made (`runs/signoff-2.rst`).
-- Open nets: in `route-3` the routed repair round's two threshold swaps,
-  made by `repair_timing`, took the wires off the seven nets of the two
-  swapped cells, and the round without rerouting wrote that database. The
-  round now stops in that case (commit 2bb61dd), so a closed database
-  needs the round with rerouting, whose detailed route has not yet ended
-  on this design (killed out of memory beside the sign-off run).
-- Router rules and DRC: sign-off counts 39,868 router-rule violations
-  (corner spacing on M2 to M7) and 22,169 DRC markers, mostly `V1.M2.EN.2`,
-  and 13 database shapes missing from the GDS, where the detailed router
-  ended with none. The repair round wrote its database from a session in
-  which `extract_parasitics` had rewritten every wire; it now extracts in
-  a session of its own (`flow/extract.tcl`), not yet run through sign-off.
-- Hold at FF (-30.0 ps), 86 slew pins at SS, the clock slew of one leaf
-  net at TT (94.9 ps) and the port skew of `u_stream_out/noc_tlast`
-  (66.6 ps against 55.6 ps) in `signoff-2`; the first three are what the
-  repair round repairs when it reroutes.
-- Clock tree: skew 196.0 ps and insertion 709.1 ps at SS with global route
-  parasitics (`route-3`), against budgets of 100 ps and 550 ps. Routing
-  lengthens the branches unevenly, and the balancing buffers that the
-  tree stage adds carry long wires (`route-2`). Three attempts are on
-  record: the stock tree (`cts-1`, `cts-2`), the clock held to M5 to M7
-  (`grt-2`, did not converge) and balancing by branch (`cts-3`).
-  Balancing again on the global routes stopped the tool inside
-  `insert_buffer` (`cts-3`).
-- The placed cell count (78,512 in `route-3`) is about 57% over the
+- The design is not signed off: `signoff-3` ends `SIGNOFF OPEN` on the
+  signal slew limit, 12 pins at SS over 320 ps (worst 393 ps at
+  `gen_lane[9].u_lane/_128_/B`), 7 at TT and 6 at FF. The repair round
+  repaired all 86 pins of `signoff-2` on its estimate, and the rerouted
+  wires came out longer; another round needs another detailed route of
+  the die (4 h 27 min in `eco-3`).
+- `make targets` fails, so `make signoff` ends with one failed step.
+- Clock tree: skew 202.6 ps and insertion 689.0 ps at SS routed
+  (`signoff-3`), against budgets of 100 ps and 550 ps. Routing lengthens
+  the branches unevenly, and the balancing buffers that the tree stage
+  adds carry long wires (`route-2`). Three attempts are on record: the
+  stock tree (`cts-1`, `cts-2`), the clock held to M5 to M7 (`grt-2`, did
+  not converge) and balancing by branch (`cts-3`). Balancing again on the
+  global routes stopped the tool inside `insert_buffer` (`cts-3`).
+- SRAM clock skew at SS: 60.3 ps routed against 60 ps (`signoff-3`),
+  from 54.2 ps at global route (`route-3`); 42.7 ps at FF.
+- The placed cell count (78,654 in `signoff-3`) is about 57% over the
   requirements' estimate of 50,000; no setting of `VREG_COUNT` reaches it
   (`doc/plan.rst`, Units).
 - The die is 3.78:1, under the 3.8 that the project took for "about 4:1",
   because the program store could not be routed turned (`dr1-trial-route`).
+- Release 1.0's run did not rebuild the layout from a clean checkout: the
+  stages to detailed routing were reused by their content stamps, and the
+  repair round's database, written under a net's name because of a
+  variable clash in the round (fixed in commit 2632084), was moved into
+  place by hand. A clean rebuild takes about 11 hours on 14 threads.
+- The port skew at FF passes with 2.2 ps to spare (53.4 ps against
+  55.6 ps in `signoff-3`).
 - The views carry no on-chip variation; `doc/integration.rst` gives the
-  margin. Their figures there are still those of `route-1`; the views of
-  `route-3`'s final database were written and read back (`make
-  check-views`, 65 of 65 items), but that database is open.
+  margin.
 - Sign-off's IR drop and power count the SRAMs twice: their models' power
-  tables (42.5 mW in `signoff-2`) and the stated powers that the locked
-  limits add (14.5 mW) make the 57.0 mW of macro power it reports.
+  tables (42.5 mW) and the stated powers that the locked limits add
+  (14.5 mW) make the 57.0 mW of macro power it reports (`signoff-3`).
 - The flow's own session and a session with one corner loaded from the
   written parasitics disagree at global route (`route-2`: +0.1 against
   -24.8 ps); the setup margin of `route-3` covers it, but its cause is not
