@@ -66,8 +66,15 @@ Open
 
 The capture and shift modes fail the same pins. The repair round repaired
 all 86 pins of ``signoff-2`` on its estimate before its detailed route,
-and 12 came out over on the routed wires, the worst by 73 ps. Their repair
-needs another round with a detailed route of the die.
+and 12 came out over on the routed wires, the worst by 73 ps. They lie on
+three nets: two that the round itself buffered (``wire18987``, a
+``BUFx2`` driving five loads across lanes 8 and 9, up to 393 ps, and
+``wire18986``, a ``BUFx6f`` driving 21 loads in lanes 5 and 6, up to
+333 ps) and ``bank_write_data[99]`` (323 ps). In a session on the final
+database with the SS libraries, the SLVT twins of the three drivers gave
+370, 326 and 254 ps, so threshold swaps, which keep the wires, do not
+repair them. A stronger driver needs a new footprint and another round
+with a detailed route of the die.
 
 Project scripts
 ---------------

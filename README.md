@@ -145,8 +145,10 @@ Open:
   signal slew limit, 12 pins at SS over 320 ps (worst 393 ps at
   `gen_lane[9].u_lane/_128_/B`), 7 at TT and 6 at FF. The repair round
   repaired all 86 pins of `signoff-2` on its estimate, and the rerouted
-  wires came out longer; another round needs another detailed route of
-  the die (4 h 27 min in `eco-3`).
+  wires came out longer. The pins lie on three nets, two of them buffered
+  by the round; SLVT twins of their drivers leave 370 and 326 ps, so the
+  repair needs stronger drivers and another detailed route of the die
+  (4 h 27 min in `eco-3`).
 - `make targets` fails, so `make signoff` ends with one failed step.
 - Clock tree: skew 202.6 ps and insertion 689.0 ps at SS routed
   (`signoff-3`), against budgets of 100 ps and 550 ps. Routing lengthens
