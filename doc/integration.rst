@@ -19,10 +19,17 @@ View                  Contents
 ``vdsp_FF.lib``       timing model at FF, 0.77 V, 0 C
 ===================== ==========================================================
 
-The figures below come from the layout of commit 87ecfff (runs ``route-1``
-and ``signoff-1``) and from the views written from it. That layout is not
-signed off: it misses setup by 61.6 ps at SS and hold by 9.3 ps at FF
-(``signoff-1``), and its figures will change with the next layout.
+The figures below come from the final layout of commit 2632084 and from the
+views written from it. The layout was built in run ``route-3`` (placement to
+detailed route) and run ``eco-3`` (the routed repair round with rerouting,
+whose output is the final database). Run ``signoff-3`` is the full sign-off
+of that database, and it also wrote the views and read them back. The layout
+meets setup (+0.5 ps at SS) and hold (+5.0 ps at FF) in every mode
+(``signoff-3``), but it is not signed off. In ``signoff-3`` the sign-off
+ended ``SIGNOFF OPEN`` because 12 pins at SS exceed the cell library's slew
+limit of 320 ps (7 at TT and 6 at FF), and ``make targets`` failed on the
+cell count, the die's aspect ratio and the clock tree's skew, insertion
+delay and SRAM skew (see the record of ``signoff-3`` in ``runs/``).
 
 Outline and pins
 ----------------
@@ -48,8 +55,8 @@ North and south pins stand 0.48 to 0.53 um apart. On the west edge each
 chain's ``scan_in`` and ``scan_out`` lie at the height of the band that the
 chain covers, and ``scan_en`` (y = 39.70 um), ``test_mode`` (42.00),
 ``clk`` (44.26), ``rst_n`` (46.51) and ``irq`` (48.82) lie at mid height.
-Positions are the lower-left corners of the pins in the abstract of
-``route-1``.
+Spans and positions are taken from the abstract written in ``signoff-3``,
+and a position is the lower-left corner of its pin.
 
 Layers and keep-outs
 --------------------
@@ -68,16 +75,17 @@ Supply pins and IR drop
 ``VDD`` and ``VSS`` are pins on M9 only: 15 ``VDD`` and 16 ``VSS`` stripes,
 1.6 um wide, running north to south from y = 2.15 to 86.41 um. Stripes of one
 net repeat every 21.6 um, ``VSS`` from x = 4.28 um and ``VDD`` from
-x = 7.48 um. The chip's grid must reach them from above through V9, or with
-its own M9 straps laid over them, because every other part of M9 over the
-block is blocked.
+x = 7.48 um (abstract of ``signoff-3``). The chip's grid must reach them
+from above through V9, or with its own M9 straps laid over them, because
+every other part of M9 over the block is blocked.
 
 Because the drop inside the block adds to the drop of the chip's grid above
 it, the specification's limit of 2% per rail is the block's own share. With
 ideal supplies at the M9 pins, the static drop on the workload is 1.85%
 (13.0 mV) on ``VSS`` and 1.82% (12.7 mV) on ``VDD``, worst at bank 7
-(``signoff-1``). It rests on the SRAMs' stated powers and is an estimate. The
-chip's grid must hold its own drop to the chip's budget less these 2%.
+(``signoff-3``). It rests on the sign-off figure of 77.6 mW, which counts the
+SRAMs twice (see Power), and is an estimate. The chip's grid must hold its
+own drop to the chip's budget less these 2%.
 
 Clock
 -----
@@ -95,17 +103,21 @@ arrival:
 ====================================== ========== ========== ==========
 Figure                                 SS         TT         FF
 ====================================== ========== ========== ==========
-mean register arrival (ps)             458.9      348.3      286.6
-arrival range, timing view (ps)        346.7 to              214.3 to
-                                       625.4                 416.5
-``clk`` pin capacitance (fF)           14.7                  15.2
+mean register arrival (ps)             541.3      412.4      340.2
+arrival range, timing view (ps)        418.7 to              268.5 to
+                                       662.8                 459.8
+``clk`` pin capacitance (fF)           20.1                  20.6
 ====================================== ========== ========== ==========
 
-The mean arrivals are from ``signoff-1``. The range is the timing views'
-rising-edge clock tree path (``route-1``), without the 5% on-chip variation.
-The clock skew over all flip-flops is 263.7 ps at SS, far above the
-specification's budget of 100 ps (``signoff-1``, ``make targets``), and the registers
-at the ports lie within 45.9 ps of the mean at SS.
+The mean arrivals are from ``signoff-3``. The range and the pin capacitance
+are those of the timing views written in ``signoff-3``, and the range is
+their rising-edge clock tree path, without the 5% on-chip variation. The
+clock skew over all flip-flops is 202.6 ps at SS and 167.9 ps at FF, far
+above the specification's budget of 100 ps, and the latest flip-flop at SS
+is reached 689.0 ps after the clock edge, against a budget of 550 ps
+(``signoff-3``, ``make targets``). The registers at the ports lie within
+32.5 ps of the mean at SS and 53.4 ps at FF, under sign-off's limit of
+55.6 ps (``signoff-3``).
 
 Port timing
 -----------
@@ -133,8 +145,8 @@ relation to ``clk``. ``scan_en`` and ``test_mode`` are held by case analysis
 in every mode, so they are static to the chip and are not timed in the
 timing views. In ``vdsp.sdc`` the port delays refer to the clock pin of one
 register at the mean arrival
-(``gen_lane[7].u_lane/u_mac_lane/result[0]$_DFF_P_/CLK`` in ``route-1``), so
-that file serves timing of the block's own netlist.
+(``gen_lane[0].u_lane/u_vrf/gen_entry[6].value[0]$_DFF_P_/CLK`` in
+``signoff-3``), so that file serves timing of the block's own netlist.
 
 The timing views are written for the functional mode. Their arcs count from
 the clock edge at the ``clk`` pin, so they contain the clock tree. Setup,
@@ -145,20 +157,19 @@ each of these loads on the routed parasitics. The output pins therefore have
 no capacitance of their own, and the wire from each output buffer to its pin
 is inside the table. ``VDD`` and ``VSS`` are power and ground pins
 (``pg_pin``) at the corner's voltage, and every signal pin is related to
-them. At 5 fF the views give (``route-1``):
+them. At 5 fF and over both edges, the views written in ``signoff-3`` give:
 
 =============================================== ================ ================
 Arc                                             SS (ps)          FF (ps)
 =============================================== ================ ================
-setup, ISP inputs                               -245.0 to -132.7 -188.8 to -104.1
-setup, ``noc_tready``                           -36.3 to -28.4   -53.1 to -52.2
-hold, inputs                                    263.3 to 333.4   205.0 to 231.9
-clock to output, seven compared outputs         527.4 to 602.2   327.7 to 371.1
+setup, ISP inputs                               -294.9 to -138.7 -218.2 to -152.6
+setup, ``noc_tready``                           -21.0 to -16.5   -82.7 to -82.1
+hold, inputs                                    197.3 to 337.1   219.3 to 248.8
+clock to output, all outputs                    616.4 to 770.1   383.6 to 480.1
 =============================================== ================ ================
 
-The views of ``route-1`` were written before the clock-to-output tables were
-measured, so that row gives the timer's arrival at the seven outputs that the
-views check compares (see Checking the views), and ``scan_out`` has no figure.
+The ``scan_out`` outputs lie at the low end of the clock-to-output row, at
+616.4 to 690.2 ps at SS and 383.6 to 419.5 ps at FF.
 
 The views carry nominal delays, without the specification's 5% on-chip
 variation. ``write_timing_model`` ignores ``set_timing_derate``, and a derate
@@ -169,13 +180,14 @@ variation to the block as follows:
 - Its cell-delay derates (0.95 early, 1.05 late) scale the clock-to-output
   and clock tree arcs. Every delay in these arcs is a cell or net delay that
   the block's own timing derates by the same factor, so the result is the
-  block's derated arrival (``isp_tready`` at SS: 566.69 ps nominal and
-  595.03 ps derated in ``route-1``, 1.05 times the nominal).
+  block's derated arrival (``isp_tready`` at SS: 677.21 ps nominal and
+  711.07 ps derated in the views check of ``signoff-3``, 1.05 times the
+  nominal).
 - Setup and hold arcs are timing checks, which cell-delay derates leave
   unchanged. The block's derated setup exceeds the arc by 5% of the input's
-  path to its register plus 5% of the capture insertion, which is 24.5 to
-  32.7 ps at SS and 15.2 to 19.4 ps at FF on the six inputs that the check
-  compares (``route-1``). The chip must leave this margin at the block's
+  path to its register plus 5% of the capture insertion, which is 36.3 to
+  46.6 ps at SS and 21.4 to 23.5 ps at FF on the six inputs that the check
+  compares (``signoff-3``). The chip must leave this margin at the block's
   inputs. Hold needs the same margin from the early path and the late
   insertion, which has not been measured.
 
@@ -202,12 +214,12 @@ Scan
 ----
 
 Every functional flip-flop is a scan flip-flop on one of 16 chains. The
-chains are stitched by location after placement and hold 569 to 571
-flip-flops each, 9,107 in all, with 1,435 buffers on links (``signoff-1``,
+chains are stitched by location after placement and hold 570 to 572
+flip-flops each, 9,123 in all, with 2,803 buffers on links (``signoff-3``,
 ``make scan-shift`` on the final netlist). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. Links take the ``QN`` output of the scan
 flip-flops and may pass inverters, so the polarity of each chain follows from
-the netlist.
+the netlist. In ``signoff-3`` chain 15 inverts and the other chains do not.
 
 ============= ============ ===============================================
 Port          Level        Use
@@ -218,10 +230,9 @@ Port          Level        Use
 ``clk``                    100 MHz in shift, 900 MHz in capture
 ============= ============ ===============================================
 
-``scan_out`` is not defined in operation. In the layout of ``route-1`` each
-``scan_out`` is driven straight from the last flip-flop of its chain. The
-stitching now puts a buffer at each ``scan_out``, and the next layout will
-carry it.
+``scan_out`` is not defined in operation. Each ``scan_out`` is driven by a
+buffer of its own (``BUFx2_ASAP7_75t_L`` in the netlist written in
+``signoff-3``).
 
 Stream ports
 ------------
@@ -259,24 +270,24 @@ Power
 The sign-off run measures the workload of the testbench (a 3x3 convolution at
 1.111 ns, 16 MACs a cycle) at TT in the functional mode, with the activity of
 a simulation without cell delays, so glitch power is left out
-(``signoff-1``):
+(``signoff-3``):
 
 ======================================== ==========
 Part                                     Power (mW)
 ======================================== ==========
-clock network                            6.8
+clock network                            8.2
 sequential cells                         5.5
-combinational cells                      6.8
-standard cells, subtotal                 19.1
+combinational cells                      7.0
+standard cells, subtotal                 20.7
 SRAMs, stated powers (8 x 1.5 + 2.5)     14.5
-estimate for the block                   33.6
+estimate for the block                   35.2
 ======================================== ==========
 
-The sign-off figure of 76.0 mW counts 56.9 mW for the macros, which is the
-power tables of the SRAM models (42.4 mW) and the stated powers (14.5 mW)
+The sign-off figure of 77.6 mW counts 57.0 mW for the macros, which is the
+power tables of the SRAM models (42.5 mW) and the stated powers (14.5 mW)
 together. The SRAM models are placeholders whose tables stand for no real
 memory, so the estimate above takes the stated powers alone. It amounts to
-about 48 mA at the 0.7 V of the typical corner.
+about 50 mA at the 0.7 V of the typical corner.
 
 Checking the views
 ------------------
@@ -312,23 +323,26 @@ and a chip timer reads it at the load plus 12.4 fF.
 The views are now written with measured tables and supply pins. Written from
 the clock-tree database of the closure build at commit c2283ed, with
 parasitics estimated from placement and the GDS of ``route-1`` in place of a
-GDS of that database, they pass all 65 items. The same database gave the
-following differences between the views and the timer before and after the
-change:
+GDS of that database, they passed all 65 items. The views of the final
+layout, written in ``signoff-3``, pass all 65 items as well, and each of the
+11 damaged copies failed with its own message. The differences between the
+views and the timer were as follows, on the closure build's database before
+and after the change and on the final layout:
 
-====================================== ================= =================
-Compared arcs                          Before (ps)       After (ps)
-====================================== ================= =================
-clock to output, SS                    -21.41 to +10.67  -0.04 to -0.01
-clock to output, FF                    -9.79 to +4.80    -0.06 to +0.03
-setup and insertion, SS and FF         within 0.01       within 0.01
-====================================== ================= =================
+====================================== ================= ================= ==================
+Compared arcs                          Before (ps)       After (ps)        ``signoff-3`` (ps)
+====================================== ================= ================= ==================
+clock to output, SS                    -21.41 to +10.67  -0.04 to -0.01    -0.09 to +0.06
+clock to output, FF                    -9.79 to +4.80    -0.06 to +0.03    -0.11 to -0.01
+setup and insertion, SS and FF         within 0.01       within 0.01       within 0.01
+====================================== ================= ================= ==================
 
 Not checked
 -----------
 
-- The layout of ``route-1`` misses setup, hold and slew at sign-off, and
-  every timing figure here is of that layout.
+- The final layout is not signed off. Its slew at 12 pins at SS is open in
+  ``signoff-3``, and its clock tree misses the specification's skew and
+  insertion budgets, so a repaired layout may change the figures here.
 - The timing views cover the functional mode at SS and FF. Capture and shift
   have no view, so the chip times them with ``constraints/capture.sdc`` and
   ``constraints/shift.sdc`` on the netlist. There is no TT view.
@@ -338,7 +352,10 @@ Not checked
 - The GDS contains the nine SRAMs as empty cells, because the kit's SRAM
   macros have no layout. Chip DRC and LVS need their layouts from elsewhere.
 - No chip-level DRC, LVS or timing has been run with these views.
-- The ``area`` of the timing views (14,190.6 um2) is the area of the cells
-  and macros, not the 28,910.4 um2 footprint.
-- Power and IR drop rest on the SRAMs' stated powers and typical-only timing
-  views, and are estimates.
+- Sign-off's DRC deck ran on 62 of the die's 306 windows in ``signoff-3``.
+  The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
+  the cells' pins and extracted no device.
+- The ``area`` of the timing views (14,298.9 um2 in ``signoff-3``) is the
+  area of the cells and macros, not the 28,910.4 um2 footprint.
+- Power and IR drop rest on the SRAMs' placeholder models and stated powers,
+  and the SRAMs' timing views are typical only, so both are estimates.

@@ -76,6 +76,18 @@ database with the SS libraries, the SLVT twins of the three drivers gave
 repair them. A stronger driver needs a new footprint and another round
 with a detailed route of the die.
 
+What the run left out
+---------------------
+
+The run's own notes: the DRC deck ran on 62 of the die's 306 windows
+(another ``--seed`` draws others), and 47,858 markers in 17 rules that
+stock blocks also break were not judged. The kit has no LVS deck, so the
+GDS's metal and vias were traced to the cells' pins and no device was
+extracted. The SRAMs are black boxes taken as their LEF pins, and paths
+through them rest on typical-only timing views. Equivalence and gate-level
+simulation compare only with ``scan_en`` and ``test_mode`` at 0. Power
+comes from a simulation without cell delays, so glitch power is left out.
+
 Project scripts
 ---------------
 
