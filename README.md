@@ -208,12 +208,12 @@ It runs, side by side, the sign-off command on the function checks (lock,
 design, bench, coverage, mutants), the four-state reset check, the bench at
 12 and 24 registers and from random power-up states, and the flow through
 placement with the floorplan check, the early sign-off run and the scan
-shift simulation of the placed netlist. On a machine with nothing else
-running it took 42 minutes (2,543 s) with 8 threads for the flow; its
-longest step is global placement, which took 19 minutes on 14 threads in
-`route-3`. The flow now gets 14 threads, since the other steps end while it
-is still in synthesis; its time on a quiet machine has not been measured
-since (a run beside detailed routing took 2 hours 16 minutes).
+shift simulation of the placed netlist. In a fresh clone with an empty
+HOME on a machine with nothing else running it took 54 minutes (3,242 s)
+at commit 01fa1e6 with 14 threads for the flow, against 42 minutes with 8
+threads earlier; its longest step is global placement. A run at the
+lowest priority beside the repair round's detailed route took 2 hours 39
+minutes.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make
 place`, `cts`, `grt`, `route` and `final` are its stages, the repair round
@@ -224,8 +224,10 @@ followed by the project's own scripts, `make scan-shift` (every chain of
 the final netlist), `make targets` (utilization, outline, SLVT share, cell
 count, clock skew and insertion delay) and the four-state check on the RTL
 and on the final netlist. `make signoff SIGNOFF_ARGS=--record` also writes
-the sign-off run's figures to `runs/signoff.csv`. It takes about 5 hours on 14 threads,
-about half of it in detailed routing. `make grt` includes `make grt-hold`,
+the sign-off run's figures to `runs/signoff.csv`. From a clean checkout it
+would take about 11 hours on 14 threads, most of it in the route stage's
+detailed route (5 h 37 min in `route-3`) and the repair round's (4 h 27 min
+in `eco-3`); from the final database it took 39 minutes (`signoff-3`). `make grt` includes `make grt-hold`,
 which buffers the global route's hold leftovers in a session of its own. `make views` writes the GDS, abstract LEF,
 netlist, SPEF, SDC and Liberty at SS and at FF into `build/views`, each
 Liberty view in a session with one corner loaded.
