@@ -242,3 +242,13 @@ working tree, so their commit column is empty.
      - 0
      - 10,717
      - 78,654
+   * - `eco-4 <eco-4.rst>`_
+     - f2d2272
+     - second repair round on eco-3, repaired and legalized (estimate)
+     - +3.1 (estimate)
+     -
+     - +5.2 at FF (estimate)
+     -
+     -
+     -
+     - 78,699

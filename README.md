@@ -138,6 +138,12 @@ route (`route-2`, `route-3`) and routed in `route-3` and `eco-3`:
   the second was cut off with the machine (`route-2`), the third was
   killed out of memory beside a sign-off run (`route-3`), and the fourth
   is `eco-3`.
+- a second repair round in `make route` (`flow/eco_second.tcl`): the
+  first round's script again, on the first round's database, with new
+  cells near a lane column legalized inside the column and margins of 10%
+  slew and 3 ps setup. In `eco-3` the legalizer had moved two buffers on
+  nets across lanes 32 and 40 um out of the columns, after repair had
+  judged them, and their nets ended over the slew limit (`eco-4`).
 
 Open:
 
