@@ -31,7 +31,6 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl flow/tie_fanout.tcl
 CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/clock_tree_balance.tcl
 ROUTE_INPUTS = flow/global_route_setup.tcl flow/global_route_finish.tcl flow/hold_leftovers.tcl flow/grt_hold.tcl
 ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/clock_slew.tcl flow/hold_leftovers.tcl flow/final_layers.tcl flow/lane_members.tcl
-ECO_SECOND_INPUTS = flow/eco_second.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
 .PHONY: all synth floorplan place cts grt routed route final ci ci-function ci-xcheck ci-bench ci-flow \
@@ -68,11 +67,8 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$(STAMPS)/route.hash $(ECO_INPUTS),ECO_REROUTE=$(ECO_REROUTE))
 
-$(STAMPS)/eco_second.hash: $(STAMPS)/eco.hash FORCE
-	$(call stamp,$(STAMPS)/eco.hash $(ECO_SECOND_INPUTS))
-
-$(STAMPS)/final.hash: $(STAMPS)/eco_second.hash FORCE
-	$(call stamp,$(STAMPS)/eco_second.hash $(FINAL_INPUTS))
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
+	$(call stamp,$(STAMPS)/eco.hash $(FINAL_INPUTS))
 
 # stages
 synth: $(RESULTS)/1_synth.odb
@@ -121,17 +117,12 @@ routed: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell
 
-# Two repair rounds on the routed database give the database that the
-# finish stage reads, in place of the flow's copy of the filled one. The
-# second round runs the first one's script on its output, with buffers that
-# repair places inside a lane column kept there (flow/eco_second.tcl).
+# The repair round on the routed database gives the database that the
+# finish stage reads, in place of the flow's copy of the filled one.
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory eco ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_SDC=$(RESULTS)/5_1_grt.sdc \
 	    ECO_OUTPUT=$@ ECO_THREADS=$(THREADS) ECO_REROUTE=$(ECO_REROUTE)
-$(RESULTS)/5_route.odb: $(STAMPS)/eco_second.hash | $(RESULTS)/5_4_eco.odb
-	$(MAKE) --no-print-directory eco ECO_SCRIPT=flow/eco_second.tcl ECO_INPUT=$(RESULTS)/5_4_eco.odb \
-	    ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_OUTPUT=$@ ECO_THREADS=$(THREADS) ECO_REROUTE=$(ECO_REROUTE)
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
@@ -461,7 +452,7 @@ dr1:
 # repair round on a routed database
 ECO_INPUT ?= $(RESULTS)/5_3_fillcell.odb
 ECO_SDC ?= $(RESULTS)/5_1_grt.sdc
-ECO_OUTPUT ?= $(RESULTS)/eco_trial.odb
+ECO_OUTPUT ?= $(RESULTS)/5_4_eco.odb
 ECO_SCRIPT ?= flow/eco.tcl
 ECO_THREADS ?= 4
 # 0 ends the round after the threshold swaps, with no second detailed route

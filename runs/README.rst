@@ -244,11 +244,11 @@ working tree, so their commit column is empty.
      - 78,654
    * - `eco-4 <eco-4.rst>`_
      - f2d2272
-     - second repair round on eco-3, repaired and legalized (estimate)
-     - +3.1 (estimate)
+     - second repair round on eco-3, detailed route stopped unconverged in its sixth pass
+     - +3.1 (estimate before the detailed route)
      -
      - +5.2 at FF (estimate)
      -
-     -
+     - 6,567 router violations
      -
      - 78,699

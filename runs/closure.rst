@@ -95,9 +95,15 @@ The fixes are in the flow since commit b8900b1: one tie cell for each tie
 load, placed before placement (``flow/tie_fanout.tcl``), and slew and
 capacitance repaired with 20% margin (``SLEW_MARGIN``, ``CAP_MARGIN``).
 In ``route-2`` and ``route-3`` the repair at global route found 238 slew
-violations and inserted 346 buffers in 214 nets. The routed slews have not
-been measured on a new layout yet, and the routed repair round repairs slew
-too.
+violations and inserted 346 buffers in 214 nets, and the routed database
+of ``route-3`` still had 86 pins over the limit (``signoff-2``). The
+routed repair round (``eco-3``) repaired them all on its estimate and
+left 12 on three nets (``signoff-3``). Two of those nets are driven by
+buffers that the round had added on nets across lane columns. Such a
+buffer joins no lane group, so the legalizer put it outside the columns,
+32 and 40 um from where repair had judged it. The second repair round
+(``eco-4``, ``flow/eco_second.tcl``) legalizes new cells near a column
+inside it and repairs slew to 10% under the limit.
 
 5. Port buffers
 ---------------
@@ -131,8 +137,11 @@ router still works through every window of the die (``eco-1``), so the
 stage is meant to need swaps only, which is why setup and hold are now
 met at global route with margin. Its first run on a routed database
 stopped the tool in a threshold swap (fixed in commit b2488ba), and its
-second was cut off with the machine (``route-2``). It has not yet run to
-the end.
+second was cut off with the machine (``route-2``). ``eco-3`` ran it to
+the end. A second round on the first round's output now follows it in the
+stage (``eco-4``), and each round's detailed route costs as much as the
+route stage's, because the router assigns tracks to every guide of the
+die again.
 
 In ``route-3`` the routed database read -32.6 ps of setup at SS on 5
 endpoints, -5.5 ps of hold at FF on 12 endpoints and 86 slew pins, so

@@ -1,8 +1,8 @@
 Second routed repair round on eco-3
 ===================================
 
-``make final THREADS=14`` in the build checkout at commit f2d2272. The
-stage ``make route`` now has two rounds: ``flow/eco.tcl`` on the routed
+``make final THREADS=14`` in the build checkout at commit f2d2272, whose
+stage ``make route`` had two rounds: ``flow/eco.tcl`` on the routed
 database of the route stage (``5_4_eco.odb``), and ``flow/eco_second.tcl``
 on that round's output (``5_route.odb``). The first round's database is
 that of ``eco-3``: the files of ``eco-3`` (``5_route.*``) were renamed by
@@ -97,5 +97,34 @@ Changes
 Detailed route
 --------------
 
-The round's detailed route and the final stage had not ended when this
-record was written, and their results are not recorded here.
+The first attempt stopped with DRT-1231 on a scan-enable pin that the
+round had not touched (``gen_lane[5].u_lane/u_vrf/gen_entry[7].value[5]``,
+net ``net12211``), 55 minutes into its first pass, not 11 as in
+``eco-3``. The round ripped that net up and started again. The second
+attempt did not converge:
+
+============ ======= ====== ====== ===== ===== =====
+Pass         0       1      2      3     4     5
+============ ======= ====== ====== ===== ===== =====
+violations   18,361  9,591  9,008  6,766 6,585 6,567
+minutes      50      56     33     30    12    7
+============ ======= ====== ====== ===== ===== =====
+
+``eco-3`` had 12,724, 3,741, 3,288, 156 and 38 after the same passes.
+After pass 3 the violations (shorts, end-of-line keep-outs and metal
+spacing from M1 to M6) fell by less than 3% a pass, so the run was
+stopped in its sixth pass, 4 hours 35 minutes after the round started.
+No database was written, and the final stage did not run.
+
+The cause is not known. The round differs from ``eco-3`` in three ways,
+and each can crowd the router: 31 new cells, most of them ``BUFx12f``
+and ``BUFx16f``, were legalized inside the dense lane columns rather than
+in the channels; the margins gave 45 new cells against ``eco-3``'s
+repair of 86 slew pins; and the router again routed every net of the die
+from its guides (track assignment of all 1,010,490 guides), not only the
+946 ripped nets. Which of them left the violations was not measured.
+
+The two-round stage was taken out of ``make route`` again, so that the
+stage is the single round of ``eco-3``, and ``flow/eco_second.tcl`` is in
+commit f2d2272 only. ``make eco`` takes ``ECO_SCRIPT`` to run such a
+variant on a copy. The 12 slew pins of ``signoff-3`` stay open.

@@ -138,12 +138,14 @@ route (`route-2`, `route-3`) and routed in `route-3` and `eco-3`:
   the second was cut off with the machine (`route-2`), the third was
   killed out of memory beside a sign-off run (`route-3`), and the fourth
   is `eco-3`.
-- a second repair round in `make route` (`flow/eco_second.tcl`): the
-  first round's script again, on the first round's database, with new
-  cells near a lane column legalized inside the column and margins of 10%
-  slew and 3 ps setup. In `eco-3` the legalizer had moved two buffers on
-  nets across lanes 32 and 40 um out of the columns, after repair had
-  judged them, and their nets ended over the slew limit (`eco-4`).
+- a second repair round (`eco-4`, commit f2d2272): the first round's
+  script again on the first round's database, with new cells near a lane
+  column legalized inside the column and margins of 10% slew and 3 ps
+  setup. In `eco-3` the legalizer had moved two buffers on nets across
+  lanes 32 and 40 um out of the columns after repair had judged them,
+  and their nets ended over the slew limit. The round's detailed route
+  did not converge (6,567 violations after six passes), so it was stopped
+  and taken out of `make route` again.
 
 Open:
 
@@ -152,9 +154,11 @@ Open:
   `gen_lane[9].u_lane/_128_/B`), 7 at TT and 6 at FF. The repair round
   repaired all 86 pins of `signoff-2` on its estimate, and the rerouted
   wires came out longer. The pins lie on three nets, two of them buffered
-  by the round; SLVT twins of their drivers leave 370 and 326 ps, so the
-  repair needs stronger drivers and another detailed route of the die
-  (4 h 27 min in `eco-3`).
+  by the round and legalized 32 and 40 um from where repair had judged
+  them. SLVT twins of their drivers leave 370 and 326 ps. A second round
+  that kept such buffers in the lane columns (`eco-4`) did not finish its
+  detailed route: 6,567 router violations were left after six passes, and
+  its cause is not known.
 - `make targets` fails, so `make signoff` ends with one failed step.
 - Clock tree: skew 202.6 ps and insertion 689.0 ps at SS routed
   (`signoff-3`), against budgets of 100 ps and 550 ps. Routing lengthens
