@@ -101,9 +101,10 @@ routed repair round (``eco-3``) repaired them all on its estimate and
 left 12 on three nets (``signoff-3``). Two of those nets are driven by
 buffers that the round had added on nets across lane columns. Such a
 buffer joins no lane group, so the legalizer put it outside the columns,
-32 and 40 um from where repair had judged it. The second repair round
-(``eco-4``, ``flow/eco_second.tcl``) legalizes new cells near a column
-inside it and repairs slew to 10% under the limit.
+32 and 40 um from where repair had judged it. A second repair round
+(``eco-4``, commit f2d2272) legalized new cells near a column inside it
+and repaired slew to 10% under the limit, but its detailed route did not
+converge (6,567 violations after six passes) and was stopped.
 
 5. Port buffers
 ---------------
@@ -138,10 +139,9 @@ stage is meant to need swaps only, which is why setup and hold are now
 met at global route with margin. Its first run on a routed database
 stopped the tool in a threshold swap (fixed in commit b2488ba), and its
 second was cut off with the machine (``route-2``). ``eco-3`` ran it to
-the end. A second round on the first round's output now follows it in the
-stage (``eco-4``), and each round's detailed route costs as much as the
-route stage's, because the router assigns tracks to every guide of the
-die again.
+the end. Each round's detailed route costs as much as the route stage's,
+because the router assigns tracks to every guide of the die again
+(``eco-4``).
 
 In ``route-3`` the routed database read -32.6 ps of setup at SS on 5
 endpoints, -5.5 ps of hold at FF on 12 endpoints and 86 slew pins, so
