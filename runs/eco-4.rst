@@ -124,6 +124,17 @@ repair of 86 slew pins; and the router again routed every net of the die
 from its guides (track assignment of all 1,010,490 guides), not only the
 946 ripped nets. Which of them left the violations was not measured.
 
+A trial after the run routed the round's repaired database
+(``5_route_repaired.odb``, written before the detailed route) in a session
+of its own with the guides of every untouched net removed, so that only
+the 1,035 nets without wires had guides. Track assignment then took
+26,017 wires instead of 730,347, and pin access peaked at 2.7 GB instead
+of 30.9 GB. The first pass still worked through every window at the same
+pace (30% after 17 minutes, with 4,658 violations, against 3,822 at that
+point of the round's first attempt), and its memory rose to 29 GB, so
+the trial was stopped there. Removing guides does not make the route
+local, and the trial does not separate the causes above.
+
 The two-round stage was taken out of ``make route`` again, so that the
 stage is the single round of ``eco-3``, and ``flow/eco_second.tcl`` is in
 commit f2d2272 only. ``make eco`` takes ``ECO_SCRIPT`` to run such a
