@@ -128,8 +128,7 @@ A trial after the run routed the round's repaired database
 (``5_route_repaired.odb``, written before the detailed route) in a session
 of its own with the guides of every untouched net removed, so that only
 the 1,035 nets without wires had guides. Track assignment then took
-26,017 wires instead of 730,347, and pin access peaked at 2.7 GB instead
-of 30.9 GB. The first pass still worked through every window at the same
+26,017 wires instead of 730,347. The first pass still worked through every window at the same
 pace (30% after 17 minutes, with 4,658 violations, against 3,822 at that
 point of the round's first attempt), and its memory rose to 29 GB, so
 the trial was stopped there. Removing guides does not make the route
