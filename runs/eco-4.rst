@@ -116,20 +116,20 @@ spacing from M1 to M6) fell by less than 3% a pass, so the run was
 stopped in its sixth pass, 4 hours 35 minutes after the round started.
 No database was written, and the final stage did not run.
 
-The cause is not known. The round differs from ``eco-3`` in three ways,
+The cause is not known. The round differs from ``eco-3`` in two ways,
 and each can crowd the router: 31 new cells, most of them ``BUFx12f``
 and ``BUFx16f``, were legalized inside the dense lane columns rather than
-in the channels; the margins gave 45 new cells against ``eco-3``'s
-repair of 86 slew pins; and the router again routed every net of the die
-from its guides (track assignment of all 1,010,490 guides), not only the
-946 ripped nets. Which of them left the violations was not measured.
+in the channels, and the 10% slew margin made repair buffer 37 nets with
+large buffers. Both rounds routed every net of the die again from its
+guides (track assignment of 1,010,490 guides), not only the ripped nets.
+Which difference left the violations was not measured.
 
 A trial after the run routed the round's repaired database
 (``5_route_repaired.odb``, written before the detailed route) in a session
 of its own with the guides of every untouched net removed, so that only
 the 1,035 nets without wires had guides. Track assignment then took
-26,017 wires instead of 730,347. The first pass still worked through every window at the same
-pace (30% after 17 minutes, with 4,658 violations, against 3,822 at that
+26,017 wires instead of 730,347. The first pass still worked through
+every window at the same pace (30% after 17 minutes, with 4,658 violations, against 3,822 at that
 point of the round's first attempt), and its memory rose to 29 GB, so
 the trial was stopped there. Removing guides does not make the route
 local, and the trial does not separate the causes above.
@@ -137,4 +137,6 @@ local, and the trial does not separate the causes above.
 The two-round stage was taken out of ``make route`` again, so that the
 stage is the single round of ``eco-3``, and ``flow/eco_second.tcl`` is in
 commit f2d2272 only. ``make eco`` takes ``ECO_SCRIPT`` to run such a
-variant on a copy. The 12 slew pins of ``signoff-3`` stay open.
+variant on a copy. In the build checkout the first round's files were
+renamed back to ``5_route.*``. The 12 slew pins of ``signoff-3`` stay
+open.
