@@ -62,6 +62,32 @@ set_propagated_clock [all_clocks]
 
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] final_layers.tcl]
+
+# Estimates of the changed nets
+# The round times the nets that it changes on the global route's estimate,
+# and every other net on its extracted parasitics. On eco-3's routed
+# database, the extracted slew of the 1,084 nets at 200 ps or more at SS
+# was 1.15 times the platform's estimate in the median, 1.47 times at the
+# 99th percentile and up to 1.66 times (run eco-4); the routed nets carry
+# 170 to 300 vias and the coupling of dense columns. With the signal
+# layers' resistance 1.2 times and their capacitance 1.5 times the
+# platform's, the extracted slew was at most 1.15 times the estimate, and
+# 1.03 times at the 99th percentile, so the round estimates with those
+# layers and repairs slew with a margin of 10% (below).
+set estimate_scale_r 1.2
+set estimate_scale_c 1.5
+set file [open $platform/setRC.tcl]
+set scaled 0
+foreach {line layer r c} [regexp -all -inline -line \
+        {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} [read $file]] {
+    set_layer_rc -layer $layer -resistance [expr {$r * $estimate_scale_r}] \
+        -capacitance [expr {$c * $estimate_scale_c}]
+    incr scaled
+}
+close $file
+if {$scaled != 6} {
+    error "eco: $scaled of the six signal layers M2 to M7 found in $platform/setRC.tcl"
+}
 set_dont_use $::env(ECO_DONT_USE)
 
 # timing of the routed input
@@ -314,6 +340,17 @@ foreach line $clock_nets {
     set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2 - ([$box yMax] - [$box yMin]) / 2}]
     set stronger [dict get {2 BUFx4 3 BUFx6f 4 BUFx8 5 BUFx10 6 BUFx12f 8 BUFx16f 10 BUFx24 12 BUFx24 16 BUFx24
         24 BUFx24} $drive]_ASAP7_75t_$flavour
+    # A buffer of a lane group stays inside the group's region, with the
+    # stronger cell's width, or the legalizer takes it back out of the other
+    # lane's column (eco-3 and its repeat: clock_balance12708 of lane 13, set
+    # 27 um into lane 11, went back to its old site).
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+        set region [lindex [[$group getRegion] getBoundaries] 0]
+        set master [[ord::get_db] findMaster $stronger]
+        set x [expr {min(max($x, [$region xMin]), [$region xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$region yMin]), [$region yMax] - [$master getHeight])}]
+    }
     puts "eco: clock net $net_name, $slew ps at typical: $driver_name from $cell at [$inst getLocation]\
         to $stronger at $x $y"
     $inst setLocation $x $y
@@ -339,8 +376,14 @@ foreach name $port_buffers {
     puts "eco: balancing buffer $name taken out, its $loads loads on [$source_net getName]"
 }
 
-timed repair_design
-timed repair_timing -setup -setup_margin 0 -repair_tns 100
+# Margins: the changed nets are estimated with the scaled layers above,
+# whose extracted slew came out up to 15% over the estimate, and eco-3 left
+# setup 0.5 ps above zero at the slow corner. So the round repairs slew to
+# 10% under the limit and setup to 3 ps above zero.
+set slew_margin 10
+set setup_margin 3
+timed repair_design -slew_margin $slew_margin
+timed repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 timed repair_timing -hold -hold_margin 5
 
 source [file join [file dirname [info script]] hold_leftovers.tcl]
@@ -351,6 +394,88 @@ port_skew_report repaired $port_pins
 # legalize
 # Only new and resized cells may move, so every other placed cell is locked
 # for the legalizer. New buffers join their lane groups first.
+#
+# A buffer that repair puts on a net crossing lane columns joins no group
+# through lane_members.tcl, and the legalizer keeps a cell out of every
+# region whose group it does not belong to. eco-3's two slew-missing buffers
+# went so to the nearest free site outside the columns, 32 and 40 um from
+# where repair had judged them. So every movable cell that is still in no
+# group joins the nearest lane group when the group's region holds its
+# centre or lies within two channel widths (2.16 um) of it, and a cell that
+# straddles the region's edge is first moved inside (the legalizer stops
+# with DPL-0017 on a straddling cell, naming a locked neighbour). Cells in
+# the spine and along the core's edges stay in no group. The round names
+# the cells moved farthest and stops if one moved more than 20 um, because
+# repair's estimate no longer holds for it.
+set move_limit 20.0
+proc join_lane_regions {} {
+    set block [ord::get_db_block]
+    set reach [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+    set regions {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL" || ![string match lane_* [$group getName]]} continue
+        foreach box [$region getBoundaries] {
+            lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {![llength $regions]} {
+        error "eco: no lane region found"
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set distance $reach
+        foreach entry $regions {
+            lassign $entry group x0 y0 x1 y1
+            set d [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+            if {$d <= $distance} {
+                set distance $d
+                set nearest $entry
+            }
+        }
+        if {$nearest eq ""} continue
+        lassign $nearest group x0 y0 x1 y1
+        $inst setLocation [expr {min(max([$box xMin], $x0), $x1 - $width)}] \
+            [expr {min(max([$box yMin], $y0), $y1 - $height)}]
+        $group addInst $inst
+        incr joined
+    }
+    puts "eco: $joined movable cells joined the nearest lane group"
+}
+proc report_moves {locations} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set moves {}
+    dict for {inst location} $locations {
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        if {$distance > 0} {
+            lappend moves [list $distance [$inst getName] [[$inst getMaster] getName]]
+        }
+    }
+    set moves [lsort -real -decreasing -index 0 $moves]
+    puts "eco: the legalizer moved [llength $moves] of [dict size $locations] movable cells"
+    foreach move [lrange $moves 0 9] {
+        lassign $move distance name master
+        puts [format "eco: moved %.2f um: %s (%s)" $distance $name $master]
+    }
+    set far 0
+    foreach move $moves {
+        if {[lindex $move 0] > $::move_limit} {
+            incr far
+        }
+    }
+    if {$far} {
+        error "eco: $far cells moved more than $::move_limit um in legalization"
+    }
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -362,7 +487,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $locked] cells locked"
 source [file join [file dirname [info script]] lane_members.tcl]
+set movable [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set movable $inst [$inst getLocation]
+    }
+}
+join_lane_regions
 timed detailed_placement
+report_moves $movable
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -397,27 +530,47 @@ close $ripped_list
 puts "eco: [dict size $changed_nets] nets changed, $ripped routed nets ripped up"
 
 timed global_route -end_incremental
-write_db ${stem}_repaired.odb
 
 # detailed route
 # The router works through every window of the die in its first pass, not
 # only around the ripped nets, so this step costs at least as much as the
-# route stage. The repaired database is written first, so that the routing
-# can be taken up from it.
+# route stage. It runs in a session of its own (eco_route.tcl) on the
+# written repaired database, which also fills and writes the output.
 # The router can stop with DRT-1231 on a pin of a net that the round did not
 # touch (a pin without an access point). Those nets' wires are destroyed too
-# and the route is run again, up to three times; the router's messages are
-# kept in a log for each attempt, from which the pins are read.
+# and the route is run again, up to three times, in a new session each time:
+# in eco-4, an attempt stopped 70% into its first pass left its 6,556
+# violations in the router, and the next attempt in the same session started
+# from them and still had 6,567 after six passes. The pins are read from
+# each attempt's log.
+if {$output ne $::env(ECO_OUTPUT)} {
+    error "eco: the output path was overwritten ($output)"
+}
+set file [open ${stem}_routed_nets.txt w]
+foreach net $routed {
+    puts $file [$net getName]
+}
+close $file
+set ::env(ECO_ROUTE_INPUT) ${stem}_repaired.odb
+set ::env(ECO_ROUTE_OUTPUT) $output
+set ::env(ECO_ROUTE_NETS) ${stem}_routed_nets.txt
+set ::env(ECO_ROUTE_DRC) ${stem}_drc.rpt
 set attempt 1
-while {[catch {tee -file ${stem}_detailed_route_$attempt.log [list timed detailed_route \
-            -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
-    if {$message ne "DRT-1231" || $attempt >= 3} {
-        error "eco: detailed_route stopped ($message) in attempt $attempt"
+while {1} {
+    write_db ${stem}_repaired.odb
+    set log ${stem}_detailed_route_$attempt.log
+    if {![catch {timed exec openroad -no_init -exit -threads $::env(ECO_THREADS) \
+            $::script_dir/eco_route.tcl > $log 2>@1}]} {
+        break
     }
-    set file [open ${stem}_detailed_route_$attempt.log]
+    set file [open $log]
     set text [read $file]
     close $file
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins] || $attempt >= 3} {
+        puts [exec tail -n 20 $log]
+        error "eco: detailed_route stopped in attempt $attempt, see $log"
+    }
     set ripped_again 0
     foreach {match pin} $pins {
         set slash [string last / $pin]
@@ -437,22 +590,10 @@ while {[catch {tee -file ${stem}_detailed_route_$attempt.log [list timed detaile
     }
     incr attempt
 }
-puts "eco: [detailed_route_num_drvs] violations left by detailed_route in attempt $attempt"
-set lost [unrouted $routed]
-if {[llength $lost]} {
-    error "eco: [llength $lost] nets routed in the input have no wires after detailed_route:\
-        [lmap net [lrange $lost 0 9] {$net getName}]"
-}
-
-timed filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement -verbose
+puts [exec grep {^eco_route} $log]
+puts "eco: routed in attempt $attempt"
 
 # timing of the result
-if {$output ne $::env(ECO_OUTPUT)} {
-    error "eco: the output path was overwritten ($output)"
-}
-write_db $output
 write_sdc -no_timestamp ${stem}.sdc
 extract $output ${stem}.spef
 report_round after
