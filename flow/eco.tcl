@@ -44,6 +44,7 @@ proc report_round {label} {
         max slew violations [sta::max_slew_violation_count]"
     report_checks -path_delay max -scenes slow -fields {slew cap fanout}
     report_checks -path_delay min -scenes fast -fields {slew cap fanout}
+    report_check_types -max_slew -violators
 }
 
 # libraries and design
@@ -76,18 +77,7 @@ source [file join [file dirname [info script]] final_layers.tcl]
 # layers and repairs slew with a margin of 10% (below).
 set estimate_scale_r 1.2
 set estimate_scale_c 1.5
-set file [open $platform/setRC.tcl]
-set scaled 0
-foreach {line layer r c} [regexp -all -inline -line \
-        {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} [read $file]] {
-    set_layer_rc -layer $layer -resistance [expr {$r * $estimate_scale_r}] \
-        -capacitance [expr {$c * $estimate_scale_c}]
-    incr scaled
-}
-close $file
-if {$scaled != 6} {
-    error "eco: $scaled of the six signal layers M2 to M7 found in $platform/setRC.tcl"
-}
+source [file join [file dirname [info script]] estimate_layers.tcl]
 set_dont_use $::env(ECO_DONT_USE)
 
 # timing of the routed input

@@ -14,18 +14,9 @@ read_sdc $::env(SLEW_ESTIMATE_SDC)
 set_propagated_clock [all_clocks]
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
-set file [open $platform/setRC.tcl]
-set scaled 0
-foreach {line layer r c} [regexp -all -inline -line \
-        {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} [read $file]] {
-    set_layer_rc -layer $layer -resistance [expr {$r * $::env(SLEW_ESTIMATE_R)}] \
-        -capacitance [expr {$c * $::env(SLEW_ESTIMATE_C)}]
-    incr scaled
-}
-close $file
-if {$scaled != 6} {
-    error "slew_estimate: $scaled of the six signal layers M2 to M7 found in $platform/setRC.tcl"
-}
+set estimate_scale_r $::env(SLEW_ESTIMATE_R)
+set estimate_scale_c $::env(SLEW_ESTIMATE_C)
+source [file join [file dirname [info script]] .. flow estimate_layers.tcl]
 
 # the routed database's guides give the global routes
 global_route -start_incremental
