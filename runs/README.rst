@@ -252,3 +252,23 @@ working tree, so their commit column is empty.
      - 6,567 router violations
      -
      - 78,699
+   * - `slew-estimate <slew-estimate.rst>`_
+     - 940be83
+     - estimated against extracted slew on eco-3's routed database
+     -
+     -
+     -
+     -
+     -
+     -
+     - 78,654
+   * - `eco-5 <eco-5.rst>`_
+     - 940be83
+     - repair round with scaled estimates on route-3, trial to the detailed route
+     - +3.4 (estimate before the detailed route)
+     -
+     - +5.1 at FF (estimate)
+     -
+     -
+     -
+     -

@@ -104,7 +104,15 @@ buffer joins no lane group, so the legalizer put it outside the columns,
 32 and 40 um from where repair had judged it. A second repair round
 (``eco-4``, commit f2d2272) legalized new cells near a column inside it
 and repaired slew to 10% under the limit, but its detailed route did not
-converge (6,567 violations after six passes) and was stopped.
+converge (6,567 violations after six passes) and was stopped. The
+estimate itself is low as well: on ``eco-3``'s routed database the
+extracted slew of the nets at 200 ps or more was 1.15 times the
+global route's estimate in the median and up to 1.66 times
+(``slew-estimate``). The round now keeps new cells near a column inside
+it, estimates the nets that it changes with the signal layers' resistance
+at 1.2 and capacitance at 1.5 times the platform's, under which no net
+came out more than 15% over its estimate, and repairs slew to 10% under
+the limit (commit 940be83). Its detailed route has not run yet.
 
 5. Port buffers
 ---------------
@@ -141,7 +149,11 @@ stopped the tool in a threshold swap (fixed in commit b2488ba), and its
 second was cut off with the machine (``route-2``). ``eco-3`` ran it to
 the end. Each round's detailed route costs as much as the route stage's,
 because the router assigns tracks to every guide of the die again
-(``eco-4``).
+(``eco-4``). ``eco-4``'s route did not converge because its second
+attempt ran in the session of the first, which had stopped 70% into its
+first pass with DRT-1231, and it kept that attempt's 6,556 violations to
+the end; each attempt now runs in a session of its own
+(``flow/eco_route.tcl``, commit 940be83).
 
 In ``route-3`` the routed database read -32.6 ps of setup at SS on 5
 endpoints, -5.5 ps of hold at FF on 12 endpoints and 86 slew pins, so

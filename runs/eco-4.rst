@@ -116,7 +116,8 @@ spacing from M1 to M6) fell by less than 3% a pass, so the run was
 stopped in its sixth pass, 4 hours 35 minutes after the round started.
 No database was written, and the final stage did not run.
 
-The cause is not known. The round differs from ``eco-3`` in two ways,
+The cause was not known when the run was stopped (it is given in the
+last section). The round differs from ``eco-3`` in two ways,
 and each can crowd the router: 31 new cells, most of them ``BUFx12f``
 and ``BUFx16f``, were legalized inside the dense lane columns rather than
 in the channels, and the 10% slew margin made repair buffer 37 nets with
@@ -140,3 +141,27 @@ commit f2d2272 only. ``make eco`` takes ``ECO_SCRIPT`` to run such a
 variant on a copy. In the build checkout the first round's files were
 renamed back to ``5_route.*``. The 12 slew pins of ``signoff-3`` stay
 open.
+
+Cause of the non-convergence
+----------------------------
+
+Read afterwards from the logs of the two attempts. The first attempt had
+reached 70% of its first pass when it stopped on DRT-1231, with 6,556
+violations counted. The second attempt ran in the same session, and its
+first progress line, at 10% of its first pass, already counted 6,556. It
+ended its first pass with 18,361 and its sixth with 6,567; less the 6,556,
+that is 11,805 after the first pass and 11 after the sixth, against
+12,724 and 24 in ``eco-3``. ``eco-3``'s first attempt had stopped 11
+minutes in, at 10% of its first pass with no violation counted, and its
+second attempt started from none and converged. So the router kept the
+stopped attempt's state in the session, its violations at least, and the
+next ``detailed_route`` could not clear them. The two differences named
+above are not needed to explain the result; neither was measured alone.
+
+The round now runs each attempt of the detailed route in a session of its
+own (``flow/eco_route.tcl``) from the written repaired database, and rips
+up the nets of a DRT-1231 in the round's own session before it writes the
+database again (commit 940be83). Its check that every net routed in the
+input has wires again was seen to fail on a list with a net of no wires
+(ORFS's ``gcd``, in a scratch folder). A detailed route of this die with
+the change has not run yet.

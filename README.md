@@ -129,7 +129,8 @@ route (`route-2`, `route-3`) and routed in `route-3` and `eco-3`:
   When the detailed route stops with DRT-1231 (a pin without an access
   point) on a net that the round did not touch, the round rips that net up
   too and routes again, up to three attempts (`eco-3`: two scan-enable
-  nets, one retry).
+  nets, one retry), each attempt in a session of its own since commit
+  940be83 (`flow/eco_route.tcl`).
   `ECO_REROUTE=0` ends the round after the swaps and names what they
   leave, and stops if the swaps leave nets without wires. The setting
   enters the stage's content stamp, so any later target run without it
@@ -145,7 +146,16 @@ route (`route-2`, `route-3`) and routed in `route-3` and `eco-3`:
   lanes 32 and 40 um out of the columns after repair had judged them,
   and their nets ended over the slew limit. The round's detailed route
   did not converge (6,567 violations after six passes), so it was stopped
-  and taken out of `make route` again.
+  and taken out of `make route` again. Its cause, found later in the
+  logs: the second attempt ran in the session of the first, which had
+  stopped 70% into its first pass, and kept its 6,556 violations.
+- since commit 940be83, the round itself keeps new cells near a lane
+  column inside it, estimates the nets that it changes with the signal
+  layers' resistance at 1.2 and capacitance at 1.5 times the platform's,
+  and repairs slew to 10% and setup to 3 ps past the limits. On
+  `eco-3`'s routed database the platform's estimate was 15% low in the
+  median and up to 66% low against extraction, and the scaled one at most
+  15% low (`slew-estimate`). This round has not been routed yet.
 
 Open:
 
@@ -157,8 +167,10 @@ Open:
   by the round and legalized 32 and 40 um from where repair had judged
   them. SLVT twins of their drivers leave 370 and 326 ps. A second round
   that kept such buffers in the lane columns (`eco-4`) did not finish its
-  detailed route: 6,567 router violations were left after six passes, and
-  its cause is not known.
+  detailed route: 6,567 router violations were left after six passes,
+  because its retry inherited the stopped attempt's violations. The
+  estimate of the changed nets was also low (`slew-estimate`). The round
+  with both fixed (commit 940be83) has not been routed yet.
 - `make targets` fails, so `make signoff` ends with one failed step.
 - Clock tree: skew 202.6 ps and insertion 689.0 ps at SS routed
   (`signoff-3`), against budgets of 100 ps and 550 ps. Routing lengthens
