@@ -180,7 +180,9 @@ Open:
   not converge) and balancing by branch (`cts-3`). Balancing again on the
   global routes stopped the tool inside `insert_buffer` (`cts-3`).
 - SRAM clock skew at SS: 60.3 ps routed against 60 ps (`signoff-3`),
-  from 54.2 ps at global route (`route-3`); 42.7 ps at FF.
+  from 54.2 ps at global route (`route-3`); 42.7 ps at FF. Bank 3 is the
+  late one: its clock buffer's input arrives at 454.8 ps, the other eight
+  buffers' at 402.7 to 437.1 ps.
 - The placed cell count (78,654 in `signoff-3`) is about 57% over the
   requirements' estimate of 50,000; no setting of `VREG_COUNT` reaches it
   (`doc/plan.rst`, Units).
