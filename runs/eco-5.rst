@@ -66,4 +66,14 @@ net's wires, and then resized to BUFx6f, so the net is estimated. The same net r
 Detailed route
 --------------
 
-Not run yet: the round runs in the release build's route stage.
+Not run yet on this die: the round runs in the release build's route
+stage. Its route step (from ``# detailed route`` to the timing of the
+result, as written in ``flow/eco.tcl``) was run on ORFS's ``gcd`` in a
+scratch folder, with ten nets' wires destroyed:
+
+- with a stand-in for ``flow/eco_route.tcl`` that printed a DRT-1231 line
+  for one pin and stopped once, the round ripped up that pin's net, wrote
+  the database again and routed it in a second session (0 violations, all
+  431 nets with wires);
+- with a stand-in that stopped without DRT-1231, the round stopped with
+  ``eco: detailed_route stopped in attempt 1``.
