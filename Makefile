@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl flow/tie_fanout.tcl
 CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/clock_tree_balance.tcl
 ROUTE_INPUTS = flow/global_route_setup.tcl flow/global_route_finish.tcl flow/hold_leftovers.tcl flow/grt_hold.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/estimate_layers.tcl flow/extract.tcl flow/clock_slew.tcl flow/hold_leftovers.tcl flow/final_layers.tcl flow/lane_members.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/sram_clock_taps.tcl flow/estimate_layers.tcl flow/extract.tcl flow/clock_slew.tcl flow/hold_leftovers.tcl flow/final_layers.tcl flow/lane_members.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
 .PHONY: all synth floorplan place cts grt routed route final ci ci-function ci-xcheck ci-bench ci-flow \

@@ -213,6 +213,13 @@ port_skew_report before $port_pins
 set port_buffers [port_skew_buffers $port_pins]
 puts "eco: [llength $port_buffers] balancing buffers late on port registers: $port_buffers"
 
+# SRAM clock taps (sram_clock_taps.tcl): the plan's SRAM clock skew budget
+# is 60 ps at SS and FF, and a buffer is moved to another tap of the
+# register tree within 50 um of it.
+source [file join [file dirname [info script]] sram_clock_taps.tcl]
+sram_clock_report before
+set sram_moves [sram_clock_retap clk 60.0 [expr {round(50 * [[ord::get_db_block] getDbUnitsPerMicron])}]]
+
 # incremental global route
 # The guides of the routed database give the incremental global router its
 # starting routes. Changed nets are estimated from those routes while every
@@ -275,7 +282,8 @@ proc write_swapped {} {
     write_sdc -no_timestamp ${::stem}.sdc
     clock_slew $::output ${::stem}_input.spef ${::stem}_clock_slew.txt
 }
-if {![violations] && ![llength $clock_nets] && ![llength $port_buffers] && ![llength $lost]} {
+if {![violations] && ![llength $clock_nets] && ![llength $port_buffers] && ![llength $sram_moves]
+    && ![llength $lost]} {
     puts "eco: no violations left without new cells, so nothing is rerouted"
     write_swapped
     exit 0
@@ -289,7 +297,8 @@ if {!$::env(ECO_REROUTE) && [llength $lost]} {
 if {!$::env(ECO_REROUTE)} {
     puts "eco: rerouting is off (ECO_REROUTE = 0), so [sta::endpoint_violation_count max] setup,\
         [sta::endpoint_violation_count min] hold and [sta::max_slew_violation_count] slew\
-        violations and [llength $clock_nets] clock nets over the typical clock slew limit are left"
+        violations, [llength $clock_nets] clock nets over the typical clock slew limit and\
+        [llength $sram_moves] SRAM clock buffers on late taps are left"
     write_swapped
     exit 0
 }
@@ -366,6 +375,11 @@ foreach name $port_buffers {
     puts "eco: balancing buffer $name taken out, its $loads loads on [$source_net getName]"
 }
 
+# The SRAM clock buffers planned above move to their new taps. The nets
+# that they leave are ripped up with the changed nets below.
+sram_clock_apply $sram_moves
+set sram_old_nets [lmap move $sram_moves {lindex $move 2}]
+
 # Margins: the changed nets are estimated with the scaled layers above,
 # whose extracted slew came out up to 15% over the estimate, and eco-3 left
 # setup 0.5 ps above zero at the slow corner. So the round repairs slew to
@@ -380,6 +394,7 @@ source [file join [file dirname [info script]] hold_leftovers.tcl]
 repair_hold_leftovers eco
 report_round repaired
 port_skew_report repaired $port_pins
+sram_clock_report repaired
 
 # legalize
 # Only new and resized cells may move, so every other placed cell is locked
@@ -492,8 +507,12 @@ foreach inst $locked {
 
 # reroute
 # A net is ripped up when any cell on it is new, resized, moved or
-# reconnected, which covers pin swaps as well as buffering.
+# reconnected, which covers pin swaps as well as buffering, and so is a net
+# that an SRAM clock buffer left.
 set changed_nets {}
+foreach net $sram_old_nets {
+    dict set changed_nets $net 1
+}
 foreach inst [$block getInsts] {
     set pins [connections $inst]
     set name [$inst getName]
@@ -588,4 +607,5 @@ write_sdc -no_timestamp ${stem}.sdc
 extract $output ${stem}.spef
 report_round after
 port_skew_report after $port_pins
+sram_clock_report after
 clock_slew $output ${stem}.spef ${stem}_clock_slew.txt
