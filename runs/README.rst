@@ -272,3 +272,13 @@ working tree, so their commit column is empty.
      -
      -
      -
+   * - `sram-taps <sram-taps.rst>`_
+     - 27f480f
+     - SRAM clock taps judged on the release build's global route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
