@@ -182,7 +182,11 @@ Open:
 - SRAM clock skew at SS: 60.3 ps routed against 60 ps (`signoff-3`),
   from 54.2 ps at global route (`route-3`); 42.7 ps at FF. Bank 3 is the
   late one: its clock buffer's input arrives at 454.8 ps, the other eight
-  buffers' at 402.7 to 437.1 ps.
+  buffers' at 402.7 to 437.1 ps. The repair round now moves the buffer
+  that sets the spread to another tap of the register tree (commit
+  27f480f): on the release build's global route it took bank 3's buffer
+  to a tap 27 um away and the spread from 58.2 to 28.7 ps late at SS
+  (`sram-taps`). It has not been routed yet.
 - The placed cell count (78,654 in `signoff-3`) is about 57% over the
   requirements' estimate of 50,000; no setting of `VREG_COUNT` reaches it
   (`doc/plan.rst`, Units).
