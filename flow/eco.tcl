@@ -375,11 +375,6 @@ foreach name $port_buffers {
     puts "eco: balancing buffer $name taken out, its $loads loads on [$source_net getName]"
 }
 
-# The SRAM clock buffers planned above move to their new taps. The nets
-# that they leave are ripped up with the changed nets below.
-sram_clock_apply $sram_moves
-set sram_old_nets [lmap move $sram_moves {lindex $move 2}]
-
 # Margins: the changed nets are estimated with the scaled layers above,
 # whose extracted slew came out up to 15% over the estimate, and eco-3 left
 # setup 0.5 ps above zero at the slow corner. So the round repairs slew to
@@ -394,7 +389,6 @@ source [file join [file dirname [info script]] hold_leftovers.tcl]
 repair_hold_leftovers eco
 report_round repaired
 port_skew_report repaired $port_pins
-sram_clock_report repaired
 
 # legalize
 # Only new and resized cells may move, so every other placed cell is locked
@@ -504,6 +498,22 @@ report_moves $movable
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# The SRAM clock buffers planned above move to their new taps only now,
+# after repair and legalization, and the nets that they leave are ripped up
+# with the changed nets below. Moved ahead of repair, in the release build's
+# round, the incremental global router stopped in repair_timing with
+# GRT-0228 (an edge usage of 65535, an underflow); moved here, the round
+# passed global_route -end_incremental (run route-4). No repair follows the
+# move: bank 3's paths had at least 540 ps of setup slack at SS into the
+# bank and 225 ps of hold slack at FF out of it on the routed input, and
+# the move made its clock 50.6 ps earlier at SS and 21.5 ps at FF on the
+# global route (run sram-taps). The other loads of the two tap nets move
+# by the change of one buffer input's load, which the round's setup and
+# hold margins are to take in; the timing after the detailed route shows
+# what is left.
+sram_clock_apply $sram_moves
+set sram_old_nets [lmap move $sram_moves {lindex $move 2}]
 
 # reroute
 # A net is ripped up when any cell on it is new, resized, moved or
