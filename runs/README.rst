@@ -282,3 +282,13 @@ working tree, so their commit column is empty.
      -
      -
      -
+   * - `route-4 <route-4.rst>`_
+     - 9574c32, 1e7396f
+     - clean build, detailed route (0 violations, as route-3); repair round not finished
+     - -32.6 routed
+     -
+     - -5.5 at FF, routed
+     -
+     - 0 (router)
+     -
+     -

@@ -88,9 +88,12 @@ the round repairs timing after the move.
 Use
 ---
 
-The repair round on the routed database (``flow/eco.tcl``) now plans the
-moves on the routed input's extracted parasitics before its repair,
-moves the buffers after it has recorded the unchanged cells, rips up the
-nets that the buffers leave with the changed nets, and reports the SRAM
-spread before, after repair (estimate) and after its detailed route
-(extracted). The release build's round is the first routed use.
+The repair round on the routed database (``flow/eco.tcl``) plans the
+moves on the routed input's extracted parasitics before its repair and
+reports the SRAM spread before and after its detailed route (extracted).
+It first moved the buffers ahead of its repair (commit 27f480f); on the
+release build's routed database that stopped the incremental global
+router with GRT-0228, so it now moves them after repair and
+legalization, just before the rip-up, with the nets that the buffers
+leave ripped up too (commit 1e7396f, ``route-4``). No routed round with
+the move has ended yet.

@@ -28,7 +28,10 @@ outline's aspect ratio miss by construction, the clock tree misses its
 skew and insertion budgets, and the SRAM clock skew at SS is 0.3 ps over
 its budget (see Open). `make signoff` therefore ends with one failed step.
 The release run did not rebuild the layout from a clean checkout
-(`runs/signoff-3.rst`).
+(`runs/signoff-3.rst`). A clean build (`route-4`, commits 9574c32 and
+1e7396f) has since reproduced `route-3` through detailed routing, to the
+wire length and via count, in 4 hours 3 minutes; its repair round and
+sign-off have not ended.
 
 ## Targets and results
 
@@ -186,7 +189,10 @@ Open:
   that sets the spread to another tap of the register tree (commit
   27f480f): on the release build's global route it took bank 3's buffer
   to a tap 27 um away and the spread from 58.2 to 28.7 ps late at SS
-  (`sram-taps`). It has not been routed yet.
+  (`sram-taps`). Made ahead of the round's repair, the move stopped the
+  incremental global router with GRT-0228 on the routed database, so the
+  round now makes it after legalization, with no repair after it
+  (commit 1e7396f, `route-4`). It has not been routed yet.
 - The placed cell count (78,654 in `signoff-3`) is about 57% over the
   requirements' estimate of 50,000; no setting of `VREG_COUNT` reaches it
   (`doc/plan.rst`, Units).
@@ -196,7 +202,11 @@ Open:
   stages to detailed routing were reused by their content stamps, and the
   repair round's database, written under a net's name because of a
   variable clash in the round (fixed in commit 2632084), was moved into
-  place by hand. A clean rebuild takes about 11 hours on 14 threads.
+  place by hand. The clean build `route-4` reached the routed database in
+  4 hours 3 minutes on 14 threads (its detailed route 2 h 53 min, against
+  5 h 37 min for the same passes in `route-3`); its repair round, which
+  reroutes the die again, the final stage and the sign-off steps have not
+  run to the end.
 - The port skew at FF passes with 2.2 ps to spare (53.4 ps against
   55.6 ps in `signoff-3`).
 - The views carry no on-chip variation; `doc/integration.rst` gives the
@@ -253,9 +263,10 @@ the final netlist), `make targets` (utilization, outline, SLVT share, cell
 count, clock skew and insertion delay) and the four-state check on the RTL
 and on the final netlist. `make signoff SIGNOFF_ARGS=--record` also writes
 the sign-off run's figures to `runs/signoff.csv`. From a clean checkout it
-would take about 11 hours on 14 threads, most of it in the route stage's
-detailed route (5 h 37 min in `route-3`) and the repair round's (4 h 27 min
-in `eco-3`); from the final database it took 39 minutes (`signoff-3`). `make grt` includes `make grt-hold`,
+reached the routed database in 4 hours 3 minutes on 14 threads
+(`route-4`, detailed route 2 h 53 min); the repair round reroutes the die
+again (4 h 27 min in `eco-3`, on a slower machine), and from the final
+database the rest took 39 minutes (`signoff-3`). `make grt` includes `make grt-hold`,
 which buffers the global route's hold leftovers in a session of its own. `make views` writes the GDS, abstract LEF,
 netlist, SPEF, SDC and Liberty at SS and at FF into `build/views`, each
 Liberty view in a session with one corner loaded.
