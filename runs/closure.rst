@@ -68,6 +68,15 @@ The gated branches (426 clock gates, about 21 flip-flops each) are not
 what keeps the skew up: the spread with placement parasitics is set by the
 gates' own arrivals, which the balancing evens out (``cts-3``).
 
+The SRAM clock skew (60.3 ps at SS in ``signoff-3`` against 60 ps) comes
+from bank 3's clock buffer, whose tap the tree stage chose with placement
+parasitics. The repair round now moves the buffer that sets the spread to
+another ungated tap, judged on the routed parasitics: on the release
+build's global route this narrowed the spread from 58.2 to 28.7 ps late at
+SS (``sram-taps``). The round makes the move after its legalization,
+because ahead of its repair the move stopped the incremental global router
+(``route-4``); no routed round with the move has ended yet.
+
 2. Setup on the stall broadcast
 -------------------------------
 
