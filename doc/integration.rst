@@ -19,17 +19,33 @@ View                  Contents
 ``vdsp_FF.lib``       timing model at FF, 0.77 V, 0 C
 ===================== ==========================================================
 
-The figures below come from the final layout of commit 2632084 and from the
-views written from it. The layout was built in run ``route-3`` (placement to
-detailed route) and run ``eco-3`` (the routed repair round with rerouting,
-whose output is the final database). Run ``signoff-3`` is the full sign-off
-of that database, and it also wrote the views and read them back. The layout
-meets setup (+0.5 ps at SS) and hold (+5.0 ps at FF) in every mode
-(``signoff-3``), but it is not signed off. In ``signoff-3`` the sign-off
-ended ``SIGNOFF OPEN`` because 12 pins at SS exceed the cell library's slew
-limit of 320 ps (7 at TT and 6 at FF), and ``make targets`` failed on the
-cell count, the die's aspect ratio and the clock tree's skew, insertion
-delay and SRAM skew (see the record of ``signoff-3`` in ``runs/``).
+The figures below come from the final layout and from the views written
+from it. The layout was built from a fresh clone at commit 9574c32 in run
+``route-4`` (placement to detailed route) and finished in run ``eco-6`` at
+commit 6dd8168, the routed repair round whose output is the final database.
+That round moved the clock buffer of SRAM bank 3 to another tap of the
+register tree, repaired setup, hold and slew on extracted parasitics and
+rerouted. Run ``signoff-4`` at commit 36423bc is the full sign-off of that
+database, and it also wrote the views and read them back.
+
+The layout is signed off. In ``signoff-4`` the sign-off command ended
+``SIGNOFF PASS`` with 28 checks passed. The layout meets setup (+3.3 ps at
+SS) and hold (+0.9 ps at FF) in every mode, and no pin exceeds the cell
+library's slew limit of 320 ps at any corner. The project's own
+``make targets`` still fails on the following items in ``signoff-4``:
+
+========================== ================ =============
+Item                       Target           ``signoff-4``
+========================== ================ =============
+placed cells               45,000 to 55,000 78,736
+die aspect ratio           3.80 to 4.20     3.78
+insertion delay at SS (ps) at most 550      689.0
+clock skew at SS (ps)      at most 100      202.4
+clock skew at FF (ps)      at most 100      167.7
+========================== ================ =============
+
+The SRAM clock skew passes, at 28.3 ps at SS and 25.8 ps at FF against its
+limit of 60 ps.
 
 Outline and pins
 ----------------
@@ -55,7 +71,7 @@ North and south pins stand 0.48 to 0.53 um apart. On the west edge each
 chain's ``scan_in`` and ``scan_out`` lie at the height of the band that the
 chain covers, and ``scan_en`` (y = 39.70 um), ``test_mode`` (42.00),
 ``clk`` (44.26), ``rst_n`` (46.51) and ``irq`` (48.82) lie at mid height.
-Spans and positions are taken from the abstract written in ``signoff-3``,
+Spans and positions are taken from the abstract written in ``signoff-4``,
 and a position is the lower-left corner of its pin.
 
 Layers and keep-outs
@@ -75,7 +91,7 @@ Supply pins and IR drop
 ``VDD`` and ``VSS`` are pins on M9 only: 15 ``VDD`` and 16 ``VSS`` stripes,
 1.6 um wide, running north to south from y = 2.15 to 86.41 um. Stripes of one
 net repeat every 21.6 um, ``VSS`` from x = 4.28 um and ``VDD`` from
-x = 7.48 um (abstract of ``signoff-3``). The chip's grid must reach them
+x = 7.48 um (abstract of ``signoff-4``). The chip's grid must reach them
 from above through V9, or with its own M9 straps laid over them, because
 every other part of M9 over the block is blocked.
 
@@ -83,7 +99,7 @@ Because the drop inside the block adds to the drop of the chip's grid above
 it, the specification's limit of 2% per rail is the block's own share. With
 ideal supplies at the M9 pins, the static drop on the workload is 1.85%
 (13.0 mV) on ``VSS`` and 1.82% (12.7 mV) on ``VDD``, worst at bank 7
-(``signoff-3``). It rests on the sign-off figure of 77.6 mW, which counts the
+(``signoff-4``). It rests on the sign-off figure of 77.6 mW, which counts the
 SRAMs twice (see Power), and is an estimate. The chip's grid must hold its
 own drop to the chip's budget less these 2%.
 
@@ -103,21 +119,21 @@ arrival:
 ====================================== ========== ========== ==========
 Figure                                 SS         TT         FF
 ====================================== ========== ========== ==========
-mean register arrival (ps)             541.3      412.4      340.2
-arrival range, timing view (ps)        418.7 to              268.5 to
-                                       662.8                 459.8
-``clk`` pin capacitance (fF)           20.1                  20.6
+mean register arrival (ps)             541.8      412.8      340.5
+arrival range, timing view (ps)        418.8 to              268.7 to
+                                       662.9                 459.9
+``clk`` pin capacitance (fF)           20.2                  20.7
 ====================================== ========== ========== ==========
 
-The mean arrivals are from ``signoff-3``. The range and the pin capacitance
-are those of the timing views written in ``signoff-3``, and the range is
+The mean arrivals are from ``signoff-4``. The range and the pin capacitance
+are those of the timing views written in ``signoff-4``, and the range is
 their rising-edge clock tree path, without the 5% on-chip variation. The
-clock skew over all flip-flops is 202.6 ps at SS and 167.9 ps at FF, far
+clock skew over all flip-flops is 202.4 ps at SS and 167.7 ps at FF, far
 above the specification's budget of 100 ps, and the latest flip-flop at SS
 is reached 689.0 ps after the clock edge, against a budget of 550 ps
-(``signoff-3``, ``make targets``). The registers at the ports lie within
-32.5 ps of the mean at SS and 53.4 ps at FF, under sign-off's limit of
-55.6 ps (``signoff-3``).
+(``signoff-4``, ``make targets``). The registers at the ports lie within
+32.4 ps of the mean at SS and 53.3 ps at FF, under sign-off's limit of
+55.6 ps (``signoff-4``).
 
 Port timing
 -----------
@@ -145,8 +161,8 @@ relation to ``clk``. ``scan_en`` and ``test_mode`` are held by case analysis
 in every mode, so they are static to the chip and are not timed in the
 timing views. In ``vdsp.sdc`` the port delays refer to the clock pin of one
 register at the mean arrival
-(``gen_lane[0].u_lane/u_vrf/gen_entry[6].value[0]$_DFF_P_/CLK`` in
-``signoff-3``), so that file serves timing of the block's own netlist.
+(``gen_lane[1].u_lane/u_vrf/gen_entry[13].value[5]$_DFF_P_/CLK`` in
+``signoff-4``), so that file serves timing of the block's own netlist.
 
 The timing views are written for the functional mode. Their arcs count from
 the clock edge at the ``clk`` pin, so they contain the clock tree. Setup,
@@ -157,19 +173,19 @@ each of these loads on the routed parasitics. The output pins therefore have
 no capacitance of their own, and the wire from each output buffer to its pin
 is inside the table. ``VDD`` and ``VSS`` are power and ground pins
 (``pg_pin``) at the corner's voltage, and every signal pin is related to
-them. At 5 fF and over both edges, the views written in ``signoff-3`` give:
+them. At 5 fF and over both edges, the views written in ``signoff-4`` give:
 
 =============================================== ================ ================
 Arc                                             SS (ps)          FF (ps)
 =============================================== ================ ================
-setup, ISP inputs                               -294.9 to -138.7 -218.2 to -152.6
-setup, ``noc_tready``                           -21.0 to -16.5   -82.7 to -82.1
-hold, inputs                                    197.3 to 337.1   219.3 to 248.8
-clock to output, all outputs                    616.4 to 770.1   383.6 to 480.1
+setup, ISP inputs                               -296.0 to -139.0 -218.9 to -152.9
+setup, ``noc_tready``                           -21.5 to -17.1   -83.2 to -82.6
+hold, inputs                                    197.0 to 337.3   219.0 to 249.1
+clock to output, all outputs                    617.3 to 766.8   383.9 to 478.5
 =============================================== ================ ================
 
 The ``scan_out`` outputs lie at the low end of the clock-to-output row, at
-616.4 to 690.2 ps at SS and 383.6 to 419.5 ps at FF.
+617.3 to 690.2 ps at SS and 383.9 to 419.5 ps at FF.
 
 The views carry nominal delays, without the specification's 5% on-chip
 variation. ``write_timing_model`` ignores ``set_timing_derate``, and a derate
@@ -180,14 +196,14 @@ variation to the block as follows:
 - Its cell-delay derates (0.95 early, 1.05 late) scale the clock-to-output
   and clock tree arcs. Every delay in these arcs is a cell or net delay that
   the block's own timing derates by the same factor, so the result is the
-  block's derated arrival (``isp_tready`` at SS: 677.21 ps nominal and
-  711.07 ps derated in the views check of ``signoff-3``, 1.05 times the
+  block's derated arrival (``isp_tready`` at SS: 677.51 ps nominal and
+  711.38 ps derated in the views check of ``signoff-4``, 1.05 times the
   nominal).
 - Setup and hold arcs are timing checks, which cell-delay derates leave
   unchanged. The block's derated setup exceeds the arc by 5% of the input's
   path to its register plus 5% of the capture insertion, which is 36.3 to
-  46.6 ps at SS and 21.4 to 23.5 ps at FF on the six inputs that the check
-  compares (``signoff-3``). The chip must leave this margin at the block's
+  46.7 ps at SS and 21.4 to 23.5 ps at FF on the six inputs that the check
+  compares (``signoff-4``). The chip must leave this margin at the block's
   inputs. Hold needs the same margin from the early path and the late
   insertion, which has not been measured.
 
@@ -215,11 +231,11 @@ Scan
 
 Every functional flip-flop is a scan flip-flop on one of 16 chains. The
 chains are stitched by location after placement and hold 570 to 572
-flip-flops each, 9,123 in all, with 2,803 buffers on links (``signoff-3``,
+flip-flops each, 9,123 in all, with 2,807 buffers on links (``signoff-4``,
 ``make scan-shift`` on the final netlist). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. Links take the ``QN`` output of the scan
 flip-flops and may pass inverters, so the polarity of each chain follows from
-the netlist. In ``signoff-3`` chain 15 inverts and the other chains do not.
+the netlist. In ``signoff-4`` chain 15 inverts and the other chains do not.
 
 ============= ============ ===============================================
 Port          Level        Use
@@ -232,7 +248,7 @@ Port          Level        Use
 
 ``scan_out`` is not defined in operation. Each ``scan_out`` is driven by a
 buffer of its own (``BUFx2_ASAP7_75t_L`` in the netlist written in
-``signoff-3``).
+``signoff-4``).
 
 Stream ports
 ------------
@@ -270,7 +286,7 @@ Power
 The sign-off run measures the workload of the testbench (a 3x3 convolution at
 1.111 ns, 16 MACs a cycle) at TT in the functional mode, with the activity of
 a simulation without cell delays, so glitch power is left out
-(``signoff-3``):
+(``signoff-4``):
 
 ======================================== ==========
 Part                                     Power (mW)
@@ -324,15 +340,15 @@ The views are now written with measured tables and supply pins. Written from
 the clock-tree database of the closure build at commit c2283ed, with
 parasitics estimated from placement and the GDS of ``route-1`` in place of a
 GDS of that database, they passed all 65 items. The views of the final
-layout, written in ``signoff-3``, pass all 65 items as well, and each of the
+layout, written in ``signoff-4``, pass all 65 items as well, and each of the
 11 damaged copies failed with its own message. The differences between the
 views and the timer were as follows, on the closure build's database before
 and after the change and on the final layout:
 
 ====================================== ================= ================= ==================
-Compared arcs                          Before (ps)       After (ps)        ``signoff-3`` (ps)
+Compared arcs                          Before (ps)       After (ps)        ``signoff-4`` (ps)
 ====================================== ================= ================= ==================
-clock to output, SS                    -21.41 to +10.67  -0.04 to -0.01    -0.09 to +0.06
+clock to output, SS                    -21.41 to +10.67  -0.04 to -0.01    -0.08 to +0.07
 clock to output, FF                    -9.79 to +4.80    -0.06 to +0.03    -0.11 to -0.01
 setup and insertion, SS and FF         within 0.01       within 0.01       within 0.01
 ====================================== ================= ================= ==================
@@ -340,9 +356,9 @@ setup and insertion, SS and FF         within 0.01       within 0.01       withi
 Not checked
 -----------
 
-- The final layout is not signed off. Its slew at 12 pins at SS is open in
-  ``signoff-3``, and its clock tree misses the specification's skew and
-  insertion budgets, so a repaired layout may change the figures here.
+- The clock tree misses the specification's skew and insertion budgets
+  (``signoff-4``, ``make targets``), so a repaired tree may change the
+  clock and port figures here.
 - The timing views cover the functional mode at SS and FF. Capture and shift
   have no view, so the chip times them with ``constraints/capture.sdc`` and
   ``constraints/shift.sdc`` on the netlist. There is no TT view.
@@ -352,10 +368,10 @@ Not checked
 - The GDS contains the nine SRAMs as empty cells, because the kit's SRAM
   macros have no layout. Chip DRC and LVS need their layouts from elsewhere.
 - No chip-level DRC, LVS or timing has been run with these views.
-- Sign-off's DRC deck ran on 62 of the die's 306 windows in ``signoff-3``.
+- Sign-off's DRC deck ran on 62 of the die's 306 windows in ``signoff-4``.
   The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins and extracted no device.
-- The ``area`` of the timing views (14,298.9 um2 in ``signoff-3``) is the
+- The ``area`` of the timing views (14,305.3 um2 in ``signoff-4``) is the
   area of the cells and macros, not the 28,910.4 um2 footprint.
 - Power and IR drop rest on the SRAMs' placeholder models and stated powers,
   and the SRAMs' timing views are typical only, so both are estimates.

@@ -234,7 +234,7 @@ working tree, so their commit column is empty.
      - 78,654
    * - `signoff-3 <signoff-3.rst>`_
      - 2632084
-     - full sign-off run of eco-3 (release 1.0), OPEN (electrical: slew)
+     - full sign-off run of eco-3 (the first release record), OPEN (electrical: slew)
      - +0.5
      -
      - +5.0
@@ -292,3 +292,23 @@ working tree, so their commit column is empty.
      - 0 (router)
      -
      -
+   * - `eco-6 <eco-6.rst>`_
+     - 6dd8168
+     - routed repair round of the clean build, SRAM tap move; 0 slew pins
+     - +3.3 routed
+     -
+     - +0.9 at FF, routed
+     -
+     - 0 (router)
+     - 10,723
+     - 78,736
+   * - `signoff-4 <signoff-4.rst>`_
+     - 36423bc
+     - full sign-off of eco-6, SIGNOFF PASS (release 1.0)
+     - +3.3
+     -
+     - +0.9 at FF
+     -
+     - 0
+     - 10,723
+     - 78,736

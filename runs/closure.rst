@@ -4,9 +4,9 @@ Closure of the sign-off misses, class by class
 ``signoff-1`` (layout of commit 87ecfff) ended ``SIGNOFF FAIL`` on slack,
 clocks and electrical. Its misses fall into the classes below, worked in
 the order of cause, since the clock tree drives most of the others. Each
-class names its record. The release build (``route-3``, commit f309423)
-has reached global route and was stopped in detailed routing, so the last
-column is a global route figure and no class is closed at sign-off yet.
+class names its record. The first table gives the global route of
+``route-3`` (commit f309423), and the tables after it the routed
+sign-off runs ``signoff-3`` and ``signoff-4``.
 
 === ======================= ============================ ============================ ===============================
 #   Class                   ``signoff-1``, routed        ``route-3``, global route    Record
@@ -43,6 +43,27 @@ signed off in ``signoff-3`` (commit 2632084), which ended ``SIGNOFF OPEN``:
 8   port registers          32.5 to 53.4 ps against 55.6 ps                     closed
 === ======================= =================================================== ==========
 
+The clean build's final database (``route-4`` and its repair round
+``eco-6``) was signed off in ``signoff-4`` (commit 36423bc), which ended
+``SIGNOFF PASS``:
+
+=== ======================= =================================================== ==========
+#   Class                   ``signoff-4``, routed                                State
+=== ======================= =================================================== ==========
+1   clock tree              skew 202.4 ps, insertion 689.0 ps at SS, SRAM skew  skew and
+                            28.3 ps at SS and 25.8 ps at FF (``make targets``)  insertion
+                                                                                open
+2   setup, stall broadcast  +3.3 ps at SS, 0 endpoints                          closed
+3   hold                    +0.9 ps at FF, +8.9 ps at TT, +10.7 ps at SS         closed
+4   signal slew and fanout  0 pins over the limit at every corner               closed
+5   port buffers            passed                                              closed
+6   flow against sign-off   the round's session read +3.3 and +0.9 ps, as       closed
+                            sign-off did
+7   routed repair round     ran to the end in ``make signoff`` (``eco-6``)      closed
+8   port registers          passed (worst 47.7 ps at SS from the mean in the    closed
+                            round's session, against 55.6 ps)
+=== ======================= =================================================== ==========
+
 Class 8 came up in ``signoff-2``, where the output registers of the NoC
 stream lay 66.6 ps (SS) and 73.7 ps (FF) after the mean clock arrival of
 the port registers. They sat behind balancing buffers that the tree stage
@@ -75,7 +96,11 @@ another ungated tap, judged on the routed parasitics: on the release
 build's global route this narrowed the spread from 58.2 to 28.7 ps late at
 SS (``sram-taps``). The round makes the move after its legalization,
 because ahead of its repair the move stopped the incremental global router
-(``route-4``); no routed round with the move has ended yet.
+(``route-4``). Routed in ``eco-6``, the move took the spread from 64.0 to
+30.3 ps late at SS in the round's session, and ``make targets`` measured
+28.3 ps at SS and 25.8 ps at FF on the final database (``signoff-4``).
+The SRAM part of the class is closed; the skew and insertion of the
+register tree stay open.
 
 2. Setup on the stall broadcast
 -------------------------------
@@ -121,7 +146,9 @@ global route's estimate in the median and up to 1.66 times
 it, estimates the nets that it changes with the signal layers' resistance
 at 1.2 and capacitance at 1.5 times the platform's, under which no net
 came out more than 15% over its estimate, and repairs slew to 10% under
-the limit (commit 940be83). Its detailed route has not run yet.
+the limit (commit 940be83). Routed in the clean build (``eco-6``), the
+round left no pin over the limit at any corner, and sign-off agrees
+(``signoff-4``).
 
 5. Port buffers
 ---------------

@@ -121,7 +121,7 @@ The make was started once more in the clone, at commit 1e7396f. Its
 repair round began at 09:10 UTC, gave the copy's figures up to the global
 route (2,096 nets changed, 1,668 ripped up, ``global_route
 -end_incremental`` passed) and started its detailed route, which was then
-stopped in its first pass to give the machine to a CI run. No routed
-result of the round, and no sign-off of this build, is on record. The
-build folder keeps every stage up to the route stage's filled database,
-and ``make signoff`` in the same clone resumes at the repair round.
+stopped in its first pass to give the machine to a CI run. ``make
+signoff`` in the same clone, pulled to commit 6dd8168, later resumed at
+the repair round and ran it to the end (``eco-6``), and the sign-off of
+its final database is ``signoff-4``.

@@ -9,74 +9,74 @@ banks with unaligned loads, gathers and scatters. Tiles and configuration
 packets arrive on a 128-bit AXI4-Stream from the ISP, and results leave on a
 128-bit AXI4-Stream to the NoC bridge.
 
-![routed design](runs/eco-3.png)
+![routed design](runs/eco-6.png)
 
-The final layout of release 1.0 (run `eco-3`; M3, M4 and M7 of the GDS):
+The final layout of release 1.0 (run `eco-6`; M3, M4 and M7 of the GDS):
 the program store stands at the west end, the eight banks along the north
 edge, the lane columns south of them and the central units in the middle.
 
 ## Status
 
-**Not signed off.** Release 1.0 is made from the final database of `eco-3`
-and its sign-off run `signoff-3` (commit 2632084), which ended
-`SIGNOFF OPEN`: every check of the sign-off command passed except the
-signal slew limit, on 12 pins at SS (worst 393 ps against 320 ps), which
-`signoff/pending` lists. Setup is met by 0.5 ps at SS, hold at every
-corner, and DRC, LVS, routing, parasitics, IR drop and the clock checks
-pass. The project's own `make targets` fails: the cell count and the
-outline's aspect ratio miss by construction, the clock tree misses its
-skew and insertion budgets, and the SRAM clock skew at SS is 0.3 ps over
-its budget (see Open). `make signoff` therefore ends with one failed step.
-The release run did not rebuild the layout from a clean checkout
-(`runs/signoff-3.rst`). A clean build (`route-4`, commits 9574c32 and
-1e7396f) has since reproduced `route-3` through detailed routing, to the
-wire length and via count, in 4 hours 3 minutes; its repair round and
-sign-off have not ended.
+**Signed off by the sign-off command, with four project targets missed.**
+Release 1.0 is the final database of `eco-6`, built by `make` from a
+clean clone (`route-4` to detailed routing at commit 9574c32, the repair
+round and the final stage at commit 6dd8168). Its sign-off run
+`signoff-4` (commit 36423bc) ended `SIGNOFF PASS`: setup is met by
+3.3 ps at SS and hold by 0.9 ps at FF in every mode, no pin is over the
+slew limit, and DRC, LVS, routing, parasitics, IR drop and the clock
+checks pass. The project's own `make targets` fails on four items, so
+`make signoff` ends with one failed step: the cell count and the outline's
+aspect ratio miss by construction, and the clock tree misses its skew and
+insertion budgets after three attempts. Each stands in `signoff/pending`
+and in the Open list below.
 
 ## Targets and results
 
 Each figure names its run; the runs and their records are in `runs/`, and
 every miss stands in `signoff/pending` or in the Open list below.
-`signoff-3` is the sign-off run of release 1.0 (final database of `eco-3`,
-commit 2632084), with `make targets` on the same database. `signoff-2` is
-the previous full run (commit 61fceb5), whose database had seven open
-nets, and `signoff-1` the first (commit 87ecfff).
+`signoff-4` is the sign-off run of release 1.0 (final database of
+`eco-6`, commit 36423bc), with `make targets` on the same database.
+`signoff-3` is the previous full run (final database of `eco-3`, commit
+2632084), and `signoff-1` the first (commit 87ecfff).
 
-| Target | Specification | `signoff-3`, routed (release 1.0) | `signoff-2`, routed | `signoff-1`, routed |
+| Target | Specification | `signoff-4`, routed (release 1.0) | `signoff-3`, routed | `signoff-1`, routed |
 |---|---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +0.5 ps at SS, met | +1.0 ps, not taken as met (open nets) | -61.6 ps, 28 endpoints, missed |
-| hold at SS, TT and FF | no violation | +10.0, +11.8 and +5.0 ps, met | -30.0 ps at FF, -7.4 ps at TT, missed | -9.3 ps at FF, missed |
-| shift mode | 100 MHz | setup +816 ps, hold as the functional mode, met | setup +820 ps | met after a constraint fix on `rst_n` |
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +3.3 ps at SS, met | +0.5 ps, met | -61.6 ps, 28 endpoints, missed |
+| hold at SS, TT and FF | no violation | +10.7, +8.9 and +0.9 ps, met | +10.0, +11.8 and +5.0 ps, met | -9.3 ps at FF, missed |
+| shift mode | 100 MHz | setup +816 ps, hold as the functional mode, met | setup +816 ps, met | met after a constraint fix on `rst_n` |
 | MACs per cycle | 16 | 16.0 (bench `workload`) | 16.0 | 16.0 |
 | vector loads per cycle | 1 | 1.0 (bench `workload`) | 1.0 | 1.0 |
 | load-to-use | at most 5 cycles | 5 (bench `load_use`) | same RTL | 5 |
 | gather | 1 cycle without conflicts, 8 at worst | 1 to 8 (bench `gather_stall`) | same RTL | 1 to 8 |
-| placed cells | about 50,000 | 78,654, missed | 78,512, missed | 77,929, missed |
+| placed cells | about 50,000 | 78,736, missed | 78,654, missed | 77,929, missed |
 | outline | about 4:1 at 46% starting utilization | die 330.48 x 87.48 um (3.78:1), core 3.90:1, 46.2% at floorplan; die ratio missed | same outline | same outline, 46.1% |
 | signal layers | M1 to M7, M8 and M9 power only | held (routing check) | held | held |
-| DRC, LVS, antennas | clean | 0 router violations, 0 open nets, DRC and LVS passed; the kit has no antenna rules | 7 open nets, 39,868 router-rule violations, 22,169 DRC markers | clean |
-| signal slew | Liberty's 320 ps | 12 pins at SS, worst 393 ps, missed (pending) | 86 pins, worst 450 ps | 426 pins, worst 569 ps |
-| SLVT share | at most 25% of cells | 1.1% | not measured | 0.8% |
-| static IR drop | at most 2% per rail | 1.85% (13.0 mV), on the SRAMs' stated powers and their models' tables | 1.85% | 1.85% |
-| clock tree | plan budgets: skew 100 ps, insertion 550 ps, SRAM skew 60 ps | skew 202.6 ps, insertion 689.0 ps, SRAM skew 60.3 ps at SS, missed; clock slew 50.7 ps at TT and port skew 32.5 to 53.4 ps against 55.6, met | skew 202.3 ps; clock slew 94.9 ps, port skew 66.6 ps, missed | skew 263.7 ps, insertion 646.2 ps, SRAM skew 167.0 ps |
+| DRC, LVS, antennas | clean | 0 router violations, 0 open nets, DRC and LVS passed; the kit has no antenna rules | clean | clean |
+| signal slew | Liberty's 320 ps | 0 pins over at every corner, met | 12 pins at SS, worst 393 ps, missed | 426 pins, worst 569 ps |
+| SLVT share | at most 25% of cells | 1.1% | 1.1% | 0.8% |
+| static IR drop | at most 2% per rail | 1.85% on `VSS`, 1.82% on `VDD`, on the SRAMs' stated powers and their models' tables | 1.85% | 1.85% |
+| clock tree | plan budgets: skew 100 ps, insertion 550 ps, SRAM skew 60 ps | skew 202.4 ps and insertion 689.0 ps at SS, missed; SRAM skew 28.3 ps at SS and 25.8 ps at FF, met; clock slew 50.5 ps at TT, met | skew 202.6 ps, insertion 689.0 ps, SRAM skew 60.3 ps at SS, missed | skew 263.7 ps, insertion 646.2 ps, SRAM skew 167.0 ps |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | 100%, 99.3% | 100%, 99.3% |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 100% | 100%, 100% |
 
 ## Release 1.0
 
-Release 1.0 of `vdsp` is the final database of `eco-3` with the views
+Release 1.0 of `vdsp` is the final database of `eco-6` with the views
 that `make views` wrote from it: GDS, abstract LEF, final netlist, SPEF,
 the SDC of each mode and Liberty at SS and FF (`doc/integration.rst`).
-Its sign-off verdict is `SIGNOFF OPEN` (not signed off) in run
-`signoff-3`, whose figures come from commit 2632084 and are recorded in
-`runs/signoff.csv`. The views were read back by `make check-views` (65 of
-65 items), the scan shift simulation passed on every chain, and the
-four-state check passed on the RTL and on the final netlist; `make
-targets` failed as listed above. The layout was not rebuilt from a clean
-checkout for this run: the stages up to detailed routing were reused by
-their content stamps, and the repair round's database was moved into
-place by hand after a fix to its output path (`runs/eco-3.rst`). The
-commit that records the release is tagged `v1.0`.
+Its sign-off verdict is `SIGNOFF PASS` in run `signoff-4`, whose figures
+come from commit 36423bc and are recorded in `runs/signoff.csv`. The
+layout was rebuilt by `make` in a clone of the repository, with no file
+moved by hand: the stages to detailed routing at commit 9574c32 and the
+repair round and final stage at commit 6dd8168, which the content stamps
+tie together (`runs/route-4.rst`, `runs/eco-6.rst`). The views were read
+back by `make check-views` (65 of 65 items), the scan shift simulation
+passed on every chain, and the four-state check passed on the RTL and on
+the final netlist. `make targets` failed on the cell count, the aspect
+ratio and the clock tree's skew and insertion, as listed above. The
+commit that records the release is tagged `v1.0`. An earlier record of
+release 1.0 (`signoff-3`, `SIGNOFF OPEN`, layout not rebuilt from a clean
+checkout) is replaced by this one.
 
 ## What is closed and what is open
 
@@ -92,8 +92,9 @@ views`) with measured clock-to-output tables and supply pins, their
 read-back check (`make check-views`, 65 of 65 items on the views of
 release 1.0), the integration notes (`doc/integration.rst`), the scan
 shift simulation through all 16 chains, the routed repair round with
-rerouting (`eco-3`), and a sign-off run in which only the slew limit
-stays open (`signoff-3`).
+rerouting as a stage of `make` (`eco-3`, `eco-6`), the signal slew limit
+and the SRAM clock skew (`eco-6`), and the sign-off of a layout that
+`make` rebuilt from a clean clone, `SIGNOFF PASS` (`signoff-4`).
 
 RTL freeze was declared at commit e2262ba. One RTL change followed, at the
 cause of `signoff-1`'s setup miss: every lane keeps its own copy of the stall
@@ -102,7 +103,8 @@ register (commit 8890156), with an assertion that the copies agree
 (`flow/outline.tcl`).
 
 Changed since the routed database of `signoff-1`, each judged at global
-route (`route-2`, `route-3`) and routed in `route-3` and `eco-3`:
+route (`route-2`, `route-3`), routed in `route-3` and `eco-3`, and routed
+again in `route-4` and `eco-6`:
 
 - the per-lane stall copies;
 - `scan_en` timed in the shift mode, and its hold repaired in the flow;
@@ -158,66 +160,58 @@ route (`route-2`, `route-3`) and routed in `route-3` and `eco-3`:
   and repairs slew to 10% and setup to 3 ps past the limits. On
   `eco-3`'s routed database the platform's estimate was 15% low in the
   median and up to 66% low against extraction, and the scaled one at most
-  15% low (`slew-estimate`). This round has not been routed yet.
+  15% low (`slew-estimate`). Routed in the clean build, this round
+  left no pin over the slew limit (`eco-6`).
+- since commits 27f480f and 1e7396f, the round moves the SRAM clock
+  buffer that sets the SRAM clock spread to another ungated tap of the
+  register tree, judged on the routed parasitics, after its legalization
+  and with no repair after the move. In `eco-6` it moved bank 3's buffer,
+  and the spread fell from 64.0 to 30.3 ps late at SS in the round's
+  session (28.3 ps in `make targets`).
 
 Open:
 
-- The design is not signed off: `signoff-3` ends `SIGNOFF OPEN` on the
-  signal slew limit, 12 pins at SS over 320 ps (worst 393 ps at
-  `gen_lane[9].u_lane/_128_/B`), 7 at TT and 6 at FF. The repair round
-  repaired all 86 pins of `signoff-2` on its estimate, and the rerouted
-  wires came out longer. The pins lie on three nets, two of them buffered
-  by the round and legalized 32 and 40 um from where repair had judged
-  them. SLVT twins of their drivers leave 370 and 326 ps. A second round
-  that kept such buffers in the lane columns (`eco-4`) did not finish its
-  detailed route: 6,567 router violations were left after six passes,
-  because its retry inherited the stopped attempt's violations. The
-  estimate of the changed nets was also low (`slew-estimate`). The round
-  with both fixed (commit 940be83) has not been routed yet.
-- `make targets` fails, so `make signoff` ends with one failed step.
-- Clock tree: skew 202.6 ps and insertion 689.0 ps at SS routed
-  (`signoff-3`), against budgets of 100 ps and 550 ps. Routing lengthens
-  the branches unevenly, and the balancing buffers that the tree stage
-  adds carry long wires (`route-2`). Three attempts are on record: the
-  stock tree (`cts-1`, `cts-2`), the clock held to M5 to M7 (`grt-2`, did
-  not converge) and balancing by branch (`cts-3`). Balancing again on the
-  global routes stopped the tool inside `insert_buffer` (`cts-3`).
-- SRAM clock skew at SS: 60.3 ps routed against 60 ps (`signoff-3`),
-  from 54.2 ps at global route (`route-3`); 42.7 ps at FF. Bank 3 is the
-  late one: its clock buffer's input arrives at 454.8 ps, the other eight
-  buffers' at 402.7 to 437.1 ps. The repair round now moves the buffer
-  that sets the spread to another tap of the register tree (commit
-  27f480f): on the release build's global route it took bank 3's buffer
-  to a tap 27 um away and the spread from 58.2 to 28.7 ps late at SS
-  (`sram-taps`). Made ahead of the round's repair, the move stopped the
-  incremental global router with GRT-0228 on the routed database, so the
-  round now makes it after legalization, with no repair after it
-  (commit 1e7396f, `route-4`). It has not been routed yet.
-- The placed cell count (78,654 in `signoff-3`) is about 57% over the
+- `make targets` fails on four items, so `make signoff` ends with one
+  failed step. The sign-off command itself passes (`signoff-4`).
+- Clock tree: skew 202.4 ps and insertion 689.0 ps at SS routed
+  (`signoff-4`), against budgets of 100 ps and 550 ps, and skew 167.7 ps
+  at FF. Routing lengthens the branches unevenly, and the balancing
+  buffers that the tree stage adds carry long wires (`route-2`). Three
+  attempts are on record: the stock tree (`cts-1`, `cts-2`), the clock
+  held to M5 to M7 (`grt-2`, did not converge) and balancing by branch
+  (`cts-3`). Balancing again on the global routes stopped the tool inside
+  `insert_buffer` (`cts-3`).
+- The placed cell count (78,736 in `signoff-4`) is about 57% over the
   requirements' estimate of 50,000; no setting of `VREG_COUNT` reaches it
   (`doc/plan.rst`, Units).
 - The die is 3.78:1, under the 3.8 that the project took for "about 4:1",
   because the program store could not be routed turned (`dr1-trial-route`).
-- Release 1.0's run did not rebuild the layout from a clean checkout: the
-  stages to detailed routing were reused by their content stamps, and the
-  repair round's database, written under a net's name because of a
-  variable clash in the round (fixed in commit 2632084), was moved into
-  place by hand. The clean build `route-4` reached the routed database in
-  4 hours 3 minutes on 14 threads (its detailed route 2 h 53 min, against
-  5 h 37 min for the same passes in `route-3`); its repair round, which
-  reroutes the die again, the final stage and the sign-off steps have not
-  run to the end.
-- The port skew at FF passes with 2.2 ps to spare (53.4 ps against
-  55.6 ps in `signoff-3`).
+- Hold at FF is met by 0.9 ps (`signoff-4`). The routed wires took 4.2 ps
+  of the repair round's 5 ps hold margin (`eco-6`), so the block leaves
+  the chip's flat timing no hold margin of its own.
+- The repair round's SRAM tap move changes the load of two tap nets of the
+  register tree by one buffer input each, and nothing is repaired after
+  it. The routed figures of `eco-6` include that change.
+- The repair round's detailed route reroutes the whole die: 3 hours 9
+  minutes on 14 threads in `eco-6`, after a first attempt that stopped
+  on DRT-1231 at two scan-enable pins that the round had not touched.
+  The cause of those lost access points was not found.
+- Incremental global routing stopped with GRT-0228 (a usage of 65535 at a
+  gcell far from the moved nets) when the SRAM tap move came ahead of the
+  round's repair (`route-4`). The cause was not found; the round avoids it
+  by its order.
 - The views carry no on-chip variation; `doc/integration.rst` gives the
   margin.
 - Sign-off's IR drop and power count the SRAMs twice: their models' power
   tables (42.5 mW) and the stated powers that the locked limits add
-  (14.5 mW) make the 57.0 mW of macro power it reports (`signoff-3`).
+  (14.5 mW) make the 57.0 mW of macro power it reported in `signoff-3`.
+  In `signoff-4` the nine macros' own figures again sum to 42.5 mW.
 - The flow's own session and a session with one corner loaded from the
   written parasitics disagree at global route (`route-2`: +0.1 against
   -24.8 ps); the setup margin of `route-3` covers it, but its cause is not
   found.
+- CI takes about 30 minutes (29 min 55 s at commit 6dd8168), against an
+  aim of about 20. Its longest path is the flow through placement.
 - Not done: the spine's empty south half stays (`runs/place-spine.rst`:
   no region that would fill it met timing).
 
@@ -247,11 +241,9 @@ design, bench, coverage, mutants), the four-state reset check, the bench at
 12 and 24 registers and from random power-up states, and the flow through
 placement with the floorplan check, the early sign-off run and the scan
 shift simulation of the placed netlist. In a fresh clone with an empty
-HOME on a machine with nothing else running it took 54 minutes (3,242 s)
-at commit 01fa1e6 with 14 threads for the flow, against 42 minutes with 8
-threads earlier; its longest step is global placement. A run at the
-lowest priority beside the repair round's detailed route took 2 hours 39
-minutes.
+HOME on a machine with nothing else running it took 29 minutes 55 seconds
+at commit 6dd8168 with 14 threads for the flow; its longest path is the
+flow through global placement.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make
 place`, `cts`, `grt`, `route` and `final` are its stages, the repair round
@@ -264,9 +256,9 @@ count, clock skew and insertion delay) and the four-state check on the RTL
 and on the final netlist. `make signoff SIGNOFF_ARGS=--record` also writes
 the sign-off run's figures to `runs/signoff.csv`. From a clean checkout it
 reached the routed database in 4 hours 3 minutes on 14 threads
-(`route-4`, detailed route 2 h 53 min); the repair round reroutes the die
-again (4 h 27 min in `eco-3`, on a slower machine), and from the final
-database the rest took 39 minutes (`signoff-3`). `make grt` includes `make grt-hold`,
+(`route-4`, detailed route 2 h 53 min). The repair round reroutes the die
+again (3 h 35 min in `eco-6`), the final stage takes 11 minutes, and the
+steps after it took 15 minutes (`signoff-4`), about 8 hours in all. `make grt` includes `make grt-hold`,
 which buffers the global route's hold leftovers in a session of its own. `make views` writes the GDS, abstract LEF,
 netlist, SPEF, SDC and Liberty at SS and at FF into `build/views`, each
 Liberty view in a session with one corner loaded.
