@@ -210,7 +210,7 @@ Open:
   written parasitics disagree at global route (`route-2`: +0.1 against
   -24.8 ps); the setup margin of `route-3` covers it, but its cause is not
   found.
-- CI takes about 30 minutes (29 min 55 s at commit 6dd8168), against an
+- CI takes about 30 minutes (29 min 40 s at commit 36423bc), against an
   aim of about 20. Its longest path is the flow through placement.
 - Not done: the spine's empty south half stays (`runs/place-spine.rst`:
   no region that would fill it met timing).
@@ -241,8 +241,8 @@ design, bench, coverage, mutants), the four-state reset check, the bench at
 12 and 24 registers and from random power-up states, and the flow through
 placement with the floorplan check, the early sign-off run and the scan
 shift simulation of the placed netlist. In a fresh clone with an empty
-HOME on a machine with nothing else running it took 29 minutes 55 seconds
-at commit 6dd8168 with 14 threads for the flow; its longest path is the
+HOME on a machine with nothing else running it took 29 minutes 40 seconds
+at commit 36423bc with 14 threads for the flow; its longest path is the
 flow through global placement.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make
