@@ -13,6 +13,11 @@ bundle encoding and its operations, the timing that a program can see, and
 the outcome wherever two requests meet on one register, word or resource.
 The reference model in ``model/`` implements it bit for bit.
 
+It describes release 1.1. Release 1.1 adds the interrupt cause
+``FILL_STALL`` and the ordering rules of `Fill stall`_, and nothing else at
+the ports differs from release 1.0. Each rule that release 1.0 lacks is
+marked *(release 1.1)*.
+
 Ports
 -----
 
@@ -106,6 +111,26 @@ frames waits until the program of the previous frame has halted. Control
 writes (type 0) are taken at once, because only the tile fill reads the tile
 table, and it reads it in stream order.
 
+A control packet behind a beat that the fill holds is taken while that beat
+is held if no pixel, tile-table or scratchpad beat lies between them. With
+such a beat between them, it may wait until the held beat is written. Its
+tile-table writes wait behind the held beat in stream order, and so does
+every beat after them. *(release 1.1)* Its ``IRQ_CLEAR`` writes act as
+given under `Fill stall`_ in either case.
+
+*(release 1.1)* A packet taken when idle whose header follows a pixel beat
+that the fill holds for want of a free buffer is taken while that beat is
+held, once the core is idle, if no other pixel, tile-table or scratchpad
+beat lies between them in the stream. Control packets that write no
+tile-table entry may lie between. So a program halted while it holds both
+buffers can still be started, and it can release one. With such a beat
+between them, the packet waits until the held beat has been written. Such a
+packet must not write ``TILE_CFG``, ``FRAME_LINES``, ``BUF_BASE0``,
+``BUF_BASE1`` or a tile-table entry, because where the held beat is written
+is then unspecified. Release 1.0 holds the packet until the held beat has
+been written, so there a program halted while it holds both buffers, with a
+third tile row offered, is recovered only by a reset.
+
 A scratchpad line is 16 bytes at byte address ``16 * l``.
 
 Registers
@@ -127,26 +152,36 @@ Address Register         Fields
 0x03    ``FRAME_LINES``  bits 11 to 0: frame height in lines; 0 means 4,096
 0x04    ``BUF_BASE0``    bits 8 to 0: first scratchpad line of tile buffer 0
 0x05    ``BUF_BASE1``    bits 8 to 0: first scratchpad line of tile buffer 1
-0x06    ``IRQ_ENABLE``   bits 2 to 0: interrupt enables, as ``IRQ_STATUS``
+0x06    ``IRQ_ENABLE``   bits 3 to 0: interrupt enables, as ``IRQ_STATUS``
 0x40 +  ``TILE_ENTRY``   entry ``e`` (0 to 63) of the tile table: bits 7 to 0
 ``e``                    tile column; bits 16 to 8 line offset inside the tile
                          buffer; bit 31 valid
 0x80    ``IRQ_CLEAR``    write only: each 1 clears that bit of ``IRQ_STATUS``
 ======= ================ ==========================================================
 
-``IRQ_STATUS`` is internal and has three bits:
+``IRQ_STATUS`` is internal and has four bits:
 
 === ================= ======================================================
 Bit Name              Set when
 === ================= ======================================================
 0   ``HALTED``        the core becomes idle after a ``HALT`` bundle
 1   ``RELEASE_ERROR`` a ``RELEASE`` executes with no tile buffer held
-2   ``FRAME_END``     the fill completes the last line of a frame
+2   ``FRAME_END``     the last beat of a frame's last line enters the fill
+3   ``FILL_STALL``    the fill holds a pixel beat that it would write,
+                      because no tile buffer is free *(release 1.1)*
 === ================= ======================================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, one
 cycle after the bit is set. If a bit is set and cleared in the same cycle,
-it is set.
+it is set. An ``IRQ_CLEAR`` write acts at the second rising edge after its
+payload beat is transferred, when the input buffer is empty ahead of it, and
+``irq`` falls one cycle later. A clear of ``FILL_STALL`` may act later, as
+`Fill stall`_ gives.
+
+Release 1.0 has bits 2 to 0 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and
+ignores bits above 2 of an ``IRQ_ENABLE`` write. Software that writes ones
+to those bits, such as an enable of all ones, enables ``FILL_STALL`` in
+release 1.1.
 
 Tile fill
 ---------
@@ -214,6 +249,58 @@ held by the program (0).
 
 The program holds its buffers in the order in which they were filled, so its
 ``k``-th ``WAIT`` after a reset gets buffer ``k mod 2``.
+
+Fill stall
+~~~~~~~~~~
+
+*(release 1.1)* A held stream means that the program has fallen behind the
+frame, because the ISP streams in real time. ``FILL_STALL`` tells software
+so without its watching the stream. The fill passes each beat through three
+stages: the command stage, the lookup stage, and the take stage, at which a
+tile row's first written beat takes a buffer. A beat transferred at rising
+edge ``e``, with the input buffer and the fill empty ahead of it, is in the
+command stage from edge ``e + 1``, in the lookup stage from ``e + 2`` and in
+the take stage from ``e + 3``.
+
+- ``FILL_STALL`` is set at every rising edge that ends a cycle in which the
+  take stage holds a beat that would be written and needs a buffer while
+  none is free. For the beat above it is first set at edge ``e + 4``, and
+  ``irq`` rises at ``e + 5`` when the cause is enabled. The bit stays set
+  after the beat has been written, until it is cleared.
+- A written beat leaves the take stage when it takes its buffer, or
+  passes on to its write if its row already holds one. It then waits for
+  the scratchpad write port, which a store may hold (see `Requests that
+  meet`_), and a beat behind it waits in the take stage meanwhile.
+- A beat that would be dropped never sets it. Nor does a hold for any other
+  reason: a header held until the core is idle, a full input buffer behind a
+  held beat, a scratchpad write port taken by a store, or a reset. A reset
+  clears the bit, and a stall that lasts into a reset leaves it clear.
+- A clear of ``FILL_STALL`` acts in stream order. If a pixel beat ahead of
+  it in the stream is still in the lookup or take stage, the clear acts at
+  the rising edge at which the last such beat leaves the take stage,
+  written or dropped. Otherwise it acts as a clear of the other bits does.
+  So an ``IRQ_CLEAR`` behind a held beat acts at the edge at which that
+  beat is written. A beat behind the clear that is then held sets the bit
+  again at the edge that ends its first cycle in the take stage. It waits
+  in the lookup stage if it entered that stage before the hold began, and
+  in the command stage otherwise, so the bit is set again at the first or
+  the second edge after the clear acts, and ``irq`` is low for one or two
+  cycles. A clear that arrives while an earlier clear of the bit still waits
+  takes its place, and the bit is then cleared once, at the later clear's
+  edge.
+- ``FRAME_END`` is set at the rising edge at which the frame's last beat
+  enters the lookup stage (``e + 2`` for the beat above), which is ahead of
+  its take. An ``IRQ_CLEAR`` behind that beat always acts
+  after the set, including when the beat is held, so ``FRAME_END`` keeps
+  stream order without waiting.
+- ``START`` and the other register writes of a packet taken when idle are
+  not held back by a held beat, as given under `Configuration packets`_.
+
+A ``RELEASE`` acts on the free count at a time that this document does not
+give to the cycle. When a ``RELEASE`` and a tile row's first written beat
+meet, it is unspecified whether the beat is held first, and so whether
+``FILL_STALL`` is set. A row's first written beat that comes while the
+program is halted and no buffer is free always sets it.
 
 Scratchpad
 ----------
@@ -448,7 +535,12 @@ tile-table write and the fill                    in stream order, see Tile table
 configuration packet while a program runs        type 0 at once; types 1, 2, 3 wait at the
                                                  header until the core is idle
 ``RELEASE`` with no buffer held                  ignored; ``RELEASE_ERROR`` is set
-a fill tile row needing a third buffer           the fill stops until a ``RELEASE``
+a fill tile row needing a third buffer           the fill stops until a ``RELEASE``, and
+                                                 ``FILL_STALL`` is set *(release 1.1)*
+``RELEASE`` and a tile row's first written beat  unspecified whether ``FILL_STALL`` is set
+``IRQ_CLEAR`` behind a held beat                 acts after the beat is written *(release 1.1)*
+a packet taken when idle right behind a held     taken once the core is idle, if no fill beat
+beat                                             lies between *(release 1.1)*
 ``SEND`` with the output FIFO full               the core stalls until there is room
 ``SETA`` or increment and the next bundle        the next bundle sees the new address
 ================================================ ===============================================

@@ -421,3 +421,47 @@ repair and above all hold buffers add about 11,000 more, because every SRAM
 input needs 50 ps of hold at every corner. Driving each bank's 64 mask pins
 from eight byte-enable nets cuts the SRAM inputs that need hold buffers from
 1,290 to about 840. The measured counts are given under Units.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the interrupt cause ``FILL_STALL`` to the signed-off
+layout of release 1.0 as an ECO, and the released design stays buildable as
+it is. The fill stops the ISP stream when a tile row's first written beat
+needs a buffer and none is free (``take_wait`` in ``roi_fill``, with
+``free_count`` at 0). The ISP back end streams in real time, so such a hold
+means that the program has fallen behind the frame. The rules at the ports
+are in the interface specification, section Fill stall.
+
+The change is small. In ``csr``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` grow to
+four bits, and the ``irq`` register reads the new pair. ``roi_fill`` gives
+its buffer stall to ``csr``, and two flip-flops track the pixel beats ahead
+of a clear of the stall bit, so that the clear acts in stream order without
+holding the stream. The fill's busy flag no longer counts a beat held for a
+buffer, so that a packet taken when idle right behind it can start a
+program that frees one.
+
+=============================== ==============================================
+Item                            Release 1.1
+=============================== ==============================================
+RTL, model and bench changes    patches in ``eco/``, applied by ``make
+                                eco1-src`` to a copy in ``build/eco1/src``
+equivalence reference           synthesis of the patched copy (``make
+                                eco1-synth``)
+start database                  release 1.0's final database
+ECO script                      ``eco/eco1.tcl``
+sign-off configuration          ``signoff/vdsp_eco1.toml``, named
+                                ``vdsp_eco1``, with release 1.0's limits
+kept from the start             ports, placement, pins, pin order, outline
+own targets                     no start cell moved, bounds on the cells
+                                added and the nets rerouted
+=============================== ==============================================
+
+The ECO script places the new cells in free sites beside their loads and
+moves no start cell. It clocks each new flip-flop from the leaf of the
+register tree that clocks the ``csr`` or ``roi_fill`` registers beside it,
+as a scan flip-flop stitched into the nearest chain. It repairs only the new
+and changed endpoints, with every other cell and net untouchable, and routes
+only the new and changed nets. Release 1.0's repair round is not run,
+because it repairs hold over the whole design and routes every net again
+from its guides.
