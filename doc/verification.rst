@@ -67,6 +67,12 @@ random                    offers random beats for the given cycles, then
                           resets the core while they continue
 irq rise                  waits for ``irq`` to rise and for a given beat,
                           then compares the cycles between the two
+irq after beat            waits for ``irq`` to reach a level, then compares
+                          the rising edges since the last ISP beat was taken
+                          with the argument *(release 1.1)*
+irq pulse                 waits for ``irq`` to reach a level and to leave it
+                          again, then checks the cycles between the two
+                          against the range in the argument *(release 1.1)*
 end                       waits for the last beat, then 64 more cycles
 ========================= ====================================================
 
@@ -492,3 +498,218 @@ Not covered
 - A reset shorter than 4 cycles, which the specification does not define.
 - Beats taken in the first four cycles of a reset are allowed and treated as
   lost.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the interrupt cause ``FILL_STALL`` (Snowdrift-VDSP
+interface, section Fill stall). Release 1.0's files and case files stay as
+they are. The changes to the model, the generator and the bench are the
+patches ``eco/model.patch``, ``eco/tb.patch`` and ``eco/design.patch``,
+written against release 1.0's files. ``make eco1-src`` applies them after
+``eco/rtl.patch`` to a copy in ``build/eco1/src`` and writes the copy's case
+files with the patched model. ``signoff run signoff/vdsp_eco1.toml`` judges
+that copy from the project root, and the patched bench reads its case files
+from ``build/eco1/src/tests/cases``.
+
+Model
+~~~~~
+
+The model sets ``FILL_STALL`` when a tile row's first written beat finds no
+free buffer, and ``FRAME_END`` when the frame's last beat enters the fill,
+ahead of its take. Behind a held beat it takes control packets without
+tile-table writes and packets taken when idle, until a pixel, tile-table or
+scratchpad beat lies between. A clear of ``FILL_STALL`` in such a packet
+acts when the held beat is written. The generator refuses stimulus in which
+a packet that passes a held beat writes ``TILE_CFG``, ``FRAME_LINES``,
+``BUF_BASE0``, ``BUF_BASE1`` or a tile-table entry, because the outcome is
+unspecified. The model has no cycles, so it checks only the level at which
+``irq`` settles, and the timed records carry the figures of the
+specification.
+
+Timed interrupt records
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two record kinds time ``irq`` at the ports. Both fail the run if ``irq``
+already shows the awaited level when the record starts, or if the change
+does not come within the time-out in the data field. The bench samples
+``irq`` just ahead of each rising edge, so a level first seen in cycle ``c``
+was set at edge ``c - 1``.
+
+==== ============== ==========================================================
+Kind Record         Check
+==== ============== ==========================================================
+0x0D irq after beat the rising edges from the transfer of the ISP beat before
+                    the record to the change of ``irq``, against the argument
+0x0E irq pulse      the cycles for which ``irq`` stays at a level before it
+                    returns, against the fewest in bits 7 to 0 of the
+                    argument and the most in bits 15 to 8
+==== ============== ==========================================================
+
+A pulse record with equal bounds checks an exact figure. The bench prints
+the length of every pulse that passes, so the log shows which length a range
+record saw.
+
+The figures below follow from the specification, for a beat transferred at
+edge ``e`` with the input buffer and the fill empty ahead of it. For a clear,
+``e`` is the transfer of its payload beat.
+
+================================================ ==========================
+Event                                            ``irq``
+================================================ ==========================
+a tile row's first written beat held for a       rises at ``e + 5``
+buffer, with only ``FILL_STALL`` enabled
+the frame's last beat, written, dropped or held, rises at ``e + 3``
+with only ``FRAME_END`` enabled
+an ``IRQ_CLEAR`` with no pixel beat ahead of it  falls at ``e + 3``
+in the lookup or take stage
+a clear that acts as a held beat is written,     low for two cycles
+with the next row's first beat held behind it,
+sent after the hold began
+the same, with that beat in the lookup stage     low for one cycle
+since before the hold began
+the same, where the case leaves open the stage   low for one or two cycles
+in which that beat waits
+================================================ ==========================
+
+The beat behind the clear sets the bit again at the end of its first cycle in
+the take stage. It waits in the lookup stage if it entered that stage before
+the hold began, and in the command stage otherwise, which adds one cycle.
+
+Runs
+~~~~
+
+Release 1.1 has twelve runs, the eleven of release 1.0 and
+``+test=fill_stall``. Together they take about 1.1 s on the RTL in
+Verilator.
+
+``workload`` enables ``FILL_STALL`` and clears it at the end without a
+check. Its stream runs ahead of the program, so whether a row waits for a
+buffer depends on how a ``RELEASE`` meets the row's first beat, which the
+specification leaves open. ``fill_hazards`` enables ``FILL_STALL`` in its
+frames and checks ``irq`` after each clear, except in the frame whose third
+row meets a ``RELEASE``.
+
+``fill_stall`` runs the cases below in one sequence. Each stall comes from a
+program that halts holding both buffers while a third row is offered.
+
+======================================= ==============================================
+Case                                    Check
+======================================= ==============================================
+a row held behind both buffers          ``irq`` rises at ``e + 5``, and the stream
+                                        stays held with the core idle
+a reset during the stall                the reset clears the bit and leaves it
+                                        clear, and an enable written in the first
+                                        cycle after the reset shows the next stall
+the held beat written                   the bit stays set, and a type 0 clear with
+                                        nothing ahead of it drops ``irq`` at
+                                        ``e + 3``
+a stall with the cause disabled         an enable of ``0xFFFFFFF8`` enables
+                                        ``FILL_STALL``, two clears and a ``START``
+                                        pass the held beat, and the started program
+                                        frees a buffer
+a clear right behind a beat in flight   the next row's first beat, held behind the
+                                        clear, sets the bit again, and a clear
+                                        behind a line past ``FRAME_LINES`` clears it
+one-line rows                           a clear in a register write that passes the
+                                        held beat acts once the beat is written, and
+                                        the next row's first beat sets the bit again
+the frame's last beat held              ``FRAME_END`` is set ahead of the take, so
+                                        its clear acts at once, while the clear of
+                                        ``FILL_STALL`` waits for the write
+beats dropped with no buffer free       an unselected column, lines past
+                                        ``FRAME_LINES``, a start of frame in an
+                                        unselected column and an empty table never
+                                        set the bit
+a clear right behind a dropped beat     the next written beat, held behind the
+                                        clear, sets the bit again
+pixel beats behind a held header        a header held until the core is idle never
+                                        sets the bit
+``FRAME_END`` timed                     ``irq`` rises at ``e + 3`` for a last beat
+                                        that is written and for one that is dropped,
+                                        and falls at ``e + 3`` after each clear
+``FRAME_END`` on a held last beat       ``irq`` rises at ``e + 3``, and a clear of
+                                        ``FRAME_END`` behind the held beat drops it
+                                        at ``e + 3``
+a clear while stores take the write     a row's first beat has taken its buffer and
+port                                    waits for the write port behind a store in
+                                        every cycle, and a clear behind it drops
+                                        ``irq`` at ``e + 3`` rather than after the
+                                        stores
+a clear between a held beat and the     the next row's first beat, sent after the
+next row's first beat                   hold began, waits in the command stage, so
+                                        ``irq`` is low for exactly two cycles between
+                                        the clear and the new set
+a clear behind two held beats           the clear acts when the second is written,
+                                        after a beat that the program sends between
+                                        its two releases, and ``irq`` is low for one
+                                        or two cycles before the beat behind the
+                                        clear sets the bit again
+======================================= ==============================================
+
+The store case follows the rule that a written beat which waits for the
+scratchpad write port has left the take stage, while a beat behind it waits
+in the take stage (Snowdrift-VDSP interface, section Fill stall). With no
+pixel beat left in the lookup or take stage, a clear behind the waiting
+beat acts as a clear of the other bits does. The case fails an
+implementation in which the clear waits for the write.
+
+In the case with two held beats a pixel beat lies between the first held
+beat and the clear, so the clear may pass the first held beat or wait until
+it is written (Snowdrift-VDSP interface, section Configuration packets).
+Where the beat behind the clear waits during the second hold depends on that
+choice, and the record accepts one or two cycles.
+
+Results
+~~~~~~~
+
+On the copy built by ``make eco1-src`` from the working tree of 2026-12-26,
+with ``signoff --only design,bench,coverage,mutants``:
+
+============================ ==============================================
+Check                        Result
+============================ ==============================================
+design                       14 of 14 items passed
+bench                        15 of 15 items passed, with 12 of 12 runs
+                             passing in 1.06 s of simulation
+coverage                     739 of 739 lines and 298 of 300 branches
+mutants                      30 of 30 caught, and 20 of 20 control
+                             mutants caught
+pulses in ``fill_stall``     two cycles where two are required, and one
+                             cycle where one or two are allowed
+============================ ==============================================
+
+The two branches not taken are at ``rtl/reset_sync.sv`` line 18 and
+``rtl/roi_fill.sv`` line 264 of the copy. The sign-off verdict is PARTIAL,
+because only these four checks ran.
+
+Not covered
+~~~~~~~~~~~
+
+- Scratchpad loads and program loads that pass a held beat. The
+  specification allows them, but in the runs only register writes and
+  control packets pass one.
+- A control packet with tile-table writes behind a held beat, whose writes
+  and the beats after them wait in stream order.
+- A packet that passes a held beat and writes ``TILE_CFG``, ``FRAME_LINES``,
+  ``BUF_BASE0``, ``BUF_BASE1`` or a tile-table entry, where the held beat's
+  line is unspecified. The generator refuses such stimulus.
+- A ``RELEASE`` that meets a row's first written beat, where it is
+  unspecified whether ``FILL_STALL`` is set. ``workload`` and
+  ``fill_hazards`` leave the bit unchecked there.
+- The edge at which a clear of ``FILL_STALL`` behind a held beat acts. It
+  follows the ``RELEASE`` that frees a buffer, which has no cycle at the
+  ports, so only the level after it and the gap before a new set are
+  checked.
+- An exact pulse of one cycle. It needs the beat behind the clear in the
+  lookup stage since before the hold began, while the clear's two beats lie
+  between that beat and the held one. No stimulus puts it there without
+  relying on behaviour that the specification leaves open, so the
+  one-cycle pulse is seen only where one or two cycles are allowed.
+- The edge at which a clear acts behind a pixel beat that a store keeps in
+  the lookup or take stage, which depends on the store's timing.
+- A second clear that arrives while an earlier one waits. It is checked at a
+  quiet point, not timed.
+- ``FILL_STALL`` at ``VREG_COUNT`` 12 and 24 and from random start states.
+  ``make bench-vreg`` and ``make bench-random-start`` build release 1.0's
+  files.
