@@ -155,3 +155,96 @@ Cases of the second review
      - ``isp_tuser`` 3 marks a header beat; after reset, configuration beats
        are dropped until a header, which is taken.
      - Bench run ``reset``.
+
+Findings on release 1.1
+-----------------------
+
+The plan's release 1.1 section, the fill-stall interrupt cause made as an
+ECO, was reviewed against the requirements in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - A control packet clearing ``FILL_STALL`` follows a pixel beat that
+       the fill holds for want of a buffer. The clear reaches the
+       interrupt status while the hold still sets the bit, and the set
+       wins, although in stream order the clear comes after the beat. The
+       same was claimed for ``FRAME_END`` when the frame's last beat is
+       held.
+     - serious
+     - The interface gives stream order: a clear of ``FILL_STALL`` acts
+       once every pixel beat ahead of it has left the fill's take stage,
+       tracked by two flip-flops in ``roi_fill``, and the stream is not
+       held for it. ``FRAME_END`` is set as the last beat enters the lookup
+       stage, ahead of its take, so a clear behind it already acts after
+       the set. A packet taken when idle right behind a held beat is taken
+       once the core is idle, so ``START`` can free a buffer. Release 1.0
+       held such a packet at its header until the fill was empty, so
+       there a program halted holding both buffers was recovered only by
+       a reset.
+     - Bench run ``fill_stall``: clears behind a held beat for
+       ``FILL_STALL`` (in a control packet and in a register write) and for
+       ``FRAME_END`` on a held last beat, a clear that meets a held beat
+       behind it, and a ``START`` that passes a held beat in a program
+       halted holding both buffers, under the watchdog. A clear of the bit
+       that acts at once fails the run.
+   * - DR-12
+     - Whether a tile row's first written beat finds a free buffer depends
+       on when a ``RELEASE`` acts, which the interface does not give to the
+       cycle, so the generator refused every case in which the bit depends
+       on it, and a mutant that never sets the bit would survive.
+     - serious
+     - The interface leaves the race free and names the case that always
+       sets the bit: a program halted with no buffer free and a tile row
+       offered. A directed case holds both buffers in a halted program and
+       offers a third row: ``irq`` must rise with the cause enabled, and a
+       reset during the stall leaves it low.
+     - Bench run ``fill_stall``, first case: ``irq`` rises five edges after
+       the third row's first beat, and a reset in the stall leaves it low.
+       With the set term of the bit held at 0 the run fails (watchdog:
+       ``irq`` not 1).
+   * - DR-13
+     - Release 1.0's repair round repairs hold over the whole design with a
+       5 ps margin and routes every net again from its guides (3 h 9 min in
+       ``eco-6``). The worst FF hold path of release 1.0 (+0.9 ps at a
+       scratchpad bank's scan input) is not one that the change touches,
+       and the round's router stopped twice on DRT-1231 at scan-enable
+       pins.
+     - serious
+     - The ECO script marks every start cell and net that it does not
+       change as untouchable, repairs the new and changed endpoints alone
+       and routes only the changed nets. The ``nets_rerouted`` bound comes
+       from a trial run.
+     - The ECO's run record (``runs/eco1.rst``), with its changed and
+       rerouted nets and route time, and ``vdsp_eco1``'s frozen placement
+       and goals. The ECO has not yet run on the final database.
+   * - DR-14
+     - Release 1.0 software that writes all ones to ``IRQ_ENABLE`` enables
+       the new cause, which release 1.0 ignored.
+     - minor
+     - The interface (Registers) and the integration notes (Release 1.1)
+       state the change.
+     - ``doc/interface.rst`` and ``doc/integration.rst``.
+   * - DR-15
+     - Release 1.0's planted reset fault runs the four-state check on the
+       files of release 1.0, not on the patched ones.
+     - minor
+     - ``vdsp_eco1`` has its own fault, which drops the reset of the new
+       enable and status bits in the RTL patch; ``make eco1-xcheck`` runs
+       the four-state check on the patched copy.
+     - The fault of ``signoff/vdsp_eco1.toml`` in its sign-off run.
+   * - DR-16
+     - Release 1.0's own target script fails on four listed items (cell
+       count, die aspect ratio, clock skew and insertion), which the ECO
+       inherits.
+     - minor
+     - Release 1.1 carries the same rows in ``signoff/pending`` with its
+       own figures; its cell count includes the ECO's cells.
+     - ``make eco1-targets`` on the ECO's database.
