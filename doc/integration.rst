@@ -375,3 +375,25 @@ Not checked
   area of the cells and macros, not the 28,910.4 um2 footprint.
 - Power and IR drop rest on the SRAMs' placeholder models and stated powers,
   and the SRAMs' timing views are typical only, so both are estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the interrupt cause ``FILL_STALL`` (``IRQ_STATUS`` bit 3)
+on the final database of release 1.0, as an ECO that moves no cell. Its
+views are written by ``make eco1-views`` into ``build/eco1/views`` with the
+same names. The ports, pins, outline, layers and supply pins are those of
+release 1.0 and are checked unchanged by the ECO's sign-off. The new cause
+raises ``irq`` when the tile fill holds the ISP stream for want of a free
+tile buffer, so the program has fallen behind the frame (Snowdrift-VDSP
+interface, section Fill stall).
+
+Software written for release 1.0 needs one check. Release 1.0 ignores bits
+above 2 of an ``IRQ_ENABLE`` write, and release 1.1 takes bit 3 as the
+enable of ``FILL_STALL``. Software that writes ones there, such as an enable
+of all ones, enables the new cause and must clear it through ``IRQ_CLEAR``
+bit 3.
+
+The ECO has not yet been run on a rebuilt final database, so the timing,
+scan chain lengths and power of release 1.1 are not yet given here, and
+every figure above is release 1.0's.
