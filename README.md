@@ -74,7 +74,8 @@ back by `make check-views` (65 of 65 items), the scan shift simulation
 passed on every chain, and the four-state check passed on the RTL and on
 the final netlist. `make targets` failed on the cell count, the aspect
 ratio and the clock tree's skew and insertion, as listed above. The
-commit that records the release is tagged `v1.0`. An earlier record of
+release is named by the commit that records it, 312e84c; the repository
+has no release tag. An earlier record of
 release 1.0 (`signoff-3`, `SIGNOFF OPEN`, layout not rebuilt from a clean
 checkout) is replaced by this one.
 
