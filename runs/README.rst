@@ -312,3 +312,13 @@ working tree, so their commit column is empty.
      - 0
      - 10,723
      - 78,736
+   * - `route-5 <route-5.rst>`_
+     - eb42888
+     - clean rebuild of release 1.0, detailed route (0 violations, as route-4); stopped at the repair round
+     - +7.0 at global route
+     -
+     - +5.6 at FF, global route
+     -
+     - 0 (router)
+     -
+     -
