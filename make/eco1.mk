@@ -66,7 +66,9 @@ ci-eco1: $(ECO1)/design.json
 # the ECO on release 1.0's final database
 ECO1_ODB = $(ECO1_RESULTS)/6_final.odb
 ECO1_NETLIST = $(ECO1_RESULTS)/6_final.v
-ECO1_INPUTS = eco/eco1.tcl
+ECO1_INPUTS = eco/eco1.tcl eco/eco1_route.tcl eco/eco1_timing.tcl eco/eco1_finish.tcl flow/extract.tcl \
+    flow/global_route_setup.tcl flow/estimate_layers.tcl flow/final_layers.tcl flow/lane_members.tcl \
+    $(wildcard constraints/*)
 ECO1_LOG = $(ECO1_RESULTS)/6_final.log
 
 .PHONY: eco1 eco1-views eco1-check-views eco1-check-views-cases eco1-signoff-full eco1-scan-shift \

@@ -322,3 +322,13 @@ working tree, so their commit column is empty.
      - 0 (router)
      -
      -
+   * - `eco1-trial <eco1-trial.rst>`_
+     - 1c8e621 and the script in progress
+     - release 1.1's ECO on route-5's routed database, placed and repaired; detailed route stopped (DRT-1231 twice, 1,510 violations at 60% of the third attempt's first pass)
+     - -32.6 (input's own)
+     -
+     - -5.5 at FF (input's own)
+     -
+     - 1,510 (router, partial)
+     -
+     - +44

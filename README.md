@@ -30,6 +30,14 @@ aspect ratio miss by construction, and the clock tree misses its skew and
 insertion budgets after three attempts. Each stands in `signoff/pending`
 and in the Open list below.
 
+Release 1.1, the interrupt cause `FILL_STALL` made as an ECO on release
+1.0's final database, is under way and not signed off. Its
+specification, RTL, model and bench changes are written and pass their
+function checks, and its ECO script has run on a copy of the rebuilt
+routed database ahead of the repair round. It has not run on release
+1.0's final database, because the rebuild of release 1.0 (`route-5`)
+was stopped at the repair round; see Release 1.1 below.
+
 ## Targets and results
 
 Each figure names its run; the runs and their records are in `runs/`, and
@@ -78,6 +86,54 @@ release is named by the commit that records it, 312e84c; the repository
 has no release tag. An earlier record of
 release 1.0 (`signoff-3`, `SIGNOFF OPEN`, layout not rebuilt from a clean
 checkout) is replaced by this one.
+
+## Release 1.1 (under way, not signed off)
+
+Release 1.1 adds one interrupt cause, `FILL_STALL` (`IRQ_STATUS` bit 3),
+raised when the tile fill holds the ISP stream for want of a free tile
+buffer, with `IRQ_ENABLE` bits 3 to 0 and `IRQ_CLEAR` bit 3. A clear of
+the bit acts in stream order behind a held beat, and a packet taken when
+idle right behind a held beat is taken once the core is idle, so that a
+program halted holding both buffers can be started again. Release 1.0
+held that packet, and was then recovered only by a reset. Everything else
+at the ports is as in release 1.0 (`doc/interface.rst`, section Fill
+stall; `doc/plan.rst`, Release 1.1; findings DR-11 to DR-16 in
+`doc/design_review.rst`).
+
+Release 1.0's files stay as they are, and `make signoff` still rebuilds
+and signs off release 1.0. The change stands as patches in `eco/` that
+`make eco1-src` applies to a copy in `build/eco1/src`; `make eco1-synth`
+synthesizes the copy as the equivalence reference, and `make eco1` runs
+the ECO script `eco/eco1.tcl` on release 1.0's final database. Its
+sign-off configuration is `signoff/vdsp_eco1.toml`, with release 1.0's
+locked limits, a frozen table (ports, placement, pins, pin order,
+outline) and goals of its own. `make signoff` runs the ECO, its views and
+its checks after release 1.0's.
+
+What was run at commit 1c8e621 and later:
+
+- `signoff run signoff/vdsp_eco1.toml --only lock,design,bench,coverage,mutants`
+  on the patched copy: 5 of 5 checks passed, bench 15 of 15 items (twelve
+  runs, among them the new run `fill_stall` of directed cases), 739 of 739 lines and 298 of
+  300 branches, 30 of 30 mutants and 20 of 20 in control logic, with
+  `macs_per_cycle` 16 and `loads_per_cycle` 1 unchanged. CI runs these
+  checks (`make ci-eco1`).
+- `--only gatesim` on the patched synthesis: 12 of 12 runs passed. The
+  final netlist's part failed because no ECO database exists yet.
+- `make eco1-xcheck` passes on the patched RTL and fails, as it must, with
+  the planted fault of `vdsp_eco1` (the new bits without reset).
+- The ECO script ran on a copy of `route-5`'s routed database, ahead of
+  the repair round, as a trial (`runs/eco1-trial.rst`): 44 cells added,
+  none moved, equivalence, structure, frozen and the scan shift passed on
+  the placed copy, and the detailed route did not finish (see Open).
+
+Not run: the ECO on release 1.0's final database, and with it the full
+sign-off of `vdsp_eco1` (equivalence, frozen, timing, DRC, LVS and the
+rest), the views, the scan shift simulation and four-state check on the
+ECO's netlist, and `make targets` on it. Release 1.0's rebuild
+(`route-5`) reached the routed database with every figure equal to
+`route-4`'s and was stopped at the repair round, which takes about 3.5
+hours and could not end in the same session.
 
 ## What is closed and what is open
 
@@ -213,6 +269,16 @@ Open:
   found.
 - CI takes about 30 minutes (29 min 40 s at commit 36423bc), against an
   aim of about 20. Its longest path is the flow through placement.
+- Release 1.1 is not signed off: the ECO has not run on release 1.0's
+  final database (see Release 1.1). In its trial (`eco1-trial`) the detailed
+  route stopped twice on DRT-1231 at scan-enable pins that the ECO did
+  not touch, and the third attempt had 1,510 violations at 60% of its
+  first pass when the session ended. The router opens and loads every
+  window of the die even when only the changed nets lack wires, so the
+  first pass alone takes about 25 minutes on 8 threads.
+- Release 1.1's bench checks the one-cycle `irq` pulse of a clear that
+  meets a held beat only as one or two cycles, because the specification
+  gives no stimulus that fixes the one-cycle case.
 - Not done: the spine's empty south half stays (`runs/place-spine.rst`:
   no region that would fill it met timing).
 
@@ -238,7 +304,8 @@ The test command, which CI runs:
     make ci
 
 It runs, side by side, the sign-off command on the function checks (lock,
-design, bench, coverage, mutants), the four-state reset check, the bench at
+design, bench, coverage, mutants) of release 1.0 and of release 1.1's
+patched copy, the four-state reset check, the bench at
 12 and 24 registers and from random power-up states, and the flow through
 placement with the floorplan check, the early sign-off run and the scan
 shift simulation of the placed netlist. In a fresh clone with an empty
