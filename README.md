@@ -267,7 +267,7 @@ Open:
   written parasitics disagree at global route (`route-2`: +0.1 against
   -24.8 ps); the setup margin of `route-3` covers it, but its cause is not
   found.
-- CI takes about 30 minutes (29 min 40 s at commit 36423bc), against an
+- CI takes about 34 minutes (33 min 34 s at commit 8e023ab), against an
   aim of about 20. Its longest path is the flow through placement.
 - Release 1.1 is not signed off: the ECO has not run on release 1.0's
   final database (see Release 1.1). In its trial (`eco1-trial`) the detailed
@@ -309,9 +309,10 @@ patched copy, the four-state reset check, the bench at
 12 and 24 registers and from random power-up states, and the flow through
 placement with the floorplan check, the early sign-off run and the scan
 shift simulation of the placed netlist. In a fresh clone with an empty
-HOME on a machine with nothing else running it took 29 minutes 40 seconds
-at commit 36423bc with 14 threads for the flow; its longest path is the
-flow through global placement.
+HOME on a machine with nothing else running it took 33 minutes 34 seconds
+at commit 8e023ab, with release 1.1's function checks added (29 minutes 40
+seconds at commit 36423bc without them), with 14 threads for the flow; its
+longest path is the flow through global placement.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make
 place`, `cts`, `grt`, `route` and `final` are its stages, the repair round
