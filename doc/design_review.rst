@@ -220,8 +220,9 @@ ECO, was reviewed against the requirements in the same way.
      - serious
      - The ECO script marks every start cell and net that it does not
        change as untouchable, repairs the new and changed endpoints alone
-       and routes only the changed nets. The ``nets_rerouted`` bound comes
-       from a trial run.
+       and routes only the changed nets, in a session in which every other
+       net's wires are fixed special wires (``eco/eco1_route.tcl``). The
+       ``nets_rerouted`` bound comes from a trial run.
      - The ECO's run record (``runs/eco1.rst``), with its changed and
        rerouted nets and route time, and ``vdsp_eco1``'s frozen placement
        and goals. The ECO has not yet run on the final database.

@@ -465,3 +465,14 @@ and changed endpoints, with every other cell and net untouchable, and routes
 only the new and changed nets. Release 1.0's repair round is not run,
 because it repairs hold over the whole design and routes every net again
 from its guides.
+
+The detailed router opens every window of the die in its first pass and may
+move any regular wire that it meets, so the route runs in a session of its
+own on the placed DEF, in which every net that keeps its wires is a special
+net with its shapes as special wires. The router holds those as they are and
+routes the changed nets alone; their wires go back into the ECO's database
+through the wire codec, and no other net's wires are written there. A
+violation that the router leaves against a held net rips that net up too,
+and a new session routes it with the changed nets, in up to three attempts,
+so that the rerouted nets are the changed nets and the few held nets beside
+a violation.

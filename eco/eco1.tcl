@@ -105,7 +105,7 @@ foreach {mode sdc} $modes {
 }
 
 # fillers
-# All fillers go, and eco1_route.tcl fills again after routing. The
+# All fillers go, and the cells are filled again after routing. The
 # placer names a filler by row and site, so untouched gaps get the same
 # fillers back; one put back by hand was covered by a second filler.
 set fill_masters $::env(ECO1_FILL_CELLS)
@@ -118,11 +118,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco1: [llength $fillers] fillers taken out"
 
-# global route
-# The incremental router must hold the input's guides before any cell
-# changes, as in the release's repair round.
+# legalizer
+# The release's global route setup wraps the legalizer, so that new buffers
+# join their lanes first. The global route of the changed nets is made in
+# the route session (eco1_route.tcl), so no guides are kept here.
 source $flow_dir/global_route_setup.tcl
-timed global_route -start_incremental
 
 # registers of the patched synthesis
 proc plain_name {name} {
@@ -602,82 +602,29 @@ foreach net $changed {
 }
 puts "eco1 nets changed: [llength $changed], $ripped of them had wires"
 
-# Without -allow_congestion the incremental route stopped with GRT-0116
-# after a single new inverter: the usage of the input's guides already
-# overflows some gcells.
-timed global_route -end_incremental -allow_congestion
-
 # detailed route
-# eco1_route.tcl routes, fills and writes the output in a session of its
-# own. On DRT-1231 (a pin without access point) at an untouched net, that
-# net is ripped up too and a new session routes again, up to five times:
-# the routing trial on 5_3_fillcell.odb met it at a scan enable pin in each
-# of its first two attempts, each time part way through the first pass.
-set file [open ${stem}_routed_nets.txt w]
+# The changed nets are routed in sessions of their own, with every other
+# wire held as it is (route_in_sessions, eco1_wires.tcl), and their wires
+# are encoded here; no other net's wires change in this database.
+source $eco_dir/eco1_wires.tcl
+lassign [route_in_sessions $stem [lmap net $changed {$net getName}] $threads $flow_dir "eco1 route"] \
+    attempt route_time route_names
+set unrouted [unrouted_nets]
 foreach name $start_routed {
-    if {[$block findNet $name] ne "NULL"} {
-        puts $file $name
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+        lappend unrouted $name
     }
 }
-close $file
-set ::env(ECO1_ROUTE_INPUT) ${stem}_placed.odb
-set ::env(ECO1_ROUTE_OUTPUT) $output
-set ::env(ECO1_ROUTE_NETS) ${stem}_routed_nets.txt
-set ::env(ECO1_ROUTE_DRC) ${stem}_drc.rpt
-set attempt 1
-while {1} {
-    write_db ${stem}_placed.odb
-    set log ${stem}_detailed_route_$attempt.log
-    set route_start [clock seconds]
-    if {![catch {exec openroad -no_init -exit -threads $threads $eco_dir/eco1_route.tcl > $log 2>@1}]} {
-        break
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins] || $attempt >= 5} {
-        puts [exec tail -n 20 $log]
-        error "eco1: detailed_route stopped in attempt $attempt, see $log"
-    }
-    foreach {match pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco1: DRT-1231 at $pin in attempt $attempt, net [$net getName] ripped up"
-    }
-    incr attempt
+if {[llength $unrouted]} {
+    error "eco1: [llength $unrouted] nets have no wires after the route: [lrange [lsort -unique $unrouted] 0 9]"
 }
-set route_time [expr {[clock seconds] - $route_start}]
-puts [exec grep {^eco1_route} $log]
 
-# router figures
-# At -verbose 2 the router names each window that it opens, with the time
-# spent loading it and routing in it.
-set file [open $log]
-set text [read $file]
-close $file
-regexp {DRT-0157\] Number of guides:\s+(\d+)} $text -> guides
-regexp {DRT-0184\] Done with (\d+) vertical wires in \d+ frboxes and (\d+) horizontal wires} $text -> \
-    vertical horizontal
-puts "eco1 route: attempt $attempt, $route_time s, $guides guides, track assignment of\
-    [expr {$vertical + $horizontal}] wires"
-foreach pass [lrange [split [string map {"DRT-0195\]" \x01} $text] \x01] 1 end] {
-    set windows [regexp -all {start DR worker} $pass]
-    set load 0.0
-    set route 0.0
-    foreach {match init work} [regexp -all -inline {time \(INIT/ROUTE/POST\) (\S+) (\S+)} $pass] {
-        set load [expr {$load + $init}]
-        set route [expr {$route + $work}]
-    }
-    regexp {^\s*Start (\S+)} $pass -> number
-    regexp {Number of violations = (\d+)} $pass -> violations
-    puts [format "eco1 route pass %s: %d windows, %.0f s loading and %.0f s routing in them (thread time),\
-        %s violations after" $number $windows $load $route $violations]
-}
+# fill and output
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $output
 
 # extraction and views
 # The output's views and its comparison with the input (eco1_finish.tcl)

@@ -56,20 +56,48 @@ $(ECO1_RESULTS)/1_2_yosys.v: $(ECO1)/design.json
 eco1-xcheck: $(ECO1)/design.json
 	cd $(ECO1_SRC) && FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh --out ../xcheck
 
-# function checks of the patched copy, in CI
-ci-eco1: $(ECO1)/design.json
+# function checks of the patched copy, in CI, and the cases of the ECO's
+# wire text
+ci-eco1: $(ECO1)/design.json eco1-wires-cases
 	@mkdir -p build/signoff-ci
 	signoff run signoff/vdsp_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff-ci/eco1 2>&1 | tee build/signoff-ci/eco1.log
 	$(call verdict,build/signoff-ci/eco1.log)
 
+.PHONY: eco1-wires-cases
+eco1-wires-cases:
+	@mkdir -p $(ECO1)
+	ECO1_LEFS='$(ECO1_LEF_FILES)' openroad -no_init -exit eco/eco1_wires_cases.tcl > $(ECO1)/wires_cases.log 2>&1 \
+	    || { cat $(ECO1)/wires_cases.log; exit 1; }
+	@grep '^eco1 wires cases' $(ECO1)/wires_cases.log
+
+# The ECO's route sessions on any routed database: ECO1_TRIAL_NETS of its
+# routed nets are ripped up and routed again with every other wire held.
+ECO1_TRIAL_ODB ?= $(RESULTS)/6_final.odb
+ECO1_TRIAL_NETS ?= 80
+ECO1_TRIAL_ITERATIONS ?= 10
+ECO1_TRIAL = $(ECO1)/route-trial
+.PHONY: eco1-route-trial
+eco1-route-trial:
+	@mkdir -p $(ECO1_TRIAL)
+	@echo "eco1-route-trial: $(ECO1_TRIAL_ODB), log in $(ECO1_TRIAL)/trial.log"
+	@ECO1_TRIAL_INPUT=$(ECO1_TRIAL_ODB) ECO1_TRIAL_STEM=$(CURDIR)/$(ECO1_TRIAL)/trial \
+	    ECO1_TRIAL_NETS=$(ECO1_TRIAL_NETS) ECO1_TRIAL_ITERATIONS=$(ECO1_TRIAL_ITERATIONS) \
+	    ECO1_TRIAL_THREADS=$(THREADS) ECO1_LEFS='$(ECO1_LEF_FILES)' \
+	    ECO1_ROUTE_LAYERS=$(ECO1_ROUTE_LAYERS) \
+	    openroad -no_init -exit -threads $(THREADS) eco/eco1_route_trial.tcl > $(ECO1_TRIAL)/trial.log 2>&1 \
+	    || { tail -n 20 $(ECO1_TRIAL)/trial.log; exit 1; }
+	@grep '^eco1' $(ECO1_TRIAL)/trial.log
+
 # the ECO on release 1.0's final database
 ECO1_ODB = $(ECO1_RESULTS)/6_final.odb
 ECO1_NETLIST = $(ECO1_RESULTS)/6_final.v
-ECO1_INPUTS = eco/eco1.tcl eco/eco1_route.tcl eco/eco1_timing.tcl eco/eco1_finish.tcl flow/extract.tcl \
-    flow/global_route_setup.tcl flow/estimate_layers.tcl flow/final_layers.tcl flow/lane_members.tcl \
+ECO1_INPUTS = eco/eco1.tcl eco/eco1_route.tcl eco/eco1_wires.tcl eco/eco1_timing.tcl eco/eco1_finish.tcl \
+    flow/extract.tcl flow/global_route_setup.tcl flow/estimate_layers.tcl flow/final_layers.tcl flow/lane_members.tcl \
     $(wildcard constraints/*)
 ECO1_LOG = $(ECO1_RESULTS)/6_final.log
+ECO1_LEF_FILES = $(foreach var,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call flow_var,$(var)))
+ECO1_ROUTE_LAYERS = $(call flow_var,MIN_ROUTING_LAYER)-$(call flow_var,MAX_ROUTING_LAYER)
 
 .PHONY: eco1 eco1-views eco1-check-views eco1-check-views-cases eco1-signoff-full eco1-scan-shift \
     eco1-targets eco1-xcheck-netlist
@@ -86,6 +114,8 @@ $(ECO1_ODB): $(ECO1_STAMPS)/eco.hash | $(RESULTS)/6_final.odb $(ECO1_RESULTS)/1_
 	    ECO1_OUTPUT=$@ FLOW_HOME=$(FLOW_HOME) ECO1_THREADS=$(THREADS) \
 	    ECO1_SLOW_LIBS='$(call corner_libs,SLOW)' ECO1_FAST_LIBS='$(call corner_libs,FAST)' \
 	    ECO1_DONT_USE='$(DONT_USE)' ECO1_FILL_CELLS='$(eco_fill_cells)' \
+	    ECO1_LEFS='$(ECO1_LEF_FILES)' \
+	    ECO1_ROUTE_LAYERS=$(ECO1_ROUTE_LAYERS) \
 	    openroad -no_init -exit -threads $(THREADS) eco/eco1.tcl > $(ECO1_LOG) 2>&1 \
 	    || { tail -n 20 $(ECO1_LOG); rm -f $@; exit 1; }
 	@grep '^eco1 ' $(ECO1_LOG)
