@@ -98,21 +98,17 @@ proc encode_wire {net lines} {
                 lassign $args id x y ext
                 dict set ids $id [$encoder addPoint $x $y $ext]
             }
-            tech_via {
+            tech_via - via {
                 lassign $args id name
-                set via [$tech findVia $name]
-                if {$via eq "NULL"} {
-                    error "encode_wire: no technology via $name"
+                if {[lindex $line 0] eq "tech_via"} {
+                    lassign [list [$tech findVia $name] technology addTechVia] via kind add
+                } else {
+                    lassign [list [$block findVia $name] block addVia] via kind add
                 }
-                dict set ids $id [$encoder addTechVia $via]
-            }
-            via {
-                lassign $args id name
-                set via [$block findVia $name]
                 if {$via eq "NULL"} {
-                    error "encode_wire: no block via $name"
+                    error "encode_wire: no $kind via $name"
                 }
-                dict set ids $id [$encoder addVia $via]
+                dict set ids $id [$encoder $add $via]
             }
             rect {
                 $encoder addRect {*}$args
