@@ -203,6 +203,7 @@ proc route_in_sessions {stem names threads flow_dir label {iterations 10}} {
     set ::env(ECO1_ROUTE_SETUP) $flow_dir/global_route_setup.tcl
     set ::env(ECO1_ROUTE_ITERATIONS) $iterations
     set start [clock seconds]
+    set held [routed_wires $names]
     set attempt 1
     while {1} {
         write_db ${stem}_placed.odb
@@ -243,6 +244,20 @@ proc route_in_sessions {stem names threads flow_dir label {iterations 10}} {
     }
     set seconds [expr {[clock seconds] - $start}]
     encode_route_wires ${stem}_route_wires.txt $names $label
+    set kept 0
+    dict for {name wire} [routed_wires $names] {
+        if {[dict exists $held $name] && [dict get $held $name] eq $wire} {
+            dict unset held $name
+            incr kept
+        }
+    }
+    foreach name $names {
+        dict unset held $name
+    }
+    if {[dict size $held]} {
+        error "$label: [dict size $held] held nets lost or changed their wires: [lrange [dict keys $held] 0 9]"
+    }
+    puts "$label: $kept held nets have the wires that they had before the route"
 
     # At -verbose 1 the router gives the violations and the time of each pass.
     set pins ?
@@ -304,6 +319,21 @@ proc encode_route_wires {path names label} {
         }
     }
     puts "$label: wires of [dict size $wires] nets encoded and read back as routed, $made block vias made"
+}
+
+# the wires of every routed signal net that names leaves out, as text
+proc routed_wires {names} {
+    set skip [dict create]
+    foreach name $names {
+        dict set skip $name 1
+    }
+    set wires [dict create]
+    set vias [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [dict exists $skip [$net getName]] || [$net getWire] eq "NULL"} continue
+        dict set wires [$net getName] [wire_lines [$net getWire] vias]
+    }
+    return $wires
 }
 
 # signal nets of two pins or more without wires
