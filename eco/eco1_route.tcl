@@ -35,15 +35,23 @@ foreach name $names {
 }
 
 # held nets
+# A net that the list leaves out and that has no wires is made special
+# too, so that neither router takes it, and keeps no wires.
 set held 0
 set held_shapes 0
+set held_bare 0
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+    if {$wire eq "NULL"} {
+        $net clearGuides
+        $net setSpecial
+        incr held_bare
+        continue
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
@@ -68,7 +76,7 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "eco1_route: $held nets held, $held_shapes shapes made special wires"
+puts "eco1_route: $held nets held, $held_shapes shapes made special wires, and $held_bare nets without wires held"
 puts "eco1_route: [dict size $routed] nets to route"
 
 # route
