@@ -69,4 +69,52 @@ threads.
   of a small DEF with a path extension, a technology via, a block via, a
   patch and a non-default rule, and sees five bad inputs refused.
 
-Not run here: a trial at the size of ``vdsp``.
+The whole ECO on the global-routed database (run ``eco1-grt``)
+---------------------------------------------------------------
+
+The ECO script of commit c82b69b ran on a copy of the clean rebuild's
+``5_1_grt.odb`` (release 1.0's stages at commit 7b2b47c; global route and
+its hold leftovers, no detailed wires), with that stage's SDC and SPEF, to
+run every step after the route once at full size. It ran from a copy of
+``eco/`` with two edits, because the input has no detailed wires: only the
+flow's constraints were timed (not the three sign-off modes), and the
+check that every net of two pins has wires after the route was left out.
+It ran on 4 threads at a lower priority beside the rebuild's detailed
+route on 14, and took 14 minutes.
+
+.. code-block:: text
+
+   eco1: 44 new cells legalized, the farthest moved 1.46 um
+   eco1 nets changed: 79, 0 of them had wires
+   eco1_route: 0 nets held, 0 shapes made special wires, and 78806 nets without wires held
+   eco1_route: 79 nets to route
+   eco1_route: global route took 2 s
+   eco1_route: detailed route took 626 s
+   eco1_route: 0 violations left by detailed_route
+   eco1 route: wires of 79 nets encoded and read back as routed, 0 block vias made
+   eco1 route: attempt 1, 632 s in all, 79 nets routed, pin access 00:05:59 in the last attempt
+   eco1 route pass 0th: 83 violations after, 00:00:38 elapsed
+   eco1 route pass 1st: 3 violations after, 00:02:47 elapsed
+   eco1 route pass 2nd: 8 violations after, 00:00:03 elapsed
+   eco1 route pass 3rd: 1 violations after, 00:00:00 elapsed
+   eco1 route pass 4th: 0 violations after, 00:00:38 elapsed
+   eco1 cells moved: 0 of 82321 start cells other than fillers, 0 removed
+   eco1 nets rerouted: 79 of 78885 nets differ from the input's
+   eco1: GDS took 8 s
+   eco1 cells added: 44, of which 4 registers
+
+- The first attempt of this trial, before commit c82b69b, held only the
+  nets with wires, so the route session's global router took all 78,885
+  nets of the wireless input (135 s) and its detailed router would have
+  routed the whole die; it was stopped. Since then a net that the list
+  leaves out is held whether or not it has wires.
+- Pin access took 6 of the route's 10.5 minutes, beside the rebuild's
+  router; the first pass, over the die, took 38 s.
+- Extraction, the output's views and comparison (``eco1_finish.tcl``), the
+  GDS through the flow's ``do-gds`` and the timing sessions before and
+  after ran and gave their lines. Their figures describe a database
+  without detailed wires (extraction saw 19,327 wires), so the timing
+  after (-24.6 ps hold at SS) is not a figure of the ECO.
+
+Not run here: the ECO on a database with every net routed, where the held
+nets' wires are special wires.
