@@ -185,14 +185,17 @@ proc block_via {block name boxes} {
 # eco1_route.tcl routes the named nets in a session of its own, on the DEF
 # of the current database, with every other wire held as it is, and writes
 # their wires, which are encoded here; no other net's wires change in this
-# database. Should the router leave violations, the held nets at them are
-# ripped up here and routed again with the named nets in a new session, in
-# up to three attempts. The files go to names that begin with stem. The
-# figures of the router are printed with label ahead. Each session ends
-# the router after the given number of passes. Returns the last attempt,
-# the time in seconds and the nets routed.
+# database. iterations gives each attempt's number of router passes. The
+# router's late passes over stubborn tiles took 6 minutes and 10 GB each at
+# full size and left the violations that they met (runs/eco1-route-trial.rst),
+# so an attempt ends after few passes: the held nets at the violations left
+# are ripped up here and routed again with the named nets in the next
+# attempt. When no held net is at them, the last attempt, with more passes,
+# comes next. The files go to names that begin with stem, and the figures
+# of the router are printed with label ahead. Returns the last attempt, the
+# time in seconds and the nets routed.
 set eco1_dir [file dirname [file normalize [info script]]]
-proc route_in_sessions {stem names threads flow_dir label {iterations 10}} {
+proc route_in_sessions {stem names threads flow_dir label {iterations {5 5 12}}} {
     set block [ord::get_db_block]
     set ::env(ECO1_ROUTE_LEFS) $::env(ECO1_LEFS)
     set ::env(ECO1_ROUTE_DEF) ${stem}_placed.def
@@ -201,11 +204,11 @@ proc route_in_sessions {stem names threads flow_dir label {iterations 10}} {
     set ::env(ECO1_ROUTE_DRC) ${stem}_drc.rpt
     set ::env(ECO1_ROUTE_HELD_AT) ${stem}_held_at.txt
     set ::env(ECO1_ROUTE_SETUP) $flow_dir/global_route_setup.tcl
-    set ::env(ECO1_ROUTE_ITERATIONS) $iterations
     set start [clock seconds]
     set held [routed_wires $names]
     set attempt 1
     while {1} {
+        set ::env(ECO1_ROUTE_ITERATIONS) [lindex $iterations [expr {$attempt - 1}]]
         write_db ${stem}_placed.odb
         write_def ${stem}_placed.def
         set file [open ${stem}_route_nets.txt w]
@@ -227,8 +230,13 @@ proc route_in_sessions {stem names threads flow_dir label {iterations 10}} {
         set file [open ${stem}_held_at.txt]
         set held_at [split [string trim [read $file]] \n]
         close $file
-        if {![llength $held_at] || $attempt >= 3} {
+        if {$attempt >= [llength $iterations]} {
             error "$label: $violations violations left in attempt $attempt, see ${stem}_drc.rpt"
+        }
+        if {![llength $held_at]} {
+            puts "$label: $violations violations left in attempt $attempt, with no held net at them"
+            set attempt [llength $iterations]
+            continue
         }
         foreach name $held_at {
             set net [$block findNet $name]

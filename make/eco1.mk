@@ -75,14 +75,14 @@ eco1-wires-cases:
 # routed nets are ripped up and routed again with every other wire held.
 ECO1_TRIAL_ODB ?= $(RESULTS)/6_final.odb
 ECO1_TRIAL_NETS ?= 80
-ECO1_TRIAL_ITERATIONS ?= 10
+ECO1_TRIAL_ITERATIONS ?= 5 5 12
 ECO1_TRIAL = $(ECO1)/route-trial
 .PHONY: eco1-route-trial
 eco1-route-trial:
 	@mkdir -p $(ECO1_TRIAL)
 	@echo "eco1-route-trial: $(ECO1_TRIAL_ODB), log in $(ECO1_TRIAL)/trial.log"
 	@ECO1_TRIAL_INPUT=$(ECO1_TRIAL_ODB) ECO1_TRIAL_STEM=$(CURDIR)/$(ECO1_TRIAL)/trial \
-	    ECO1_TRIAL_NETS=$(ECO1_TRIAL_NETS) ECO1_TRIAL_ITERATIONS=$(ECO1_TRIAL_ITERATIONS) \
+	    ECO1_TRIAL_NETS=$(ECO1_TRIAL_NETS) ECO1_TRIAL_ITERATIONS='$(ECO1_TRIAL_ITERATIONS)' \
 	    ECO1_TRIAL_THREADS=$(THREADS) ECO1_LEFS='$(ECO1_LEF_FILES)' \
 	    ECO1_ROUTE_LAYERS=$(ECO1_ROUTE_LAYERS) \
 	    openroad -no_init -exit -threads $(THREADS) eco/eco1_route_trial.tcl > $(ECO1_TRIAL)/trial.log 2>&1 \
