@@ -332,3 +332,53 @@ working tree, so their commit column is empty.
      - 1,510 (router, partial)
      -
      - +44
+   * - `route-6 <route-6.rst>`_
+     - 7b2b47c
+     - clean rebuild of release 1.0 again, detailed route (0 violations, as route-5); the repair round was running at the record's commit
+     - +7.0 at global route
+     -
+     - +5.6 at FF, global route
+     -
+     - 0 (router)
+     -
+     -
+   * - `eco1-route-gcd <eco1-route-trial.rst>`_
+     - 27525a2 to c479881
+     - ECO route sessions on the flow's gcd example: 10 and 215 ripped-up nets routed back with every held net unchanged
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
+   * - `eco1-grt <eco1-route-trial.rst>`_
+     - c82b69b, two edits
+     - release 1.1's whole ECO script on route-6's global-routed database: 79 nets routed in 632 s, extraction, views, GDS and timing sessions ran
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - +44
+   * - `eco1-routed-1 <eco1-route-trial.rst>`_
+     - fa599aa, one edit
+     - release 1.1's ECO on route-6's routed database: route with 1,832,015 held shapes stalled at 2 violations, stopped for memory
+     -
+     -
+     -
+     -
+     - 2 (router, partial)
+     -
+     - +44
+   * - `eco1-routed-2 <eco1-route-trial.rst>`_
+     - c479881, one edit
+     - as eco1-routed-1 with attempts of 5, 5 and 12 passes; stopped by its memory watchdog in pass 1
+     -
+     -
+     -
+     -
+     - 265 after pass 0
+     -
+     - +44

@@ -25,8 +25,8 @@ gcd, the flow's example design (run ``eco1-route-gcd``)
 The input was the flow's own build of its example design ``gcd`` on the
 ASAP7 platform (``make -f $FLOW_HOME/Makefile
 DESIGN_CONFIG=$FLOW_HOME/designs/asap7/gcd/config.mk``, 431 routed nets),
-at commit 27525a2 with the held-wire comparison of the next commit, on 2
-threads.
+on 2 threads. The table's cases ran at commit 27525a2 with the held-wire
+comparison of the next commit, one attempt of up to 10 router passes.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +65,11 @@ threads.
 - The comparison of held wires was seen to fail once: a one-off session
   that destroyed a held net's wires after the encoding stopped with ``1
   held nets lost or changed their wires: _100_``.
+- At commit c479881 (attempts of 5, 5 and 12 passes) the 215-net case
+  took three attempts and 208 s: 7 violations after the first (2 held
+  nets at them, ripped up), 4 after the second with no held net at them,
+  and 0 after the seventh pass of the third; the 214 held nets left kept
+  their wires. The case of one pass a session ran as before.
 - ``make eco1-wires-cases`` (in CI) writes, encodes and reads back the wires
   of a small DEF with a path extension, a technology via, a block via, a
   patch and a non-default rule, and sees five bad inputs refused.
@@ -116,5 +121,55 @@ route on 14, and took 14 minutes.
   without detailed wires (extraction saw 19,327 wires), so the timing
   after (-24.6 ps hold at SS) is not a figure of the ECO.
 
-Not run here: the ECO on a database with every net routed, where the held
-nets' wires are special wires.
+The ECO on the routed database (runs ``eco1-routed-1`` and ``eco1-routed-2``)
+------------------------------------------------------------------------------
+
+The ECO script ran on a copy of the clean rebuild's ``5_3_fillcell.odb``
+(every net routed, before release 1.0's repair round), with the global
+route stage's SDC and SPEF, from a copy of ``eco/`` in which only the
+flow's constraints were timed. Beside it ran the rebuild's repair round on
+14 threads; the trial ran at a lower priority, killed first if memory
+ran out.
+
+``eco1-routed-1`` (commit fa599aa, 6 threads, one attempt of up to 10
+router passes). The placement and repair repeated ``eco1-grt`` line for
+line; 79 nets changed, 35 of which had wires. The route session held
+78,800 nets as 1,832,015 special-wire shapes and 6 nets without wires.
+
+=========================== ========== ============ ===========
+Step                        Elapsed    Violations   Memory peak
+=========================== ========== ============ ===========
+pin access                  1 min 15 s              4.9 GB
+pass 0                      1 min 2 s  265          5.2 GB
+pass 1                      2 min 33 s 38           5.6 GB
+pass 2                      20 s       16
+pass 3 (guide tiles)        8 s        8
+pass 4 (guide tiles)        4 s        8
+pass 5 (stubborn tiles)     5 min 51 s 2            11.6 GB
+pass 6 (guide tiles)        10 s       2
+pass 7 (stubborn tiles)     1 min 13 s 2
+=========================== ========== ============ ===========
+
+The first pass opened every window of the die but routed only the 79 nets,
+in about a minute. The router then stalled at 2 violations, and its
+stubborn-tile passes cost 6 minutes and 6 GB more than the others. The
+run was stopped by hand during pass 8, because the repair round's router
+beside it was growing and 3 GB of memory were left. Its violations were not
+read, since the router writes its report at the end.
+
+Since commit c479881 an attempt ends after 5 passes; the held nets at the
+violations left are ripped up and routed again in the next attempt, and
+the last of three attempts has 12 passes.
+
+``eco1-routed-2`` (commit c479881, 4 threads, attempts of 5, 5 and 12
+passes) began as ``eco1-routed-1`` did: the same 79 nets and held shapes,
+pin access in 3 min 58 s and pass 0 in 3 min 30 s beside the round's
+router, with the same 265 violations. During pass 1 the free memory fell
+under 2.5 GB as the round's router grew past 30 GB, and a watchdog
+stopped the trial, as it was set to. The attempts after the first have
+not run at full size.
+
+Not run here: a full-size route to the end under the attempts of commit
+c479881, and with it every figure of the routed ECO (wires, rerouted nets,
+extraction and timing after). They wait for release 1.0's final database,
+on which ``make eco1`` runs them.

@@ -33,10 +33,12 @@ and in the Open list below.
 Release 1.1, the interrupt cause `FILL_STALL` made as an ECO on release
 1.0's final database, is under way and not signed off. Its
 specification, RTL, model and bench changes are written and pass their
-function checks, and its ECO script has run on a copy of the rebuilt
-routed database ahead of the repair round. It has not run on release
-1.0's final database, because the rebuild of release 1.0 (`route-5`)
-was stopped at the repair round; see Release 1.1 below.
+function checks. Its ECO script routes the changed nets in sessions of
+their own with every other wire held, and ran on copies of the rebuilt
+global-routed and routed databases (`runs/eco1-route-trial.rst`). It has
+not run on release 1.0's final database, which a clean rebuild on this
+machine was still making at the commit of this text; see Release 1.1
+below.
 
 ## Targets and results
 
@@ -125,15 +127,40 @@ What was run at commit 1c8e621 and later:
 - The ECO script ran on a copy of `route-5`'s routed database, ahead of
   the repair round, as a trial (`runs/eco1-trial.rst`): 44 cells added,
   none moved, equivalence, structure, frozen and the scan shift passed on
-  the placed copy, and the detailed route did not finish (see Open).
+  the placed copy, and the detailed route did not finish: the router
+  opened and loaded every window of the die and stopped twice on pins of
+  untouched nets.
+- Since then the changed nets are routed in sessions of their own on the
+  placed DEF, in which every other net is a special net with its shapes as
+  special wires, so that the router holds them; the wires come back
+  through the wire codec of `eco/eco1_wires.tcl`, and every held net's
+  wires are compared before and after. Held nets at violations that the
+  router leaves are routed again in a later attempt (`doc/plan.rst`,
+  Release 1.1). `make eco1-wires-cases` (in CI) checks the codec and five
+  bad inputs; `make eco1-route-trial` runs the sessions on any routed
+  database (`runs/eco1-route-trial.rst`):
+  - on the flow's example design `gcd`, 10 and 215 ripped-up nets were
+    routed back with 0 violations and every held net unchanged (`eco1-route-gcd`);
+  - the whole ECO script ran once at full size on a copy of the rebuild's
+    global-routed database, through the route (79 nets in 632 s, 0
+    violations), extraction, the views, the GDS and the timing sessions
+    (`eco1-grt`, a copy with two edits for an input without wires);
+  - on a copy of the rebuild's routed database the first pass routed the 79
+    changed nets in about a minute with 1,832,015 shapes held, and the
+    router stalled at 2 violations in its stubborn-tile passes
+    (`eco1-routed-1`, stopped for memory beside the rebuild's repair round);
+    the attempts that followed from it have run only on `gcd`
+    (`eco1-routed-2` was stopped by its memory watchdog in pass 1).
 
 Not run: the ECO on release 1.0's final database, and with it the full
 sign-off of `vdsp_eco1` (equivalence, frozen, timing, DRC, LVS and the
 rest), the views, the scan shift simulation and four-state check on the
-ECO's netlist, and `make targets` on it. Release 1.0's rebuild
-(`route-5`) reached the routed database with every figure equal to
-`route-4`'s and was stopped at the repair round, which takes about 3.5
-hours and could not end in the same session.
+ECO's netlist, and `make targets` on it. The build folders of `route-5`
+were gone with the machine, so release 1.0 was rebuilt again from a clean
+clone at commit 7b2b47c: it reached the routed database in 3 hours 20
+minutes with the router's first passes equal to `route-5`'s (39,320,
+8,396 and 7,101 violations), and its repair round, about 3.5 hours, was
+running when this text was committed.
 
 ## What is closed and what is open
 
@@ -270,12 +297,12 @@ Open:
 - CI takes about 34 minutes (33 min 34 s at commit 8e023ab), against an
   aim of about 20. Its longest path is the flow through placement.
 - Release 1.1 is not signed off: the ECO has not run on release 1.0's
-  final database (see Release 1.1). In its trial (`eco1-trial`) the detailed
-  route stopped twice on DRT-1231 at scan-enable pins that the ECO did
-  not touch, and the third attempt had 1,510 violations at 60% of its
-  first pass when the session ended. The router opens and loads every
-  window of the die even when only the changed nets lack wires, so the
-  first pass alone takes about 25 minutes on 8 threads.
+  final database (see Release 1.1). Its route with held wires has run to
+  the end only on `gcd` and on a database without detailed wires; at full
+  size with every wire held the router stalled at 2 violations
+  (`eco1-routed-1`), and whether the attempts that rip up the held nets at
+  them converge there is not known. The aim of a route under 30 minutes
+  on 8 threads is not yet measured.
 - Release 1.1's bench checks the one-cycle `irq` pulse of a clear that
   meets a held beat only as one or two cycles, because the specification
   gives no stimulus that fixes the one-cycle case.
