@@ -294,8 +294,12 @@ Open:
   written parasitics disagree at global route (`route-2`: +0.1 against
   -24.8 ps); the setup margin of `route-3` covers it, but its cause is not
   found.
-- CI takes about 34 minutes (33 min 34 s at commit 8e023ab), against an
-  aim of about 20. Its longest path is the flow through placement.
+- CI takes about 34 minutes alone on the machine (33 min 34 s at commit
+  8e023ab), against an aim of about 20. Its longest path is the flow
+  through placement. At commit a6c0edf it passed (5 of 5 steps) in 71
+  min 28 s beside release 1.0's repair round, at a lower priority for its
+  first 55 minutes; at commit 27525a2, at the lowest priority beside the
+  rebuild's placement, in 31 min 17 s.
 - Release 1.1 is not signed off: the ECO has not run on release 1.0's
   final database (see Release 1.1). Its route with held wires has run to
   the end only on `gcd` and on a database without detailed wires; at full
