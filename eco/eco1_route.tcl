@@ -122,12 +122,14 @@ if {[llength $unrouted]} {
 }
 
 # held nets at violations
-# The report names the nets of each violation after "srcs:".
+# The report names the nets of each violation after "srcs:", as they are
+# stored, so the line is split at white space and not read as a Tcl list,
+# which would take the backslashes out of a name such as gen_bank\[2\].
 set held_at [dict create]
 set file [open $::env(ECO1_ROUTE_DRC)]
 while {[gets $file line] >= 0} {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
         regsub {^net:} $source {} source
         set net [$block findNet $source]
         if {$net ne "NULL" && [$net isSpecial] && ![dict exists $routed $source]
