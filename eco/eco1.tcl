@@ -119,10 +119,12 @@ foreach inst [$block getInsts] {
 puts "eco1: [llength $fillers] fillers taken out"
 
 # legalizer
-# The release's global route setup wraps the legalizer, so that new buffers
-# join their lanes first. The global route of the changed nets is made in
-# the route session (eco1_route.tcl), so no guides are kept here.
-source $flow_dir/global_route_setup.tcl
+# The legalizer is the tool's own. The release's global route setup wraps
+# it to let buffers join their lanes first, but that made two start
+# buffers (hold14134, u_lsu/place11225) members of a lane region that they
+# lie outside, and the placement check failed on them; the new cells
+# belong to no lane. The global route of the changed nets is made in the
+# route session (eco1_route.tcl), so no guides are kept here.
 
 # registers of the patched synthesis
 proc plain_name {name} {

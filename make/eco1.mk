@@ -93,7 +93,7 @@ eco1-route-trial:
 ECO1_ODB = $(ECO1_RESULTS)/6_final.odb
 ECO1_NETLIST = $(ECO1_RESULTS)/6_final.v
 ECO1_INPUTS = eco/eco1.tcl eco/eco1_route.tcl eco/eco1_wires.tcl eco/eco1_timing.tcl eco/eco1_finish.tcl \
-    flow/extract.tcl flow/global_route_setup.tcl flow/estimate_layers.tcl flow/final_layers.tcl flow/lane_members.tcl \
+    flow/extract.tcl flow/global_route_setup.tcl flow/estimate_layers.tcl flow/final_layers.tcl \
     $(wildcard constraints/*)
 ECO1_LOG = $(ECO1_RESULTS)/6_final.log
 ECO1_LEF_FILES = $(foreach var,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call flow_var,$(var)))
