@@ -9,11 +9,14 @@ banks with unaligned loads, gathers and scatters. Tiles and configuration
 packets arrive on a 128-bit AXI4-Stream from the ISP, and results leave on a
 128-bit AXI4-Stream to the NoC bridge.
 
-![routed design](runs/eco-6.png)
+![placed cells by unit](runs/release-1.0-placement.png)
 
-The final layout of release 1.0 (run `eco-6`; M3, M4 and M7 of the GDS):
-the program store stands at the west end, the eight banks along the north
-edge, the lane columns south of them and the central units in the middle.
+The placed cells of release 1.0 coloured by unit, from the final
+database of the clean rebuild (`route-6` and its repair round, commit
+7b2b47c), drawn by `make placement-picture`: the program store stands at
+the west end, the eight banks along the north edge, the lane columns
+south of them and the central units in the middle; the pin edges are
+marked.
 
 ## Status
 
@@ -33,12 +36,10 @@ and in the Open list below.
 Release 1.1, the interrupt cause `FILL_STALL` made as an ECO on release
 1.0's final database, is under way and not signed off. Its
 specification, RTL, model and bench changes are written and pass their
-function checks. Its ECO script routes the changed nets in sessions of
-their own with every other wire held, and ran on copies of the rebuilt
-global-routed and routed databases (`runs/eco1-route-trial.rst`). It has
-not run on release 1.0's final database, which a clean rebuild on this
-machine was still making at the commit of this text; see Release 1.1
-below.
+function checks. Its ECO script ran on release 1.0's final database
+(`runs/eco1.rst`): no start cell moved, timing is unchanged, and the
+equivalence and frozen checks pass, but LVS and DRC fail at the new cells;
+see Release 1.1 below.
 
 ## Targets and results
 
@@ -152,15 +153,19 @@ What was run at commit 1c8e621 and later:
     the attempts that followed from it have run only on `gcd`
     (`eco1-routed-2` was stopped by its memory watchdog in pass 1).
 
-Not run: the ECO on release 1.0's final database, and with it the full
-sign-off of `vdsp_eco1` (equivalence, frozen, timing, DRC, LVS and the
-rest), the views, the scan shift simulation and four-state check on the
-ECO's netlist, and `make targets` on it. The build folders of `route-5`
-were gone with the machine, so release 1.0 was rebuilt again from a clean
-clone at commit 7b2b47c: it reached the routed database in 3 hours 20
-minutes with the router's first passes equal to `route-5`'s (39,320,
-8,396 and 7,101 violations), and its repair round, about 3.5 hours, was
-running when this text was committed.
+The ECO on release 1.0's final database (`runs/eco1.rst`, commit
+c6c3403): release 1.0 was rebuilt by `make` from a clean clone
+(`route-6` and its repair round, every figure equal to `eco-6`), and its
+sign-off still ended `SIGNOFF PASS` (28 checks, as `signoff-4`). `make
+eco1` then added 44 cells (4 scan flip-flops, 30 gates, 10 hold buffers),
+moved none, and routed 81 nets (79 changed, 2 held nets at violations) in
+4 min 40 s on 14 threads with every other wire held; timing before and
+after is +3.3 ps setup at SS and +0.9 / +1.0 ps hold at FF in every mode.
+The sign-off of `vdsp_eco1` on it is not a pass: equivalence, frozen,
+gate-level simulation, slack and 23 other checks passed, and LVS (5
+shorts) and DRC (17 spacing markers), all at the new cells, failed. The
+route session hid the held nets' patches from the router, and new cells
+stand under held wires; both causes and their fixes are in the record.
 
 ## What is closed and what is open
 
@@ -300,13 +305,12 @@ Open:
   min 28 s beside release 1.0's repair round, at a lower priority for its
   first 55 minutes; at commit 27525a2, at the lowest priority beside the
   rebuild's placement, in 31 min 17 s.
-- Release 1.1 is not signed off: the ECO has not run on release 1.0's
-  final database (see Release 1.1). Its route with held wires has run to
-  the end only on `gcd` and on a database without detailed wires; at full
-  size with every wire held the router stalled at 2 violations
-  (`eco1-routed-1`), and whether the attempts that rip up the held nets at
-  them converge there is not known. The aim of a route under 30 minutes
-  on 8 threads is not yet measured.
+- Release 1.1 is not signed off: on release 1.0's final database the
+  ECO's LVS found 5 shorts and DRC 17 spacing markers at the new cells
+  (`runs/eco1.rst`). The route session left the held nets' patches out of
+  the special wires, and the ECO does not rip up held wires that run over
+  a new cell; neither is fixed yet. The route's time on 8 threads (the
+  aim is under 30 minutes) is not measured; on 14 it took 4 min 40 s.
 - Release 1.1's bench checks the one-cycle `irq` pulse of a clear that
   meets a held beat only as one or two cycles, because the specification
   gives no stimulus that fixes the one-cycle case.
