@@ -604,6 +604,85 @@ foreach net $changed {
 }
 puts "eco1 nets changed: [llength $changed], $ripped of them had wires"
 
+# held wires over new cells
+# A new cell stands on sites that were free, and the wires over them were
+# kept, so a held net's shape may lie over the cell's own shapes. The
+# router does not judge two fixed shapes, and LVS found three such shorts
+# (runs/eco1.rst), so each held net with a segment or via on a layer of a
+# new cell's master, over that cell, is ripped up and routed too.
+proc master_layers {master} {
+    set layers [dict create]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                dict set layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        dict set layers [[$box getTechLayer] getName] 1
+    }
+    return [dict keys $layers]
+}
+set covers {}
+foreach inst [new_cells] {
+    set box [$inst getBBox]
+    lappend covers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [master_layers [$inst getMaster]]]
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set covered {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set bbox [$wire getBBox]
+    set near 0
+    foreach cover $covers {
+        lassign $cover x1 y1 x2 y2
+        if {[$bbox xMin] < $x2 && [$bbox xMax] > $x1 && [$bbox yMin] < $y2 && [$bbox yMax] > $y1} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} continue
+    set over 0
+    $paths begin $wire
+    while {!$over && [$paths getNextPath $path]} {
+        while {!$over && [$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers {}
+                foreach via_box [$via getBoxes] {
+                    lappend layers [[$via_box getTechLayer] getName]
+                }
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            foreach cover $covers {
+                lassign $cover x1 y1 x2 y2 cell_layers
+                if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+                    foreach layer $layers {
+                        if {[lsearch -exact $cell_layers $layer] >= 0} {
+                            set over 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    if {$over} {
+        odb::dbWire_destroy $wire
+        lappend covered $net
+    }
+}
+puts "eco1: [llength $covered] held nets with wires over new cells ripped up: [lmap net $covered {$net getName}]"
+lappend changed {*}$covered
+
 # detailed route
 # The changed nets are routed in sessions of their own, with every other
 # wire held as it is (route_in_sessions, eco1_wires.tcl), and their wires

@@ -36,10 +36,48 @@ foreach name $names {
 
 # held nets
 # A net that the list leaves out and that has no wires is made special
-# too, so that neither router takes it, and keeps no wires.
+# too, so that neither router takes it, and keeps no wires. The path
+# iterator gives a wire's segments and vias but not its patches (the RECT
+# of a DEF path), so each patch is added from the wire's codec lines: in a
+# wire read from the DEF it follows the first point of a path of its own.
+source [file join [file dirname [info script]] eco1_wires.tcl]
+set tech [[ord::get_db] getTech]
+proc add_patches {swire wire} {
+    set vias [dict create]
+    set layer ""
+    set point {}
+    set count 0
+    foreach line [wire_lines $wire vias] {
+        switch [lindex $line 0] {
+            path {
+                set layer [lindex $line 1]
+                set point {}
+            }
+            point - point_ext {
+                set point [lrange $line 2 3]
+            }
+            rect {
+                if {$layer eq "" || [llength $point] != 2} {
+                    error "eco1_route: a patch of net [[$wire getNet] getName] follows no point of a path"
+                }
+                lassign $point x y
+                lassign [lrange $line 1 4] x1 y1 x2 y2
+                odb::dbSBox_create $swire [$::tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+                    [expr {$x + $x2}] [expr {$y + $y2}] NONE
+                incr count
+            }
+            default {
+                set layer ""
+                set point {}
+            }
+        }
+    }
+    return $count
+}
 set held 0
 set held_shapes 0
 set held_bare 0
+set held_patches 0
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -71,12 +109,14 @@ foreach net [$block getNets] {
             incr held_shapes
         }
     }
+    incr held_patches [add_patches $swire $wire]
     odb::dbWire_destroy $wire
     $net clearGuides
     $net setSpecial
     incr held
 }
-puts "eco1_route: $held nets held, $held_shapes shapes made special wires, and $held_bare nets without wires held"
+puts "eco1_route: $held nets held, $held_shapes shapes and $held_patches patches made special wires,\
+    and $held_bare nets without wires held"
 puts "eco1_route: [dict size $routed] nets to route"
 
 # route
@@ -94,7 +134,6 @@ puts "eco1_route: detailed route took [expr {[clock seconds] - $start}] s"
 puts "eco1_route: $violations violations left by detailed_route"
 
 # wires
-source [file join [file dirname [info script]] eco1_wires.tcl]
 set out [open $::env(ECO1_ROUTE_WIRES).tmp w]
 set vias [dict create]
 set unrouted {}
