@@ -625,10 +625,21 @@ proc master_layers {master} {
     return [dict keys $layers]
 }
 set covers {}
+set union {}
 foreach inst [new_cells] {
     set box [$inst getBBox]
-    lappend covers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [master_layers [$inst getMaster]]]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend covers [list {*}$corners [master_layers [$inst getMaster]]]
+    if {![llength $union]} {
+        set union $corners
+    } else {
+        lassign $union ux1 uy1 ux2 uy2
+        lassign $corners x1 y1 x2 y2
+        set union [list [expr {min($ux1, $x1)}] [expr {min($uy1, $y1)}] [expr {max($ux2, $x2)}] \
+            [expr {max($uy2, $y2)}]]
+    }
 }
+lassign $union ux1 uy1 ux2 uy2
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -636,21 +647,16 @@ set covered {}
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL"} continue
-    set bbox [$wire getBBox]
-    set near 0
-    foreach cover $covers {
-        lassign $cover x1 y1 x2 y2
-        if {[$bbox xMin] < $x2 && [$bbox xMax] > $x1 && [$bbox yMin] < $y2 && [$bbox yMax] > $y1} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} continue
     set over 0
     $paths begin $wire
     while {!$over && [$paths getNextPath $path]} {
         while {!$over && [$paths getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
+            set sx1 [$shape xMin]
+            set sy1 [$shape yMin]
+            set sx2 [$shape xMax]
+            set sy2 [$shape yMax]
+            if {$sx1 >= $ux2 || $sx2 <= $ux1 || $sy1 >= $uy2 || $sy2 <= $uy1} continue
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} {
@@ -665,7 +671,7 @@ foreach net [$block getNets] {
             }
             foreach cover $covers {
                 lassign $cover x1 y1 x2 y2 cell_layers
-                if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+                if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
                     foreach layer $layers {
                         if {[lsearch -exact $cell_layers $layer] >= 0} {
                             set over 1
