@@ -126,4 +126,7 @@ Causes, found after the run from the logs and the wire data:
   net whose shapes lie over a new cell on that cell's layers, before the
   route.
 
-Neither fix was made in this session.
+Both fixes were made after this run (commits 065e045 and f943ddf); on
+release 1.0's database the scan for held wires over new cells named 10
+nets, among them the five held nets of the LVS shorts. No run with both
+fixes is in this record.

@@ -165,7 +165,8 @@ The sign-off of `vdsp_eco1` on it is not a pass: equivalence, frozen,
 gate-level simulation, slack and 23 other checks passed, and LVS (5
 shorts) and DRC (17 spacing markers), all at the new cells, failed. The
 route session hid the held nets' patches from the router, and new cells
-stand under held wires; both causes and their fixes are in the record.
+stand under held wires; both causes are in the record, and their fixes
+(commits 065e045 and f943ddf) have not yet been through a sign-off run.
 
 ## What is closed and what is open
 
@@ -309,7 +310,8 @@ Open:
   ECO's LVS found 5 shorts and DRC 17 spacing markers at the new cells
   (`runs/eco1.rst`). The route session left the held nets' patches out of
   the special wires, and the ECO does not rip up held wires that run over
-  a new cell; neither is fixed yet. The route's time on 8 threads (the
+  a new cell; both are fixed since commit f943ddf, which no sign-off run
+  has checked yet. The route's time on 8 threads (the
   aim is under 30 minutes) is not measured; on 14 it took 4 min 40 s.
 - Release 1.1's bench checks the one-cycle `irq` pulse of a clear that
   meets a held beat only as one or two cycles, because the specification
