@@ -340,7 +340,7 @@ early: $(RESULTS)/3_place.odb
 	    --early $(RESULTS)/3_place.odb 2>&1 | tee build/signoff-early/place.log
 	$(call verdict,build/signoff-early/place.log)
 
-ci-flow: place check-floorplan check-floorplan-cases early ci-scan
+ci-flow: place check-floorplan check-floorplan-cases constraint-checks early ci-scan
 
 # the chains are stitched at placement, so CI shifts them there
 PLACED_NETLIST = $(BUILD)/3_place.v
@@ -371,9 +371,8 @@ ci-bench:
 # with its own share of the cores, and their logs are printed in turn. The
 # others end while the flow is still in synthesis and the floorplan, which
 # run on one core, so the flow's placement can be given the whole machine.
-CI_STEPS = ci-function ci-eco1 ci-xcheck ci-bench ci-flow
+CI_STEPS = ci-function ci-xcheck ci-bench ci-flow
 CI_THREADS_ci-function = 6
-CI_THREADS_ci-eco1 = 4
 CI_THREADS_ci-xcheck = 1
 CI_THREADS_ci-bench = 2
 CI_THREADS_ci-flow = $(THREADS)
@@ -418,15 +417,10 @@ signoff-full:
 # Nothing can be judged without the layout, so a failed build stops here.
 # The views and the checks of the database run side by side, each line of
 # steps in order, with a log per step in build/signoff. Every step runs even
-# when an earlier one fails, and the target fails at the end. Release 1.1's
-# ECO then runs on the final database, with its own views and checks, after
-# the others so that its router does not share the memory with them. Its
-# steps are not run if the ECO itself fails.
+# when an earlier one fails, and the target fails at the end.
 SIGNOFF_BUILD = final
 SIGNOFF_VIEW_STEPS = views check-views check-views-cases
-SIGNOFF_CHECK_STEPS = signoff-full scan-shift targets ci-xcheck xcheck-netlist
-SIGNOFF_ECO1_STEPS = eco1-views eco1-check-views eco1-check-views-cases eco1-signoff-full eco1-scan-shift \
-    eco1-targets eco1-xcheck eco1-xcheck-netlist
+SIGNOFF_CHECK_STEPS = signoff-full constraint-checks scan-shift targets ci-xcheck xcheck-netlist
 signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) THREADS=$(THREADS) \
 	    || { echo "signoff: $(SIGNOFF_BUILD) failed, so no step ran"; exit 1; }
@@ -442,14 +436,8 @@ signoff:
 	    done; \
 	}; \
 	steps views $(SIGNOFF_VIEW_STEPS) & steps checks $(SIGNOFF_CHECK_STEPS) & wait; \
-	if $(MAKE) --no-print-directory eco1 THREADS=$(THREADS) > build/signoff/eco1.log 2>&1; then \
-	    echo "signoff: eco1 passed"; steps eco1 $(SIGNOFF_ECO1_STEPS); \
-	else \
-	    echo "signoff: eco1 failed, see build/signoff/eco1.log, so its steps did not run"; \
-	    echo eco1 $(SIGNOFF_ECO1_STEPS) > build/signoff/eco1.failed; \
-	fi; \
-	total=$(words $(SIGNOFF_VIEW_STEPS) $(SIGNOFF_CHECK_STEPS) eco1 $(SIGNOFF_ECO1_STEPS)); \
-	failed=$$(cat build/signoff/views.failed build/signoff/checks.failed build/signoff/eco1.failed); \
+	total=$(words $(SIGNOFF_VIEW_STEPS) $(SIGNOFF_CHECK_STEPS)); \
+	failed=$$(cat build/signoff/views.failed build/signoff/checks.failed); \
 	if [ -n "$$failed" ]; then \
 	    echo "signoff: $$((total - $$(echo $$failed | wc -w))) passed, $$(echo $$failed | wc -w) failed:" $$failed; exit 1; \
 	fi; \

@@ -5,6 +5,9 @@ source constraints/clock.tcl
 # paths for hold together with the functional ones
 set input_delay 445
 set output_delay 555
+# rst_n is clocked as in capture, so that the flow repairs its hold for the
+# test modes; the input delay bounds the functional path as well
+set rst_n_timing clocked
 source constraints/ports.tcl
 
 # test_mode changes only between test phases, and every sign-off mode holds

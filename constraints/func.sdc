@@ -8,4 +8,5 @@ set_case_analysis 0 [get_ports scan_en]
 
 set input_delay 445
 set output_delay 555
+set rst_n_timing asynchronous
 source constraints/ports.tcl

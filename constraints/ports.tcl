@@ -27,9 +27,22 @@ set_output_delay {*}$outside -max $output_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # reset
-# rst_n is asynchronous to core_clk and enters through reset_sync (directly to
-# the reset registers in test mode), so it has no input delay and is bounded
-# by one functional period in every mode.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no hold relation to core_clk, being asynchronous to it
-set_false_path -hold -from [get_ports rst_n]
+# In the functional mode rst_n is asynchronous to core_clk and passes
+# reset_sync, so it has no input delay and no hold relation to core_clk, and
+# it is bounded by one functional period. In capture and shift the
+# synchronizer is bypassed and the tester drives rst_n in step with the scan
+# clock, so there it is a clocked input with the mode's input delays and its
+# hold check. The mode's SDC sets rst_n_timing to asynchronous or clocked.
+switch -- $rst_n_timing {
+    asynchronous {
+        set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+        set_false_path -hold -from [get_ports rst_n]
+    }
+    clocked {
+        set_input_delay {*}$outside -max $input_delay [get_ports rst_n]
+        set_input_delay {*}$outside -min 0 [get_ports rst_n]
+    }
+    default {
+        error "ports.tcl: rst_n_timing is '$rst_n_timing', not asynchronous or clocked"
+    }
+}

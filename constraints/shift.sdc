@@ -8,4 +8,5 @@ set_case_analysis 1 [get_ports test_mode]
 
 set input_delay 4000
 set output_delay 4000
+set rst_n_timing clocked
 source constraints/ports.tcl

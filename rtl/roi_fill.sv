@@ -155,7 +155,7 @@ module roi_fill (
   assign last_line = frame_open_now & ~line_beyond_now & (line_now == frame_last);
   assign line_inside = (frame_lines == 12'd0) | (line_now < frame_lines);
   assign pixel_inside = frame_open_now & ~line_beyond_now & ~column_beyond_now & line_inside;
-  assign row_end = beat_line_end & frame_open_now & ~line_beyond_now & line_inside
+  assign row_end = beat_line_end & frame_open_now & ~line_beyond_now
                    & ((line_in_tile == height_mask) | last_line);
   assign frame_end = beat_pixel & advance & beat_line_end & last_line;
 

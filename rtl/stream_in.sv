@@ -62,8 +62,10 @@ module stream_in (
   logic         new_start;
   logic         new_command;
   logic         start_pending;
+  logic         core_free;
   logic         gate_open;
   logic         header_wait;
+  logic         payload_wait;
   logic         decode_advance;
 
   logic         command_pixel;
@@ -153,13 +155,16 @@ module stream_in (
   assign new_start = payload_taken & (packet_type == 2'd1) & (head_data[7:0] == 8'h00);
   assign new_command = head_pixel | new_table | new_register | new_program | new_scratchpad;
 
-  // held packets wait at the header for an idle core and an empty fill pipeline
+  // held packets wait at the header for an idle core and an empty fill pipeline,
+  // and the beats behind a START in its packet wait until its program has halted
   assign roi_busy = command_pixel | command_table | command_scratchpad | fill_busy;
-  assign gate_open = core_idle & ~start_pending & ~command_start & ~roi_busy;
+  assign core_free = core_idle & ~start_pending & ~command_start;
+  assign gate_open = core_free & ~roi_busy;
   assign header_wait = head_header & (header_type != 2'd0) & ~gate_open;
+  assign payload_wait = payload_taken & (packet_type == 2'd1) & ~core_free;
   assign command_hold = (command_pixel | command_table | command_scratchpad) & fill_hold;
   assign decode_advance = ~command_hold;
-  assign pop = head_valid & decode_advance & ~header_wait;
+  assign pop = head_valid & decode_advance & ~header_wait & ~payload_wait;
 
   always_ff @(posedge clk) begin
     if (rst) begin
