@@ -340,7 +340,16 @@ early: $(RESULTS)/3_place.odb
 	    --early $(RESULTS)/3_place.odb 2>&1 | tee build/signoff-early/place.log
 	$(call verdict,build/signoff-early/place.log)
 
-ci-flow: place check-floorplan check-floorplan-cases constraint-checks early ci-scan
+# The constraint checks need only the synthesized netlist, so they run beside
+# the placement.
+ci-flow:
+	@$(MAKE) --no-print-directory synth
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory constraint-checks THREADS=1 > $(CI_LOGS)/constraint-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory place check-floorplan check-floorplan-cases early ci-scan; status=$$?; \
+	wait $$checks || status=1; \
+	echo "== constraint-checks"; cat $(CI_LOGS)/constraint-checks.log; \
+	exit $$status
 
 # the chains are stitched at placement, so CI shifts them there
 PLACED_NETLIST = $(BUILD)/3_place.v

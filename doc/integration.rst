@@ -28,6 +28,11 @@ register tree, repaired setup, hold and slew on extracted parasitics and
 rerouted. Run ``signoff-4`` at commit 36423bc is the full sign-off of that
 database, and it also wrote the views and read them back.
 
+These figures are those of release 1.0. Release 1.0.1 mends two units'
+RTL, derates the macros' setup and hold checks and times ``rst_n`` in the
+test modes (Port timing below). Its layout is not yet signed off, and the
+figures of release 1.0 were taken without those two constraints.
+
 The layout is signed off. In ``signoff-4`` the sign-off command ended
 ``SIGNOFF PASS`` with 28 checks passed. The layout meets setup (+3.3 ps at
 SS) and hold (+0.9 ps at FF) in every mode, and no pin exceeds the cell
@@ -155,11 +160,16 @@ The delays apply to every input and output, the scan ports included. The two
 ready signals follow the same rule, so ``isp_tready`` is an output and
 ``noc_tready`` an input. Inside the block an input has 631 ps and an output
 521 ps. ``noc_tready`` is the one unregistered input. It enables the output
-register directly, so it uses its whole budget. ``rst_n`` has no input delay.
-It is bounded by a maximum delay of 1,111 ps in every mode and has no hold
-relation to ``clk``. ``scan_en`` and ``test_mode`` are held by case analysis
-in every mode, so they are static to the chip and are not timed in the
-timing views. In ``vdsp.sdc`` the port delays refer to the clock pin of one
+register directly, so it uses its whole budget. In func ``rst_n`` has no
+input delay. It is bounded by a maximum delay of 1,111 ps and has no hold
+relation to ``clk``. In capture and shift the tester drives ``rst_n`` in step
+with the scan clock, and it is timed for setup and hold with the mode's input
+delays, at the synchronizer's first stage and at the three registers of the
+first reset stage, which it reaches through the bypass. ``test_mode`` is held
+by case analysis in every mode, and ``scan_en`` in func and capture. The
+shift mode times ``scan_en`` against an input delay of 4 ns. Neither is timed
+in the timing views, which are of the functional mode. In ``vdsp.sdc`` the
+port delays refer to the clock pin of one
 register at the mean arrival
 (``gen_lane[1].u_lane/u_vrf/gen_entry[13].value[5]$_DFF_P_/CLK`` in
 ``signoff-4``), so that file serves timing of the block's own netlist.
@@ -380,9 +390,10 @@ Release 1.1
 -----------
 
 Release 1.1 adds the interrupt cause ``FILL_STALL`` (``IRQ_STATUS`` bit 3)
-on the final database of release 1.0, as an ECO that moves no cell. Its
-views are written by ``make eco1-views`` into ``build/eco1/views`` with the
-same names. The ports, pins, outline, layers and supply pins are those of
+on the final database of release 1.0, as an ECO that moves no cell. It is
+deferred and has no signed-off views. Its ECO and views are built at commit
+79949c0, where ``make eco1-views`` writes them into ``build/eco1/views``
+with the same names. The ports, pins, outline, layers and supply pins are those of
 release 1.0 and are checked unchanged by the ECO's sign-off. The new cause
 raises ``irq`` when the tile fill holds the ISP stream for want of a free
 tile buffer, so the program has fallen behind the frame (Snowdrift-VDSP

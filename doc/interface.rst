@@ -104,12 +104,13 @@ the 32-bit value in bits 63 to 32 to the register whose address is in bits
 
 A packet "taken when idle" is held at its header until the core is idle, and
 the input stream stops behind it (``isp_tready`` falls once the two-entry input
-buffer is full). The core is idle when the sequencer is halted and every
-bundle issued before the halt has completed. So a setting, a lookup table or
-a program never changes under a running program, and a program sent between
-frames waits until the program of the previous frame has halted. Control
-writes (type 0) are taken at once, because only the tile fill reads the tile
-table, and it reads it in stream order.
+buffer is full). The beats behind a ``START`` in its packet wait in the same
+way, until the program that it started has halted. The core is idle when the
+sequencer is halted and every bundle issued before the halt has completed. So a
+setting, a lookup table or a program never changes under a running program, and
+a program sent between frames waits until the program of the previous frame has
+halted. Control writes (type 0) are taken at once, because only the tile fill
+reads the tile table, and it reads it in stream order.
 
 A control packet behind a beat that the fill holds is taken while that beat
 is held if no pixel, tile-table or scratchpad beat lies between them. With
@@ -170,6 +171,13 @@ Bit Name              Set when
 3   ``FILL_STALL``    the fill holds a pixel beat that it would write,
                       because no tile buffer is free *(release 1.1)*
 === ================= ======================================================
+
+A ``START``'s first bundle issues in the cycle that ends at edge ``e + 7``,
+where ``e`` is the edge at which its payload beat is transferred with no beat
+waiting ahead of it. ``HALTED`` is set at the edge that ends cycle ``t + 7``
+of a ``HALT`` bundle issued in cycle ``t``, and ``RELEASE_ERROR`` at the edge
+that ends cycle ``t + 3`` of a ``RELEASE`` issued in cycle ``t``, stall
+cycles not counted.
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, one
 cycle after the bit is set. If a bit is set and cleared in the same cycle,
@@ -370,7 +378,8 @@ Sequencing. After ``START`` the sequencer issues one bundle a cycle in address
 order, wrapping from 255 to 0, until a ``HALT`` bundle. Bundles after the
 ``HALT`` bundle are not executed. A ``LOOP`` bundle at address ``a`` opens a
 loop whose body must start at ``a + 2`` or later, so bundle ``a + 1`` runs once
-before it, and must lie inside every enclosing loop's body. After the last
+before it, and must lie inside every enclosing loop's body. Addresses count
+on from ``a`` modulo 256, so a body may run across 255 to 0. After the last
 bundle of the innermost open loop, the sequencer goes back to its first bundle
 until the loop has run its count, then closes the loop. When loops end on the
 same bundle, the inner one closes first and the outer one then decides the
@@ -501,7 +510,9 @@ A ``WAIT`` and a ``RELEASE`` act two cycles after their issue cycle, in the
 bank-access stage of the LS pipeline, after every older load has read the
 scratchpad. So a load of the last vector of a
 buffer followed by a ``RELEASE`` of it returns the old pixels, and a
-``RELEASE`` followed by a ``WAIT`` never waits on itself.
+``RELEASE`` followed by a ``WAIT`` never waits on itself. A load in the
+``WAIT`` bundle itself reads the row that the ``WAIT`` takes, and a load in
+the ``RELEASE`` bundle itself still reads the released buffer.
 
 The sustained rate is one bundle a cycle: sixteen MACs, one ALU operation and
 one load or store per cycle.

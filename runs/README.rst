@@ -382,3 +382,23 @@ working tree, so their commit column is empty.
      - 265 after pass 0
      -
      - +44
+   * - `eco1 <eco1.rst>`_
+     - c6c3403
+     - release 1.1's ECO on release 1.0's final database, 81 nets rerouted; vdsp_eco1 sign-off failed LVS (5 shorts) and DRC (17 markers), stopped before its last checks
+     - +3.3
+     -
+     - +0.9 at FF
+     -
+     - 17 (sign-off)
+     -
+     - +44
+   * - `eco1-2 <eco1.rst>`_
+     - f943ddf
+     - as eco1 with the held nets' patches and the wires over new cells mended, 93 nets rerouted; LVS passed, DRC failed on 20 corner-spacing markers; the rest of the sign-off not run
+     - +3.1
+     -
+     - +0.9 at FF
+     -
+     - 20 (sign-off)
+     -
+     - +44

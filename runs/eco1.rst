@@ -128,5 +128,34 @@ Causes, found after the run from the logs and the wire data:
 
 Both fixes were made after this run (commits 065e045 and f943ddf); on
 release 1.0's database the scan for held wires over new cells named 10
-nets, among them the five held nets of the LVS shorts. No run with both
-fixes is in this record.
+nets, among them the five held nets of the LVS shorts.
+
+The run with both fixes
+-----------------------
+
+``make eco1 THREADS=14`` at commit f943ddf on the same release 1.0
+database, then ``signoff run signoff/vdsp_eco1.toml --only lvs,drc`` on
+the ECO's final database. The figures below were read from the ECO's log
+and the sign-off report in that session; the database is gone with the
+machine.
+
+============================== ========================= =========================
+Item                           c6c3403 (above)           f943ddf
+============================== ========================= =========================
+cells added, moved             44, 0                     44, 0
+nets rerouted                  81                        93
+route attempts, time           2, 4 min 40 s             3, 730 s
+router violations left         0                         0
+setup at SS, hold at FF (func) +3.3 ps, +0.9 ps          +3.1 ps, +0.9 ps
+``lvs``                        FAIL, 5 shorts            PASS, 7 of 7
+``drc``                        FAIL, 17 markers          FAIL, 20 markers
+============================== ========================= =========================
+
+The 20 DRC markers are corner-to-corner spacing alone, M2.S.6 (4) and
+M3.S.6 (16), near the new cells (x = 100 to 105 um, y = 68 to 77 um) and
+one at (75.84, 29.77) um. The likely cause is that the router does not
+apply that rule against the special wires of the held nets, but it was
+not investigated, and no rip-up of the neighbouring held nets was tried.
+The full sign-off of ``vdsp_eco1`` was not run on this database, nor the
+scan shift and the four-state check of its netlist, and the route's time
+on 8 threads was not measured. The ECO was then deferred.

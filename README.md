@@ -20,7 +20,11 @@ marked.
 
 ## Status
 
-**Signed off by the sign-off command, with four project targets missed.**
+**Release 1.0 is signed off by the sign-off command, with four project
+targets missed. Four defects found in it since are mended in the RTL and
+the constraints, and their layout, release 1.0.1, is being built and is
+not signed off.**
+
 Release 1.0 is the final database of `eco-6`, built by `make` from a
 clean clone (`route-4` to detailed routing at commit 9574c32, the repair
 round and the final stage at commit 6dd8168). Its sign-off run
@@ -31,15 +35,21 @@ checks pass. The project's own `make targets` fails on four items, so
 `make signoff` ends with one failed step: the cell count and the outline's
 aspect ratio miss by construction, and the clock tree misses its skew and
 insertion budgets after three attempts. Each stands in `signoff/pending`
-and in the Open list below.
+and in the Open list below. Release 1.0 has the four defects that release
+1.0.1 mends, listed under Release 1.0.1 below, and its sign-off figures
+were taken without the macro check derate and without the test-mode
+checks of `rst_n`.
+
+Release 1.0.1 is release 1.0's design with those four repairs and no other
+change. Its RTL, constraints and tests are in the repository from commit
+9aec6cb, and its layout is built by `make` from that commit. No database
+of it has been signed off yet, so the targets table below gives release
+1.0's figures.
 
 Release 1.1, the interrupt cause `FILL_STALL` made as an ECO on release
-1.0's final database, is under way and not signed off. Its
-specification, RTL, model and bench changes are written and pass their
-function checks. Its ECO script ran on release 1.0's final database
-(`runs/eco1.rst`): no start cell moved, timing is unchanged, and the
-equivalence and frozen checks pass, but LVS and DRC fail at the new cells;
-see Release 1.1 below.
+1.0's final database, is deferred and not signed off. Its scripts and
+patches stay in `eco/`, outside the build and CI, and run at commit
+79949c0 (see Release 1.1 below).
 
 ## Targets and results
 
@@ -90,37 +100,61 @@ has no release tag. An earlier record of
 release 1.0 (`signoff-3`, `SIGNOFF OPEN`, layout not rebuilt from a clean
 checkout) is replaced by this one.
 
-## Release 1.1 (under way, not signed off)
+## Release 1.0.1 (under way, not signed off)
+
+Release 1.0.1 mends four defects of release 1.0 and adds nothing else:
+
+- A type 1 packet's beats behind a `START` were decoded while the
+  program that it started ran, so a second `START` in the packet was
+  dropped and a setting behind a `START` (such as `MAC_CFG`) changed under
+  its program. They now wait until that program has halted
+  (`doc/interface.rst`, Configuration packets).
+- A tile row whose last line lay at or past a lowered `FRAME_LINES` was
+  finished only by the next start of frame. It is now finished at the end
+  of its last line (`doc/interface.rst`, Buffers and credits).
+- The constraints derated the cell delays of the two typical-only macros
+  but not their setup and hold checks, so every macro input was signed off
+  at 50 ps. The checks now carry the plan's 10% derate early and late
+  (55 ps) in every mode (`constraints/clock.tcl`).
+- `rst_n` had no input delay and no hold check in any mode. It keeps the
+  asynchronous bound in func alone, and in capture and shift it is a
+  clocked input with the mode's input delays and its hold check, which the
+  flow repairs (`constraints/ports.tcl`, `doc/integration.rst`, Port
+  timing).
+
+The bench has directed cases for the first two (`doc/verification.rst`),
+which fail on release 1.0's RTL and pass on release 1.0.1's. `make
+constraint-checks` reads each mode's constraints on the synthesized
+netlist and checks the macro check derate at every macro input and the
+checks of `rst_n` at its loads. It fails on release 1.0's constraints in
+every mode and on each of the four bad edits in
+`tests/cases/constraints/`. It runs in CI and in `make signoff`.
+
+The layout is built by `make final THREADS=14` in a clean clone of commit
+9aec6cb. Its run record, the sign-off and the integration notes'
+figures follow once it is complete.
+
+## Release 1.1 (deferred, not signed off)
 
 Release 1.1 adds one interrupt cause, `FILL_STALL` (`IRQ_STATUS` bit 3),
 raised when the tile fill holds the ISP stream for want of a free tile
-buffer, with `IRQ_ENABLE` bits 3 to 0 and `IRQ_CLEAR` bit 3. A clear of
-the bit acts in stream order behind a held beat, and a packet taken when
-idle right behind a held beat is taken once the core is idle, so that a
-program halted holding both buffers can be started again. Release 1.0
-held that packet, and was then recovered only by a reset. Everything else
-at the ports is as in release 1.0 (`doc/interface.rst`, section Fill
+buffer, with `IRQ_ENABLE` bits 3 to 0 and `IRQ_CLEAR` bit 3, made as an
+ECO on release 1.0's final database (`doc/interface.rst`, section Fill
 stall; `doc/plan.rst`, Release 1.1; findings DR-11 to DR-16 in
-`doc/design_review.rst`).
+`doc/design_review.rst`). Its patches apply to release 1.0's files, not to
+release 1.0.1's, so they and the ECO scripts stay in `eco/` outside the
+build and CI. They run at commit 79949c0, where `make eco1-src`,
+`eco1-synth`, `eco1` and the `vdsp_eco1` sign-off steps were part of
+`make signoff` and `make ci-eco1` part of CI.
 
-Release 1.0's files stay as they are, and `make signoff` still rebuilds
-and signs off release 1.0. The change stands as patches in `eco/` that
-`make eco1-src` applies to a copy in `build/eco1/src`; `make eco1-synth`
-synthesizes the copy as the equivalence reference, and `make eco1` runs
-the ECO script `eco/eco1.tcl` on release 1.0's final database. Its
-sign-off configuration is `signoff/vdsp_eco1.toml`, with release 1.0's
-locked limits, a frozen table (ports, placement, pins, pin order,
-outline) and goals of its own. `make signoff` runs the ECO, its views and
-its checks after release 1.0's.
-
-What was run at commit 1c8e621 and later:
+What was run up to commit 79949c0:
 
 - `signoff run signoff/vdsp_eco1.toml --only lock,design,bench,coverage,mutants`
   on the patched copy: 5 of 5 checks passed, bench 15 of 15 items (twelve
   runs, among them the new run `fill_stall` of directed cases), 739 of 739 lines and 298 of
   300 branches, 30 of 30 mutants and 20 of 20 in control logic, with
   `macs_per_cycle` 16 and `loads_per_cycle` 1 unchanged. CI runs these
-  checks (`make ci-eco1`).
+  checks at that commit (`make ci-eco1`).
 - `--only gatesim` on the patched synthesis: 12 of 12 runs passed. The
   final netlist's part failed because no ECO database exists yet.
 - `make eco1-xcheck` passes on the patched RTL and fails, as it must, with
@@ -137,7 +171,7 @@ What was run at commit 1c8e621 and later:
   through the wire codec of `eco/eco1_wires.tcl`, and every held net's
   wires are compared before and after. Held nets at violations that the
   router leaves are routed again in a later attempt (`doc/plan.rst`,
-  Release 1.1). `make eco1-wires-cases` (in CI) checks the codec and five
+  Release 1.1). `make eco1-wires-cases` (then in CI) checks the codec and five
   bad inputs; `make eco1-route-trial` runs the sessions on any routed
   database (`runs/eco1-route-trial.rst`):
   - on the flow's example design `gcd`, 10 and 215 ripped-up nets were
@@ -167,6 +201,15 @@ shorts) and DRC (17 spacing markers), all at the new cells, failed. The
 route session hid the held nets' patches from the router, and new cells
 stand under held wires; both causes are in the record, and their fixes
 (commits 065e045 and f943ddf) have not yet been through a sign-off run.
+
+A second run with both fixes, at commit f943ddf, added the same 44 cells,
+moved none and rerouted 93 nets in three attempts (730 s, 0 router
+violations), with timing unchanged (+3.1 ps setup at SS, +0.9 ps hold at
+FF in func). `signoff run signoff/vdsp_eco1.toml --only lvs,drc` on it
+passed LVS (7 of 7) and failed DRC on corner-to-corner spacing alone,
+M2.S.6 (4 markers) and M3.S.6 (16), at the new cells and one at (75.84,
+29.77) um (`runs/eco1.rst`). The cause was not investigated, and the full
+sign-off was not run on that database.
 
 ## What is closed and what is open
 
@@ -306,13 +349,18 @@ Open:
   min 28 s beside release 1.0's repair round, at a lower priority for its
   first 55 minutes; at commit 27525a2, at the lowest priority beside the
   rebuild's placement, in 31 min 17 s.
-- Release 1.1 is not signed off: on release 1.0's final database the
-  ECO's LVS found 5 shorts and DRC 17 spacing markers at the new cells
-  (`runs/eco1.rst`). The route session left the held nets' patches out of
-  the special wires, and the ECO does not rip up held wires that run over
-  a new cell; both are fixed since commit f943ddf, which no sign-off run
-  has checked yet. The route's time on 8 threads (the
-  aim is under 30 minutes) is not measured; on 14 it took 4 min 40 s.
+- Release 1.0.1 has no layout yet: `make final` from commit 9aec6cb is
+  running, and its sign-off, run record, targets figures and integration
+  figures (timing, scan chain lengths) are not written. Whether the macro
+  check derate and the test-mode hold of `rst_n` can be met, and at what
+  cost in hold buffers, is not known yet. Release 1.0's figures in this
+  README were taken without either check.
+- Release 1.1 is deferred and not signed off. On release 1.0's final
+  database its last ECO run (commit f943ddf) passed LVS and failed DRC
+  on 20 corner-to-corner spacing markers at the new cells, whose cause
+  was not investigated (`runs/eco1.rst`). Its patches are written against
+  release 1.0's files and do not carry release 1.0.1's repairs. The route's
+  time on 8 threads is not measured.
 - Release 1.1's bench checks the one-cycle `irq` pulse of a clear that
   meets a held beat only as one or two cycles, because the specification
   gives no stimulus that fixes the one-cycle case.
@@ -330,6 +378,7 @@ Open:
 | `constraints/` | one SDC per mode (`func`, `capture`, `shift`) and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts |
 | `scripts/` | the project's own checks |
+| `eco/` | release 1.1's patches and ECO scripts, outside the build and CI (they run at commit 79949c0) |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the run table, run records and layout pictures |
 | `doc/` | specification, interface, design review, verification plan |
@@ -341,11 +390,11 @@ The test command, which CI runs:
     make ci
 
 It runs, side by side, the sign-off command on the function checks (lock,
-design, bench, coverage, mutants) of release 1.0 and of release 1.1's
-patched copy, the four-state reset check, the bench at
+design, bench, coverage, mutants), the four-state reset check, the bench at
 12 and 24 registers and from random power-up states, and the flow through
 placement with the floorplan check, the early sign-off run and the scan
-shift simulation of the placed netlist. In a fresh clone with an empty
+shift simulation of the placed netlist. The constraint checks run on the
+synthesized netlist beside the placement. In a fresh clone with an empty
 HOME on a machine with nothing else running it took 33 minutes 34 seconds
 at commit 8e023ab, with release 1.1's function checks added (29 minutes 40
 seconds at commit 36423bc without them), with 14 threads for the flow; its
