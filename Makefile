@@ -429,7 +429,7 @@ signoff-full:
 # when an earlier one fails, and the target fails at the end.
 SIGNOFF_BUILD = final
 SIGNOFF_VIEW_STEPS = views check-views check-views-cases
-SIGNOFF_CHECK_STEPS = signoff-full constraint-checks scan-shift targets ci-xcheck xcheck-netlist
+SIGNOFF_CHECK_STEPS = signoff-full constraint-checks-final scan-shift targets ci-xcheck xcheck-netlist
 signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) THREADS=$(THREADS) \
 	    || { echo "signoff: $(SIGNOFF_BUILD) failed, so no step ran"; exit 1; }

@@ -1,28 +1,38 @@
 # checks of the sign-off modes' constraints on the synthesized netlist
+# An empty CONSTRAINT_SPEF times the netlist with ideal clocks.
 CONSTRAINT_DATABASE ?= $(RESULTS)/1_synth.odb
+CONSTRAINT_SPEF ?=
+CONSTRAINT_CORNERS ?= SS
 CONSTRAINT_BUILD ?= build/constraint-checks
 CONSTRAINT_MODES = func capture shift
 CONSTRAINT_CASES = $(wildcard tests/cases/constraints/*.tcl)
-.PHONY: constraint-checks constraint-checks-cases
+.PHONY: constraint-checks constraint-checks-cases constraint-checks-final
 
-constraint_check = CHECK_DATABASE=$(CONSTRAINT_DATABASE) CHECK_MODE=$(1) CHECK_EDIT=$(2) \
-    $(OPENROAD) scripts/constraint_checks.tcl > $(3) 2>&1
+constraint_check = CHECK_DATABASE=$(CONSTRAINT_DATABASE) CHECK_SPEF=$(CONSTRAINT_SPEF) CHECK_MODE=$(1) \
+    CHECK_CORNER=$(2) CHECK_EDIT=$(3) $(OPENROAD) scripts/constraint_checks.tcl > $(4) 2>&1
 
 constraint-checks: $(CONSTRAINT_DATABASE)
 	@mkdir -p $(CONSTRAINT_BUILD)
 	@status=0; \
-	for mode in $(CONSTRAINT_MODES); do \
-	    log=$(CONSTRAINT_BUILD)/$$mode.log; \
-	    $(call constraint_check,$$mode,,$$log); \
-	    grep '^constraint check' $$log; \
-	    if [ "$$(tail -n 1 $$log)" = "CONSTRAINT CHECKS PASS" ]; then \
-	        echo "constraint-checks $$mode: passed"; \
-	    else \
-	        echo "constraint-checks $$mode: failed, see $$log"; status=1; \
-	    fi; \
+	for corner in $(CONSTRAINT_CORNERS); do \
+	    for mode in $(CONSTRAINT_MODES); do \
+	        log=$(CONSTRAINT_BUILD)/$$mode.$$corner.log; \
+	        $(call constraint_check,$$mode,$$corner,,$$log); \
+	        grep '^constraint check' $$log; \
+	        if [ "$$(tail -n 1 $$log)" = "CONSTRAINT CHECKS PASS" ]; then \
+	            echo "constraint-checks $$mode at $$corner: passed"; \
+	        else \
+	            echo "constraint-checks $$mode at $$corner: failed, see $$log"; status=1; \
+	        fi; \
+	    done; \
 	done; \
 	$(MAKE) --no-print-directory constraint-checks-cases || status=1; \
 	exit $$status
+
+# the same on the final database, which also gives the macro inputs' slack
+constraint-checks-final:
+	@$(MAKE) --no-print-directory constraint-checks CONSTRAINT_DATABASE=$(RESULTS)/6_final.odb \
+	    CONSTRAINT_SPEF=$(RESULTS)/6_final.spef CONSTRAINT_CORNERS="SS FF" CONSTRAINT_BUILD=build/constraint-checks-final
 
 # Each case edits a mode's constraints after they are read and must make
 # the check fail with the message on its "# expect:" line.
@@ -34,7 +44,7 @@ constraint-checks-cases: $(CONSTRAINT_DATABASE)
 	    mode=$$(sed -n 's/^# mode: //p' $$case); \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
 	    test -n "$$mode" -a -n "$$expected" || { echo "$$case: no mode or expect line"; exit 1; }; \
-	    if $(call constraint_check,$$mode,$$case,$$log); then \
+	    if $(call constraint_check,$$mode,SS,$$case,$$log); then \
 	        echo "$$case: the check passed bad constraints"; exit 1; \
 	    elif [ "$$(tail -n 1 $$log | cut -d: -f1)" != "CONSTRAINT CHECKS FAIL" ]; then \
 	        echo "$$case: the check ended without a verdict, see $$log"; exit 1; \

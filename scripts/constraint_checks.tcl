@@ -1,8 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# slow corner only
+# one corner, SS unless given
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
 foreach flavour {LVT RVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]] {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]] {
         read_liberty $lib
     }
 }
@@ -10,18 +11,25 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(CHECK_DATABASE)
 
+# a routed database is timed on its parasitics and its built tree
+set routed [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""}]
+if {$routed} {
+    read_spef $::env(CHECK_SPEF)
+    set clock_tree_built 1
+}
+
 set failures 0
 proc fail {message} {
     puts "constraint check: $message"
     incr ::failures
 }
 
-# {pin margin} of each macro input with a check of the given kind
+# {pin {margin slack}} of each macro input with a check of the given kind
 proc macro_margins {pins delay} {
     set margins {}
     foreach end [find_timing_paths -to $pins -path_delay $delay -endpoint_path_count 1 -group_path_count 100000] {
         if {[$end check_role] ni {setup hold}} continue
-        dict set margins [get_full_name [$end pin]] [$end margin]
+        dict set margins [get_full_name [$end pin]] [list [$end margin] [$end slack]]
     }
     return $margins
 }
@@ -45,6 +53,9 @@ if {[llength $macro_cells] != 9} {
 set macro_pins [get_pins -of_objects $macro_cells -filter "direction == input"]
 set mode $::env(CHECK_MODE)
 read_sdc constraints/$mode.sdc
+if {$routed} {
+    set_propagated_clock [all_clocks]
+}
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
     puts "constraint check: with the edit $::env(CHECK_EDIT)"
     source $::env(CHECK_EDIT)
@@ -62,8 +73,13 @@ foreach delay {min max} {
         fail "$mode $delay: only $checked macro inputs have a check"
     }
     set wrong 0
-    dict for {pin margin} [dict get $derated $delay] {
-        if {![dict exists $plain $pin] || abs($margin - 1.10 * [dict get $plain $pin]) > 1e-15} {
+    set worst ""
+    dict for {pin values} [dict get $derated $delay] {
+        lassign $values margin slack
+        if {$worst eq "" || $slack < [lindex $worst 1]} {
+            set worst [list $pin $slack]
+        }
+        if {![dict exists $plain $pin] || abs($margin - 1.10 * [lindex [dict get $plain $pin] 0]) > 1e-15} {
             if {[incr wrong] <= 3} {
                 fail "$mode $delay: $pin has a check of [format %.2f [expr {$margin * 1e12}]] ps,\
                     not 1.10 times the library's"
@@ -71,6 +87,10 @@ foreach delay {min max} {
         }
     }
     puts "constraint check $mode $delay: $checked macro inputs, $wrong without the 1.10 check derate"
+    if {$checked} {
+        puts [format "constraint check %s %s at %s: worst macro input slack %.1f ps at %s" $mode $delay $corner \
+            [expr {[lindex $worst 1] * 1e12}] [lindex $worst 0]]
+    }
 }
 
 # rst_n: a clocked input with its hold check in the test modes, and
