@@ -26,12 +26,12 @@ bundles when nothing else stalls.
 
 Input beats are processed in stream order. The program runs whenever the
 stream waits for it (a held packet waiting for the core to become idle, a
-tile row waiting for a released buffer), and the stream is fed whenever a
-``WAIT`` needs a finished row. Each case is modelled under four orders of the
-two (stream first, program first and two random orders), and the generator
-refuses a case whose outcome depends on the order. This catches stimulus
-that reads a buffer the program does not hold, or a ``WAIT`` whose own load
-reads the new row.
+register write behind a ``START`` in its packet, a tile row waiting for a
+released buffer), and the stream is fed whenever a ``WAIT`` needs a finished
+row. Each case is modelled under four orders of the two (stream first,
+program first and two random orders), and the generator refuses a case whose
+outcome depends on the order. This catches stimulus that reads a buffer the
+program does not hold, or a ``WAIT`` whose own load reads the new row.
 
 Bytes that the specification leaves open are tracked as unknown: vector
 registers and accumulators after a reset, scratchpad and program store
@@ -190,7 +190,9 @@ Run                              Contents
                                  open packet, a pixel beat that ends a packet, a payload
                                  outside a packet, an empty packet; a register write, a
                                  scratchpad load and a program load right behind a
-                                 ``START``, each held until that program has halted
+                                 ``START``, each held until that program has halted; a
+                                 second ``START`` and a ``MAC_CFG`` write behind a
+                                 ``START`` in its own packet
 ``+test=tile_frames``            DR-7: a 2,160-line frame at tile height 32 with a region
                                  from tile row 40 written between tile rows and one of two
                                  tile columns selected; five lines beyond ``FRAME_LINES``; a
@@ -202,7 +204,8 @@ Run                              Contents
                                  tile-table writes inside a line (an offset changed
                                  between the two beats of a tile, a column ahead of the
                                  pointer, an entry made valid at the pointer, the entry
-                                 at the pointer made invalid inside a tile)
+                                 at the pointer made invalid inside a tile);
+                                 ``FRAME_LINES`` lowered under an open tile row
 ``+test=stream_random +seed=1``  DR-8: bursts of ``SEND`` bundles with ``noc_tready`` high
 ``+test=stream_random +seed=2``  in 50%, 12% and 85% of cycles and ISP beats offered in
                                  60%, 95% and 30%; the output register and FIFO take five
@@ -230,8 +233,8 @@ Reset and corner cases
 
 The reset cases below are run at the minimum length of 4 cycles unless a
 length is given. The second table lists the directed cases of the stall,
-fill, interrupt and register-file logic that the run contents above do not
-make plain.
+fill, interrupt, configuration and register-file logic that the run contents
+above do not make plain.
 
 ======================================= ================================================
 Reset case                              Run and stimulus
@@ -280,6 +283,23 @@ gather in one bundle                    before and right after a ``SEND`` stalle
 a tile-table write inside a line        ``tile_frames``: four control packets between the
                                         beats of two lines, every line of both buffers
                                         read back
+a second ``START`` in one register      ``config_frames``: writes of ``START`` 20 and
+write                                   ``START`` 10 in one packet, where the program at
+                                        20 loops 300 times, and again for programs at 20
+                                        of 1 to 13 bundles, one a lone ``HALT``; the
+                                        second program's beat follows the first one's
+a setting behind a ``START`` in its     ``config_frames``: ``MAC_CFG`` 0, ``START`` 0 and
+packet                                  ``MAC_CFG`` 15 in one packet, with a narrow
+                                        before and after a 400-iteration loop; both
+                                        results are 0xff, and a second ``START`` then
+                                        narrows to 0x01 with shift 15
+``FRAME_LINES`` lowered under an open   ``tile_frames``: a row of four lines takes its
+tile row                                buffer in line 0, ``FRAME_LINES`` drops from 9
+                                        to 1, and lines 1 to 3 follow; a row of one line
+                                        takes its buffer in line 1 and ``FRAME_LINES``
+                                        drops to 1 inside that line; each row ends at
+                                        its last line, so the program's ``WAIT`` takes
+                                        it, and ``FRAME_END`` stays clear
 the cycle in which ``irq`` rises        ``fill_hazards``, see Interrupt timing
 ``VREG_COUNT`` 12 and 24                ``make bench-vreg``, see Register-file sizes
 ======================================= ================================================
@@ -487,8 +507,16 @@ Not covered
   the ports, so no stimulus can be placed to make them meet. The rise of
   ``irq`` is held only to the RTL's own figure, see Interrupt timing.
 - A store to a word that the fill writes while the store is frozen by a
-  ``WAIT``, and a load in the same bundle as a ``WAIT`` or ``RELEASE`` of its
-  buffer, whose outcomes the specification does not settle.
+  ``WAIT``, whose outcome the specification does not settle.
+- A load in the same bundle as a ``WAIT`` or a ``RELEASE`` of its buffer.
+  The specification gives its outcome (Snowdrift-VDSP interface, Timing
+  seen by a program), but the model runs the load of a ``WAIT`` bundle
+  before the row is taken, so the generator refuses such stimulus as
+  order-dependent.
+- The edges at which a ``START``'s first bundle issues and at which
+  ``HALTED`` and ``RELEASE_ERROR`` are set (Snowdrift-VDSP interface,
+  Registers). The bench compares output beats, not cycles, apart from the
+  rise of ``irq`` under Interrupt timing.
 - Dropping of beats beyond 256 in a line is driven but has no effect at the
   ports that the tests could tell apart.
 - Scan capture and a reset in test mode. Scan shift is covered by the
@@ -506,7 +534,8 @@ Release 1.1 adds the interrupt cause ``FILL_STALL`` (Snowdrift-VDSP
 interface, section Fill stall). Release 1.0's files and case files stay as
 they are. The changes to the model, the generator and the bench are the
 patches ``eco/model.patch``, ``eco/tb.patch`` and ``eco/design.patch``,
-written against release 1.0's files. ``make eco1-src`` applies them after
+written against release 1.0's files, and they apply and run at commit
+79949c0, outside the build and CI since. There ``make eco1-src`` applies them after
 ``eco/rtl.patch`` to a copy in ``build/eco1/src`` and writes the copy's case
 files with the patched model. ``signoff run signoff/vdsp_eco1.toml`` judges
 that copy from the project root, and the patched bench reads its case files

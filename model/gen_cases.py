@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from vdsp_model import (  # noqa: E402
     Beat, ModelError, Program, USER_PAYLOAD,
     REG_BUF_BASE0, REG_BUF_BASE1, REG_FRAME_LINES, REG_IRQ_CLEAR, REG_IRQ_ENABLE,
-    REG_MAC_CFG, REG_TILE_CFG, REG_TILE_ENTRY, IRQ_FRAME_END, IRQ_HALTED,
+    REG_MAC_CFG, REG_START, REG_TILE_CFG, REG_TILE_ENTRY, IRQ_FRAME_END, IRQ_HALTED,
     IRQ_RELEASE_ERROR, alu, control_packet, encode, gather, ld, loop, mac, program_packet,
     register_packet, scatter, scratchpad_packet, send, seta, st, tile_entry, vector,
 )
@@ -1084,6 +1084,13 @@ def config_frames():
     case.start(0)
     case.quiet()
     case.expect_irq()
+
+    # writes behind a START in its own packet wait until its program has halted
+    second = second_program()
+    case.program(second)
+    for first in [looping_program()] + [short_program(length) for length in range(1, 14)]:
+        second_start(case, first, second)
+    settings_behind_start(case)
     return case
 
 
@@ -1097,6 +1104,63 @@ def late_reader(last_register):
     program.add(**send(2))
     program.add(**send(last_register), ctrl="HALT")
     return program
+
+
+def looping_program():
+    program = Program(origin=20)
+    program.add(**alu("MOV", 1, imm=0x20))
+    program.add(**loop("body", "body", 300))
+    program.nop(2)
+    program.add(label="body")
+    program.add(**send(1), ctrl="HALT")
+    return program
+
+
+def short_program(length):
+    program = Program(origin=20)
+    if length > 1:
+        program.add(**alu("MOV", 1, imm=0x20 + length))
+        program.nop(length - 2)
+        program.add(**send(1), ctrl="HALT")
+    else:
+        program.add(ctrl="HALT")
+    return program
+
+
+def second_program():
+    program = Program(origin=10)
+    program.add(**alu("MOV", 1, imm=0x10))
+    program.add(**send(1), ctrl="HALT")
+    return program
+
+
+def second_start(case, first, second):
+    case.control([(REG_IRQ_CLEAR, IRQ_HALTED)])
+    case.program(first)
+    case.registers([(REG_START, first.origin), (REG_START, second.origin)])
+    case.quiet()
+    case.expect_irq()
+
+
+def settings_behind_start(case):
+    # 200 * 100 narrows to 0xff with shift 0 and to 0x01 with shift 15
+    program = Program()
+    program.add(**alu("MOV", 1, imm=200))
+    program.add(**mac("MUL", src=1, coef=100))
+    program.add(**mac("NARROW", dst=2))
+    program.add(**loop("product", "product", 400))
+    program.nop(1)
+    program.add(**mac("MUL", src=1, coef=100), label="product")
+    program.add(**mac("NARROW", dst=3))
+    program.nop(5)
+    program.add(**send(2))
+    program.add(**send(3))
+    program.add(ctrl="HALT")
+    case.program(program)
+    case.registers([(REG_MAC_CFG, 0), (REG_START, 0), (REG_MAC_CFG, 15)])
+    case.start(0)
+    case.quiet()
+    case.expect_irq()
 
 
 # frames
@@ -1228,7 +1292,43 @@ def tile_frames():
     case.beats(frame[17:])
     case.quiet()
     case.expect_irq()
+
+    # FRAME_LINES lowered under an open row, between lines and inside a line
+    lowered_frame_end(case, rng)
+    lowered_frame_end(case, rng, inside_line=True)
     return case
+
+
+def lowered_frame_end(case, rng, inside_line=False):
+    # FRAME_LINES drops to 1 after the row has taken its buffer, so the end of line
+    # FRAME_LINES - 1 has passed and only the row's own last line can finish it.
+    rows = 2 if inside_line else 1
+    case.control([(REG_IRQ_CLEAR, IRQ_FRAME_END)])
+    case.registers({REG_TILE_CFG: tile_config(0, 0 if inside_line else 2), REG_FRAME_LINES: 9,
+                    REG_BUF_BASE0: 40, REG_IRQ_ENABLE: IRQ_FRAME_END})
+    case.control([(REG_TILE_ENTRY, tile_entry(0, 0)), (REG_TILE_ENTRY + 1, tile_entry(0, 0, valid=False))])
+    program = Program()
+    for _ in range(rows):
+        program.add(ctrl="WAIT")
+    program.add(**alu("MOV", 1, imm=0x11 * (rows + 1)))
+    program.add(**send(1))
+    for _ in range(rows):
+        program.add(ctrl="RELEASE")
+    program.add(ctrl="HALT")
+    case.program(program)
+    if inside_line:
+        # line 0 is a row of its own, and line 1 takes the other buffer at its first beat
+        frame = frame_beats(pixel_source(rng), 32, lines=2)
+        split = 3
+    else:
+        frame = frame_beats(pixel_source(rng), 16, lines=4)
+        split = 1
+    case.beats(frame[:split])
+    case.registers({REG_FRAME_LINES: 1})
+    case.beats(frame[split:])
+    case.start(0)
+    case.quiet()
+    case.expect_irq()
 
 
 def wide_program(lines):

@@ -386,9 +386,12 @@ class Model:
             if packet_type != 0 and self.running:
                 return False
             if not beat.last:
-                self.packet = [packet_type, beat.data, 0, False]
+                self.packet = [packet_type, beat.data, 0]
         elif beat.user == USER_PAYLOAD:
             if self.packet is not None:
+                # the beats behind a START in its packet wait until its program has halted
+                if self.packet[0] == 1 and self.running:
+                    return False
                 self.payload(beat)
                 if beat.last:
                     self.packet = None
@@ -400,14 +403,11 @@ class Model:
         return True
 
     def payload(self, beat):
-        packet_type, header, index, started = self.packet
+        packet_type, header, index = self.packet
         self.packet[2] += 1
         if packet_type in (0, 1):
-            if started:
-                raise ModelError("payload after START in one packet")
             self.write_register(beat.data & 0xFF, (beat.data >> 32) & 0xFFFFFFFF,
                                 packet_type == 0)
-            self.packet[3] = self.running and packet_type == 1
         elif packet_type == 2:
             address = (((header >> 16) & 0xFF) + index) % PROGRAM_WORDS
             self.program[address] = None if self.taint else beat.data
@@ -466,12 +466,12 @@ class Model:
                     self.pointer += 1
         self.x += 16
         if beat.last:
-            if self.y < lines:
-                if self.y % height == height - 1 or self.y == lines - 1:
-                    if self.row_buffer is not None:
-                        self.finish_row()
-                if self.y == lines - 1:
-                    self.set_status(IRQ_FRAME_END)
+            # a row still ends at its last line when FRAME_LINES was lowered under it
+            row_end = self.y % height == height - 1 or self.y == lines - 1
+            if row_end and self.y < 4096 and self.row_buffer is not None:
+                self.finish_row()
+            if self.y == lines - 1:
+                self.set_status(IRQ_FRAME_END)
             self.y += 1
             self.x = 0
             self.pointer = 0
