@@ -25,12 +25,6 @@ stage = "layout"
 reason = "scan flops are swapped and stitched into 16 chains after floorplan; the RTL ties scan_out low"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["capture", "shift"]
-reason = "in test mode the reset synchronizer is bypassed and the tester drives rst_n in step with the scan clock"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
