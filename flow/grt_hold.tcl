@@ -45,7 +45,15 @@ estimate_parasitics -global_routing
 report_worst before
 set added [repair_hold_leftovers grt]
 detailed_placement
-global_route -end_incremental
+
+# The global route is near capacity in the spine, and the incremental route
+# of the new buffers' nets can end with congestion that only a new
+# negotiation of every net clears (GRT-0116 in route-7), as the stage's own
+# route does with its extra iterations.
+if {[catch {global_route -end_incremental} message]} {
+    puts "grt-hold: the incremental route failed ($message), so every net is routed again"
+    global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+}
 estimate_parasitics -global_routing -spef_file $spef
 report_worst after
 puts "grt-hold: $added buffers"
