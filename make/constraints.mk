@@ -11,7 +11,10 @@ CONSTRAINT_CASES = $(wildcard tests/cases/constraints/*.tcl)
 constraint_check = CHECK_DATABASE=$(CONSTRAINT_DATABASE) CHECK_SPEF=$(CONSTRAINT_SPEF) CHECK_MODE=$(1) \
     CHECK_CORNER=$(2) CHECK_EDIT=$(3) $(OPENROAD) scripts/constraint_checks.tcl > $(4) 2>&1
 
-constraint-checks: $(CONSTRAINT_DATABASE)
+# The database is not a prerequisite, so that the checks can run beside a
+# make of the flow's stages without evaluating their stamps a second time.
+constraint-checks:
+	@test -s $(CONSTRAINT_DATABASE) || { echo "$(CONSTRAINT_DATABASE): no such database"; exit 1; }
 	@mkdir -p $(CONSTRAINT_BUILD)
 	@status=0; \
 	for corner in $(CONSTRAINT_CORNERS); do \
@@ -36,7 +39,8 @@ constraint-checks-final:
 
 # Each case edits a mode's constraints after they are read and must make
 # the check fail with the message on its "# expect:" line.
-constraint-checks-cases: $(CONSTRAINT_DATABASE)
+constraint-checks-cases:
+	@test -s $(CONSTRAINT_DATABASE) || { echo "$(CONSTRAINT_DATABASE): no such database"; exit 1; }
 	@test -n "$(CONSTRAINT_CASES)" || { echo "no cases in tests/cases/constraints"; exit 1; }
 	@mkdir -p $(CONSTRAINT_BUILD)/cases
 	@for case in $(CONSTRAINT_CASES); do \
