@@ -99,19 +99,24 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 	$(MAKE) --no-print-directory grt-hold THREADS=$(THREADS)
 
 # The hold endpoints that the stage's repair leaves are buffered in a session
-# of their own, which rewrites the stage's database and parasitics. Should it
-# fail, the stage's database goes too, so that the stage is run again.
+# of their own, which rewrites the stage's database and parasitics. Status 3
+# means that the buffers' nets could not be routed without congestion, and
+# the stage's database is kept. Should it fail otherwise, the stage's
+# database goes too, so that the stage is run again.
 GRT_LOG = $(BUILD)/logs/asap7/vdsp/base/5_1_grt_hold.log
 .PHONY: grt-hold
 grt-hold:
 	@echo "grt-hold: hold leftovers of $(RESULTS)/5_1_grt.odb, log in $(GRT_LOG)"
-	@GRT_HOLD_INPUT=$(RESULTS)/5_1_grt.odb GRT_HOLD_OUTPUT=$(RESULTS)/5_1_grt_hold.odb \
+	@status=0; GRT_HOLD_INPUT=$(RESULTS)/5_1_grt.odb GRT_HOLD_OUTPUT=$(RESULTS)/5_1_grt_hold.odb \
 	    GRT_HOLD_SDC=$(RESULTS)/5_1_grt.sdc GRT_HOLD_SPEF=$(RESULTS)/5_1_grt.spef FLOW_HOME=$(FLOW_HOME) \
 	    GRT_HOLD_SLOW_LIBS='$(call corner_libs,SLOW)' GRT_HOLD_FAST_LIBS='$(call corner_libs,FAST)' \
-	    GRT_HOLD_DONT_USE='$(DONT_USE)' $(OPENROAD) flow/grt_hold.tcl > $(GRT_LOG) 2>&1 \
-	    || { tail -n 20 $(GRT_LOG); rm -f $(RESULTS)/5_1_grt.odb; exit 1; }
-	@grep '^grt-hold' $(GRT_LOG)
-	mv $(RESULTS)/5_1_grt_hold.odb $(RESULTS)/5_1_grt.odb
+	    GRT_HOLD_DONT_USE='$(DONT_USE)' $(OPENROAD) flow/grt_hold.tcl > $(GRT_LOG) 2>&1 || status=$$?; \
+	grep '^grt-hold' $(GRT_LOG); \
+	case $$status in \
+	    0) mv $(RESULTS)/5_1_grt_hold.odb $(RESULTS)/5_1_grt.odb ;; \
+	    3) rm -f $(RESULTS)/5_1_grt_hold.odb ;; \
+	    *) tail -n 20 $(GRT_LOG); rm -f $(RESULTS)/5_1_grt.odb; exit 1 ;; \
+	esac
 
 routed: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb

@@ -48,11 +48,14 @@ detailed_placement
 
 # The global route is near capacity in the spine, and the incremental route
 # of the new buffers' nets can end with congestion that only a new
-# negotiation of every net clears (GRT-0116 in route-7), as the stage's own
-# route does with its extra iterations.
+# negotiation of every net clears (GRT-0116 in route-7). A full route cost
+# 143 ps of setup there, so the session ends with status 3 instead, and the
+# stage's database stays as it was for the repair round to take the
+# endpoints.
 if {[catch {global_route -end_incremental} message]} {
-    puts "grt-hold: the incremental route failed ($message), so every net is routed again"
-    global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+    puts "grt-hold: the incremental route of the $added buffers' nets failed ($message)"
+    puts "grt-hold: the stage's database is kept without them"
+    exit 3
 }
 estimate_parasitics -global_routing -spef_file $spef
 report_worst after
