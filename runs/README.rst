@@ -402,3 +402,13 @@ working tree, so their commit column is empty.
      - 20 (sign-off)
      -
      - +44
+   * - `route-7 <route-7.rst>`_
+     - 9aec6cb, 7aeb97f, dec1da3
+     - clean build of release 1.0.1 to the global route (0 overflow); grt-hold's incremental route stopped on congestion twice, and its full reroute lost 143 ps of setup; started again from the global route
+     - +16.0 at global route
+     -
+     - -29.6 at FF, global route
+     - 0
+     -
+     - 14,448 (design area at global route, macros included)
+     -

@@ -1,0 +1,84 @@
+Release 1.0.1 from a clean checkout: synthesis to the routed database
+=====================================================================
+
+``make final THREADS=14`` in a fresh clone of commit 9aec6cb, on an empty
+build folder under ``/var/cache``. It is the first build of release
+1.0.1: release 1.0's design with the two RTL repairs (``stream_in``,
+``roi_fill``), the 10% check derate on the macros' setup and hold, and
+``rst_n`` clocked in the test modes and in the flow's constraints. Two CI
+runs ran beside it, at commits 81168c0 (20:15 to 21:20 UTC, during
+placement, the tree and global route) and e3173ea (from 23:19, at nice 5).
+
+First attempt
+-------------
+
+=============================== ========= ======================================
+Stage                           Time      Figures
+=============================== ========= ======================================
+synthesis                       5 min     ``1_2_yosys`` 4 min 12 s
+floorplan                       3.5 min
+global placement                36 min    ``3_3_place_gp`` 35 min 39 s
+resize and detailed placement   9.5 min
+clock tree                      14 min    2,462 hold endpoints, 3,703 hold buffers
+global route and its repairs    66 min    route 21 min 24 s, 29 of 30 extra
+                                          iterations, 0 overflow; 1,024 hold
+                                          endpoints; setup +16.0 ps at SS
+                                          (flow's report); design area
+                                          14,448 um2, 52%
+hold leftovers (``grt-hold``)   2 min     hold at FF -29.6 ps, 8 endpoints,
+                                          21 buffers in four rounds; stopped
+=============================== ========= ======================================
+
+The stages ran slower than in ``route-6`` (global placement 16.5 min, the
+tree 7 min, global route 29 min), partly because the first CI run shared
+the machine. The global route itself needed 29 of its 30 extra iterations
+to clear the overflow.
+
+``grt-hold`` then stopped the make. After its 21 buffers were legalized,
+the incremental route of their nets ended with GRT-0116 (congestion
+remains), with one gcell over capacity by one track near (110.0, 35.9) um,
+where bank 0's data nets, lane 6's register-file clocks and the program
+store's nets cross. On that failure the make deletes the stage's database
+so that the stage is run again, and the 66 minutes were lost.
+
+The cause is the incremental route: it routes only the changed nets, and
+with no free track left there it cannot move the others, while the stage's
+own route clears the same region by negotiating every net again. Commit
+7aeb97f therefore caught a failed incremental route in ``grt-hold`` and
+routed every net again with the stage's 30 extra iterations. On the flow's
+``gcd`` example, a forced failure of the incremental route (GRT-0232 with
+the layers' capacity cut to 1%) was followed by a full route that
+completed in the same session.
+
+Second attempt
+--------------
+
+The make was started again at 22:27 in the same clone, pulled to commit
+7aeb97f, and went on from the global route stage, whose database was gone.
+The stage repeated the first attempt exactly (the same 3,857,671 units of
+3D usage and the same leftovers), and the incremental route failed again
+with GRT-0116. The full route then cleared the overflow, but it changed the
+routes that the stage's repair had judged:
+
+.. code-block:: text
+
+   grt-hold before: worst max slack at slow 16.0 ps
+   grt-hold before: worst min slack at fast -29.6 ps
+   grt-hold before: setup violations 0, hold violations 8
+   [ERROR GRT-0116] Global routing finished with congestion.
+   grt-hold: the incremental route failed (GRT-0116), so every net is routed again
+   grt-hold after: worst max slack at slow -127.4 ps
+   grt-hold after: worst min slack at fast -67.2 ps
+   grt-hold after: setup violations 15, hold violations 256
+
+The make was stopped at the start of the detailed route, since 143 ps of
+setup lost in the global route would not be judged well after it.
+
+Third attempt
+-------------
+
+Since commit dec1da3 a failed incremental route ends ``grt-hold`` with
+status 3, and the make keeps the stage's database as it was: 0 overflow,
++16.0 ps setup at SS and 8 hold endpoints at FF down to -29.6 ps, which
+the repair round takes after the detailed route. The make was started
+again at 23:40 at that commit and went on from the global route stage.

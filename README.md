@@ -130,9 +130,17 @@ checks of `rst_n` at its loads. It fails on release 1.0's constraints in
 every mode and on each of the four bad edits in
 `tests/cases/constraints/`. It runs in CI and in `make signoff`.
 
-The layout is built by `make final THREADS=14` in a clean clone of commit
-9aec6cb. Its run record, the sign-off and the integration notes'
-figures follow once it is complete.
+The layout is built by `make final THREADS=14` in a clean clone
+(`runs/route-7.rst`), started at commit 9aec6cb. Up to the global route
+it gave 0 overflow after 29 of the router's 30 extra iterations, +16.0 ps
+of setup at SS in the flow's estimate and 8 hold endpoints at FF down to
+-29.6 ps. The hold leftovers' buffers could not then be routed
+incrementally without congestion (GRT-0116 at one gcell), and a full
+route cost 143 ps of setup, so since commit dec1da3 `make grt-hold` keeps
+the stage's database when that happens and leaves the endpoints to the
+repair round. The build was started again from the global route at that
+commit. No routed database of release 1.0.1 exists yet, and its sign-off,
+targets and integration figures are not written.
 
 ## Release 1.1 (deferred, not signed off)
 
@@ -349,9 +357,10 @@ Open:
   min 28 s beside release 1.0's repair round, at a lower priority for its
   first 55 minutes; at commit 27525a2, at the lowest priority beside the
   rebuild's placement, in 31 min 17 s.
-- Release 1.0.1 has no layout yet: `make final` from commit 9aec6cb is
-  running, and its sign-off, run record, targets figures and integration
-  figures (timing, scan chain lengths) are not written. Whether the macro
+- Release 1.0.1 has no routed database yet (`route-7`): its sign-off,
+  targets figures and integration figures (timing, scan chain lengths) are
+  not written. Its global route is near capacity in the spine, where the
+  hold leftovers' buffers could not be routed incrementally. Whether the macro
   check derate and the test-mode hold of `rst_n` can be met, and at what
   cost in hold buffers, is not known yet. Release 1.0's figures in this
   README were taken without either check.
