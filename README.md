@@ -356,7 +356,11 @@ Open:
   through placement. At commit a6c0edf it passed (5 of 5 steps) in 71
   min 28 s beside release 1.0's repair round, at a lower priority for its
   first 55 minutes; at commit 27525a2, at the lowest priority beside the
-  rebuild's placement, in 31 min 17 s.
+  rebuild's placement, in 31 min 17 s. Since release 1.1's function
+  checks left it, it passed (4 of 4 steps) at commit 81168c0 in 64 min 34
+  s beside release 1.0.1's placement, tree and global route, and at
+  commit dec1da3 in 55 min 28 s at nice 5 beside its global route. It has
+  not been timed alone since.
 - Release 1.0.1 has no routed database yet (`route-7`): its sign-off,
   targets figures and integration figures (timing, scan chain lengths) are
   not written. Its global route is near capacity in the spine, where the
