@@ -81,4 +81,31 @@ Since commit dec1da3 a failed incremental route ends ``grt-hold`` with
 status 3, and the make keeps the stage's database as it was: 0 overflow,
 +16.0 ps setup at SS and 8 hold endpoints at FF down to -29.6 ps, which
 the repair round takes after the detailed route. The make was started
-again at 23:40 at that commit and went on from the global route stage.
+again at 23:40 at that commit and went on from the global route stage,
+which took 65 minutes and repeated the figures above. ``grt-hold`` then
+ended as intended:
+
+.. code-block:: text
+
+   grt-hold before: worst min slack at fast -29.6 ps
+   grt-hold before: setup violations 0, hold violations 8
+   [ERROR GRT-0116] Global routing finished with congestion.
+   grt-hold: the incremental route of the 21 buffers' nets failed (GRT-0116)
+   grt-hold: the stage's database is kept without them
+
+The detailed route began at 00:46 on that database. It was stopped before
+its first pass ended, when the working session closed, so no routed
+database of release 1.0.1 exists. The global route's database is kept in
+the build folder, and a make at this commit goes on from the detailed
+route.
+
+Not checked
+-----------
+
+- The congestion near (110, 36) um was read from the router's report
+  alone. The layout picture of the spot was not drawn.
+- The hold endpoints that the leftovers' buffers were for are not listed
+  here. Their slack after the detailed route is for the repair round's
+  record.
+- The macro inputs' setup and hold slack with the check derate was not
+  read at the global route.
