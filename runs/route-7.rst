@@ -99,6 +99,27 @@ database of release 1.0.1 exists. The global route's database is kept in
 the build folder, and a make at this commit goes on from the detailed
 route.
 
+Macro inputs and rst_n at the global route
+------------------------------------------
+
+``scripts/constraint_checks.tcl`` (the script of ``make constraint-checks``)
+was run on the kept global-route database with the stage's estimated
+parasitics (``5_1_grt_slow.spef`` at SS, ``5_1_grt_fast.spef`` at FF), in
+func and capture. Every one of the 1,290 macro inputs carries the 1.10
+check derate in both modes.
+
+=================================== ========== ========== ====================================
+Path                                Setup, SS  Hold, FF   Worst endpoint
+=================================== ========== ========== ====================================
+macro inputs (func and capture)     +420.4 ps             ``gen_bank[0]`` ``wmask_in[28]``
+macro inputs (func and capture)                +7.3 ps    ``gen_bank[7]`` ``wdata_in[7]``
+``rst_n`` in capture                +62.2 ps              ``rst_csr``
+``rst_n`` in capture                           +41.8 ps   the synchronizer's first stage
+=================================== ========== ========== ====================================
+
+These are the flow's estimates before the detailed route, not sign-off
+figures. Shift has the same hold as capture and 4 ns more of setup.
+
 Not checked
 -----------
 
@@ -107,5 +128,3 @@ Not checked
 - The hold endpoints that the leftovers' buffers were for are not listed
   here. Their slack after the detailed route is for the repair round's
   record.
-- The macro inputs' setup and hold slack with the check derate was not
-  read at the global route.

@@ -41,7 +41,7 @@ proc reset_checks {delay} {
     foreach end [find_timing_paths -from [get_ports rst_n] -path_delay $delay -endpoint_path_count 1 \
             -group_path_count 1000] {
         set kind [expr {[$end is_path_delay] ? "path_delay" : [$end check_role]}]
-        dict set checks [get_full_name [$end pin]] $kind
+        dict set checks [get_full_name [$end pin]] [list $kind [$end slack]]
     }
     return $checks
 }
@@ -60,6 +60,10 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
     puts "constraint check: with the edit $::env(CHECK_EDIT)"
     source $::env(CHECK_EDIT)
 }
+
+# rst_n's paths are read ahead of the macro checks, which take the derates off
+set late [reset_checks max]
+set early [reset_checks min]
 
 # macro checks: 1.10 of the library's, early and late
 foreach delay {min max} {
@@ -102,13 +106,20 @@ if {$mode eq "func"} {
     set loads {u_reset_sync/first_stage$_DFF_P_/D rst_early$_DFF_P_/D rst_stream_out$_DFF_P_/D rst_csr$_DFF_P_/D}
     set expected {setup hold}
 }
-set late [reset_checks max]
-set early [reset_checks min]
 foreach load $loads {
     set found {}
+    set slacks {}
     foreach checks [list $late $early] {
-        lappend found [expr {[dict exists $checks $load] ? [dict get $checks $load] : "none"}]
+        if {[dict exists $checks $load]} {
+            lassign [dict get $checks $load] kind slack
+            lappend found $kind
+            lappend slacks [format %.1f [expr {$slack * 1e12}]]
+        } else {
+            lappend found none
+            lappend slacks -
+        }
     }
+    puts "constraint check $mode rst_n to $load at $corner: late slack [lindex $slacks 0] ps, early [lindex $slacks 1] ps"
     if {$found ne $expected} {
         fail "$mode: rst_n to $load has [join $found " and "], not [join $expected " and "]"
     }
