@@ -418,7 +418,9 @@ place`, `cts`, `grt`, `route` and `final` are its stages, the repair round
 included in `route`). It then runs two lines of steps side by side, with a
 log for each step in `build/signoff`: the hand-off views and their
 read-back (`make check-views` and its damaged cases), and the full sign-off
-followed by the project's own scripts, `make scan-shift` (every chain of
+followed by the project's own scripts, `make constraint-checks-final`
+(the constraint checks on the final database at SS and FF, with the
+macro inputs' and `rst_n`'s slack), `make scan-shift` (every chain of
 the final netlist), `make targets` (utilization, outline, SLVT share, cell
 count, clock skew and insertion delay) and the four-state check on the RTL
 and on the final netlist. `make signoff SIGNOFF_ARGS=--record` also writes
