@@ -65,7 +65,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,$(STAMPS)/cts.hash $(ROUTE_INPUTS))
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call stamp,$(STAMPS)/route.hash $(ECO_INPUTS),ECO_REROUTE=$(ECO_REROUTE))
+	$(call stamp,$(STAMPS)/route.hash $(ECO_INPUTS),ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stamp,$(STAMPS)/eco.hash $(FINAL_INPUTS))
@@ -127,7 +127,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory eco ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_SDC=$(RESULTS)/5_1_grt.sdc \
-	    ECO_OUTPUT=$@ ECO_THREADS=$(THREADS) ECO_REROUTE=$(ECO_REROUTE)
+	    ECO_OUTPUT=$@ ECO_THREADS=$(THREADS) ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW)
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
@@ -471,6 +471,9 @@ ECO_SCRIPT ?= flow/eco.tcl
 ECO_THREADS ?= 4
 # 0 ends the round after the threshold swaps, with no second detailed route
 ECO_REROUTE ?= 1
+# margin in um of the window that the round's detailed route works in
+# (flow/eco_route.tcl); 0 gives it the whole die
+ECO_ROUTE_WINDOW ?= 2
 flow_var = $(shell MAKEFLAGS= $(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
 eco_fill_cells = $(call flow_var,FILL_CELLS)
 # the typical corner, for the clock slew that sign-off judges there
@@ -483,7 +486,7 @@ eco:
 	@ECO_INPUT=$(ECO_INPUT) ECO_SDC=$(ECO_SDC) ECO_OUTPUT=$(ECO_OUTPUT) FLOW_HOME=$(FLOW_HOME) \
 	    ECO_SLOW_LIBS='$(call corner_libs,SLOW)' ECO_FAST_LIBS='$(call corner_libs,FAST)' \
 	    ECO_DONT_USE='$(DONT_USE)' ECO_FILL_CELLS='$(eco_fill_cells)' \
-	    ECO_TYPICAL_LIBS='$(eco_typical_libs)' ECO_THREADS=$(ECO_THREADS) ECO_REROUTE=$(ECO_REROUTE) \
+	    ECO_TYPICAL_LIBS='$(eco_typical_libs)' ECO_THREADS=$(ECO_THREADS) ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW) \
 	    openroad -no_init -exit -threads $(ECO_THREADS) $(ECO_SCRIPT) > $(basename $(ECO_OUTPUT)).log 2>&1 \
 	    || { tail -n 20 $(basename $(ECO_OUTPUT)).log; exit 1; }
 	@grep '^eco ' $(basename $(ECO_OUTPUT)).log

@@ -523,11 +523,13 @@ set changed_nets {}
 foreach net $sram_old_nets {
     dict set changed_nets $net 1
 }
+set changed_list [open ${stem}_changed_cells.txt w]
 foreach inst [$block getInsts] {
     set pins [connections $inst]
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    puts $changed_list $name
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -546,15 +548,21 @@ foreach net [dict keys $changed_nets] {
     }
 }
 close $ripped_list
+close $changed_list
 puts "eco: [dict size $changed_nets] nets changed, $ripped routed nets ripped up"
 
 timed global_route -end_incremental
 
 # detailed route
 # The router works through every window of the die in its first pass, not
-# only around the ripped nets, so this step costs at least as much as the
-# route stage. It runs in a session of its own (eco_route.tcl) on the
-# written repaired database, which also fills and writes the output.
+# only around the ripped nets, and reroutes the nets that it finds there,
+# so over the whole die this step costs about as much as the route stage.
+# With ECO_ROUTE_WINDOW set to a margin in um, eco_route.tcl holds every net
+# outside the changed cells and the ripped nets' guides fixed, and the
+# router works on the rest alone (see there). It runs in a session of its
+# own on the written repaired database, which also fills and writes the
+# output. A windowed attempt that leaves violations is followed by one over
+# the whole die.
 # The router can stop with DRT-1231 on a pin of a net that the round did not
 # touch (a pin without an access point). Those nets' wires are destroyed too
 # and the route is run again, up to three times, in a new session each time:
@@ -574,10 +582,14 @@ set ::env(ECO_ROUTE_INPUT) ${stem}_repaired.odb
 set ::env(ECO_ROUTE_OUTPUT) $output
 set ::env(ECO_ROUTE_NETS) ${stem}_routed_nets.txt
 set ::env(ECO_ROUTE_DRC) ${stem}_drc.rpt
+set ::env(ECO_ROUTE_RIPPED) ${stem}_ripped.txt
+set ::env(ECO_ROUTE_CELLS) ${stem}_changed_cells.txt
+set window $::env(ECO_ROUTE_WINDOW)
 set attempt 1
 while {1} {
     write_db ${stem}_repaired.odb
     set log ${stem}_detailed_route_$attempt.log
+    set ::env(ECO_ROUTE_MARGIN) $window
     if {![catch {timed exec openroad -no_init -exit -threads $::env(ECO_THREADS) \
             $::script_dir/eco_route.tcl > $log 2>@1}]} {
         break
@@ -585,6 +597,13 @@ while {1} {
     set file [open $log]
     set text [read $file]
     close $file
+    if {$window > 0 && [regexp {eco_route: (\d+) violations left in the window} $text -> left]
+            && $attempt < 3} {
+        puts "eco: the windowed route left $left violations, so the next attempt works on the whole die"
+        set window 0
+        incr attempt
+        continue
+    }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     if {![llength $pins] || $attempt >= 3} {
         puts [exec tail -n 20 $log]

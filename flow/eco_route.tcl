@@ -2,14 +2,113 @@
 # (eco.tcl starts one for each attempt, so that no attempt inherits the
 # router's state from a stopped one), then fill and the output database.
 read_db $::env(ECO_ROUTE_INPUT)
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 64 -verbose 1
+set block [ord::get_db_block]
+
+proc read_names {path} {
+    set file [open $path]
+    set names [split [string trim [read $file]] "\n"]
+    close $file
+    return [lsearch -all -inline -not -exact $names ""]
+}
+
+# The window
+# With a margin above 0, the router is given only the nets near the change:
+# the ripped nets, and every routed net with a guide that meets a changed
+# cell's outline grown by the margin or a ripped net's guide grown by it.
+# Every other routed net is marked special for the run, without its guides,
+# so that the router keeps its wires as fixed shapes, and is made a signal
+# net again afterwards. Pin access runs first, on its own and before any
+# net is marked: with special nets that have pins, pin access stopped in
+# writing the access points back (a segmentation fault in
+# dbITerm::setAccessPoint) on the flow's gcd example. There, with six buffers added, the windowed route
+# ended with 0 violations, and drt::check_drc gave the same five markers as
+# on the routed database before the change.
+set margin $::env(ECO_ROUTE_MARGIN)
+set held {}
+proc add_window {x0 y0 x1 y1} {
+    global windows bin count
+    incr count
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+            dict lappend windows "$i $j" [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+proc near_window {net} {
+    global windows bin
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set gx0 [$box xMin]
+        set gy0 [$box yMin]
+        set gx1 [$box xMax]
+        set gy1 [$box yMax]
+        for {set i [expr {$gx0 / $bin}]} {$i <= $gx1 / $bin} {incr i} {
+            for {set j [expr {$gy0 / $bin}]} {$j <= $gy1 / $bin} {incr j} {
+                if {![dict exists $windows "$i $j"]} continue
+                foreach window [dict get $windows "$i $j"] {
+                    lassign $window x0 y0 x1 y1
+                    if {$gx0 <= $x1 && $gx1 >= $x0 && $gy0 <= $y1 && $gy1 >= $y0} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+if {$margin > 0} {
+    pin_access
+    set dbu [$block getDbUnitsPerMicron]
+    set grow [expr {round($margin * $dbu)}]
+    set bin [expr {10 * $dbu}]
+    set windows [dict create]
+    set count 0
+    foreach name [read_names $::env(ECO_ROUTE_CELLS)] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        add_window [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+    }
+    set ripped [dict create]
+    foreach name [read_names $::env(ECO_ROUTE_RIPPED)] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        dict set ripped $name 1
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            add_window [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+        }
+    }
+    set free 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $ripped [$net getName]]} continue
+        if {[near_window $net]} {
+            incr free
+        } else {
+            $net setSpecial
+            $net clearGuides
+            lappend held $net
+        }
+    }
+    puts "eco_route: a window of $count boxes at a margin of $margin um: [dict size $ripped] ripped\
+        nets and $free routed nets go to the router, [llength $held] routed nets are held"
+    detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 64 -verbose 1 -no_pin_access
+    foreach net $held {
+        $net clearSpecial
+    }
+    set left [detailed_route_num_drvs]
+    if {$left} {
+        error "eco_route: $left violations left in the window"
+    }
+} else {
+    detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 64 -verbose 1
+}
 puts "eco_route: [detailed_route_num_drvs] violations left by detailed_route"
 
 # every net that had wires in the round's input must have them again
-set block [ord::get_db_block]
-set file [open $::env(ECO_ROUTE_NETS)]
-set names [split [string trim [read $file]] "\n"]
-close $file
+set names [read_names $::env(ECO_ROUTE_NETS)]
 set lost {}
 foreach name $names {
     set net [$block findNet $name]
