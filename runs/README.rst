@@ -412,3 +412,13 @@ working tree, so their commit column is empty.
      -
      - 14,448 (design area at global route, macros included)
      -
+   * - `eco-window-gcd <eco-window.rst>`_
+     - a1f2b48
+     - the repair round's windowed detailed route on the flow's gcd example with 6 buffers: 0 violations at margins of 0.3 and 2 um, no new marker of the router's rule check
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -

@@ -120,11 +120,39 @@ macro inputs (func and capture)                +7.3 ps    ``gen_bank[7]`` ``wdat
 These are the flow's estimates before the detailed route, not sign-off
 figures. Shift has the same hold as capture and 4 ns more of setup.
 
+Hold endpoints at the global route
+----------------------------------
+
+The 8 hold endpoints that ``grt-hold`` could not keep were read on the
+kept global-route database with ``report_checks -format end`` at FF, in
+a one-off session with the stage's parasitics read for each corner
+(``5_1_grt_slow.spef``, ``5_1_grt_fast.spef``), which put the worst at
+-31.0 ps against the flow's -29.6:
+
+========================================================== ========
+Endpoint                                                    Hold, FF
+========================================================== ========
+``u_stream_in/u_roi_fill/lookup_inside`` D                  -31.0 ps
+``gen_lane[7].u_lane/u_vrf/gen_entry[4].value[4]`` SI       -21.8 ps
+``gen_bank[2].u_spad_bank/request_bytes[7]`` SI             -16.3 ps
+``u_stream_in/u_roi_fill/lookup_data[43]`` SI               -11.3 ps
+``u_stream_in/u_roi_fill/lookup_row_end`` D                  -9.7 ps
+``u_stream_in/u_roi_fill/lookup_tile_column[2]`` SI          -7.4 ps
+``gen_bank[0].u_spad_bank/request_row[4]`` D                 -4.1 ps
+``u_stream_in/u_roi_fill/lookup_data[30]`` D                 -3.4 ps
+========================================================== ========
+
+In the same session, a trial swapped cells of these paths to slower
+threshold flavours, one at a time while the cell kept 20 ps of setup: it
+found 3 swaps (an OA22, a buffer and an AND5, LVT to RVT) and took the
+worst to -27.7 ps, since the paths run through one or two cells behind
+the launching register. So the endpoints need the repair round's
+buffers, and with them a detailed route. The trial's script was not kept.
+
 Not checked
 -----------
 
 - The congestion near (110, 36) um was read from the router's report
   alone. The layout picture of the spot was not drawn.
-- The hold endpoints that the leftovers' buffers were for are not listed
-  here. Their slack after the detailed route is for the repair round's
-  record.
+- The hold endpoints' slack after the detailed route is for the repair
+  round's record.
