@@ -403,8 +403,8 @@ working tree, so their commit column is empty.
      -
      - +44
    * - `route-7 <route-7.rst>`_
-     - 9aec6cb, 7aeb97f, dec1da3
-     - clean build of release 1.0.1 to the global route (0 overflow); grt-hold's incremental route stopped on congestion twice, and its full reroute lost 143 ps of setup; started again from the global route
+     - 9aec6cb, 7aeb97f, dec1da3, b53aeeb
+     - clean build of release 1.0.1 (0 overflow at the global route); grt-hold's incremental route stopped on congestion twice, and its full reroute lost 143 ps of setup; started again from the global route and routed in 5 h 54 min (0 violations, 766,169 um); repair round not run
      - +16.0 at global route
      -
      - -29.6 at FF, global route

@@ -94,10 +94,46 @@ ended as intended:
    grt-hold: the stage's database is kept without them
 
 The detailed route began at 00:46 on that database. It was stopped before
-its first pass ended, when the working session closed, so no routed
-database of release 1.0.1 exists. The global route's database is kept in
-the build folder, and a make at this commit goes on from the detailed
-route.
+its first pass ended, when the working session closed. The global route's
+database was kept in the build folder.
+
+Fourth attempt: the detailed route
+----------------------------------
+
+``make signoff THREADS=14 SIGNOFF_ARGS=--record`` was started at 02:17
+UTC on 28 December in the same clone, pulled to commit b53aeeb, which
+changes no stage input after dec1da3, so the make went on from the kept
+global-route database. A CI run at commit b53aeeb ran beside it from
+02:18 to 03:45 at nice 5, during pin access and the first pass.
+
+======================== ========== ==========
+Step                     Elapsed    Violations
+======================== ========== ==========
+pin access               7 min 13 s
+pass 0                   78.8 min   39,208
+pass 1                   98.7 min   8,530
+pass 2                   84.5 min   7,205
+pass 3                   47.0 min   411
+pass 4                   16.6 min   108
+pass 5                   9.6 min    23
+pass 6 (guide tiles)     4.5 min    1
+pass 7 (guide tiles)     1.9 min    1
+pass 8 (stubborn tiles)  12.5 min   0
+all                      5 h 54 min 0
+======================== ========== ==========
+
+The route ended with 0 violations, 766,169 um of wire and 1,016,020
+vias, with a peak of 34.0 GB, and the filled database
+(``5_3_fillcell.odb``) was written at 08:22. The counts follow
+``route-6``'s pass by pass (39,320, 8,396, 7,101, 406, 76 and on), but
+each pass took about twice as long as there (2 h 18 min in all), the
+first with CI beside it and the others alone on the machine. The cause of
+the slower passes was not found.
+
+The repair round then began on the old script, which routes the whole
+die, and was stopped when the working session closed. A make at commit
+a1f2b48 or later goes on from the filled database with the round's
+windowed route (``eco-window``).
 
 Macro inputs and rst_n at the global route
 ------------------------------------------

@@ -22,8 +22,8 @@ marked.
 
 **Release 1.0 is signed off by the sign-off command, with four project
 targets missed. Four defects found in it since are mended in the RTL and
-the constraints, and their layout, release 1.0.1, is being built and is
-not signed off.**
+the constraints, and their layout, release 1.0.1, is routed and is not
+signed off: its repair round, final stage and sign-off have not run.**
 
 Release 1.0 is the final database of `eco-6`, built by `make` from a
 clean clone (`route-4` to detailed routing at commit 9574c32, the repair
@@ -139,8 +139,16 @@ incrementally without congestion (GRT-0116 at one gcell), and a full
 route cost 143 ps of setup, so since commit dec1da3 `make grt-hold` keeps
 the stage's database when that happens and leaves the endpoints to the
 repair round. The build was started again from the global route at that
-commit. No routed database of release 1.0.1 exists yet, and its sign-off,
-targets and integration figures are not written.
+commit, and `make signoff` at commit b53aeeb (no stage input changed)
+went on from the global route: its detailed route ended with 0 violations, 766,169 um of wire and 1,016,020 vias (`runs/route-7.rst`).
+On this machine that route took 5 h 54 min, about twice `route-6`'s 2 h 18
+for the same passes, so a repair round that routes the whole die again
+would not end inside one working session. Since commit a1f2b48 the
+round's detailed route works in a window around its change
+(`runs/eco-window.rst`), tried on the flow's `gcd` example and not yet at
+full size. The round, the final stage and the sign-off of release 1.0.1
+have not run, and its sign-off, targets and integration figures are not
+written.
 
 ## Release 1.1 (deferred, not signed off)
 
@@ -303,6 +311,13 @@ again in `route-4` and `eco-6`:
   median and up to 66% low against extraction, and the scaled one at most
   15% low (`slew-estimate`). Routed in the clean build, this round
   left no pin over the slew limit (`eco-6`).
+- since commit a1f2b48, the round's detailed route works in a window
+  (`ECO_ROUTE_WINDOW`, a margin of 2 um): the ripped nets and every routed
+  net with a guide near a changed cell or a ripped net's guide go to the
+  router, and the other nets are held as fixed special nets for the run.
+  On the flow's `gcd` example with 6 buffers it ended with 0 violations
+  and no new marker of the router's rule check (`eco-window`). A windowed
+  attempt that leaves violations is followed by one over the whole die.
 - since commits 27f480f and 1e7396f, the round moves the SRAM clock
   buffer that sets the SRAM clock spread to another ungated tap of the
   register tree, judged on the routed parasitics, after its legalization
@@ -333,10 +348,13 @@ Open:
 - The repair round's SRAM tap move changes the load of two tap nets of the
   register tree by one buffer input each, and nothing is repaired after
   it. The routed figures of `eco-6` include that change.
-- The repair round's detailed route reroutes the whole die: 3 hours 9
+- Over the whole die, the repair round's detailed route took 3 hours 9
   minutes on 14 threads in `eco-6`, after a first attempt that stopped
   on DRT-1231 at two scan-enable pins that the round had not touched.
-  The cause of those lost access points was not found.
+  The cause of those lost access points was not found. Since commit
+  a1f2b48 it works in a window; at full size the window has not run, and
+  the sign-off DRC of a windowed round's output has not run either
+  (`eco-window`).
 - Incremental global routing stopped with GRT-0228 (a usage of 65535 at a
   gcell far from the moved nets) when the SRAM tap move came ahead of the
   round's repair (`route-4`). The cause was not found; the round avoids it
@@ -359,11 +377,16 @@ Open:
   rebuild's placement, in 31 min 17 s. Since release 1.1's function
   checks left it, it passed (4 of 4 steps) at commit 81168c0 in 64 min 34
   s beside release 1.0.1's placement, tree and global route, and at
-  commit dec1da3 in 55 min 28 s at nice 5 beside its global route. It has
-  not been timed alone since.
-- Release 1.0.1 has no routed database yet (`route-7`): its sign-off,
-  targets figures and integration figures (timing, scan chain lengths) are
-  not written. Its global route is near capacity in the spine, where the
+  commit dec1da3 in 55 min 28 s at nice 5 beside its global route, and at
+  commit b53aeeb in 87 min 24 s at nice 5 beside its detailed route. It
+  has not been timed alone since.
+- Release 1.0.1 is routed (`route-7`), but its repair round, final
+  stage and sign-off have not run: its sign-off, targets figures and
+  integration figures (timing, scan chain lengths) are not written. Its
+  detailed route took 5 h 54 min on 14 threads; each pass took about twice
+  as long as the same pass in `route-6`, whose first-pass count it
+  nearly repeated (39,208 against 39,320), and the cause of the slower
+  passes was not found. Its global route is near capacity in the spine, where the
   hold leftovers' buffers could not be routed incrementally. Whether the macro
   check derate and the test-mode hold of `rst_n` can be met, and at what
   cost in hold buffers, is not known yet. Release 1.0's figures in this
