@@ -131,7 +131,22 @@ first with CI beside it and the others alone on the machine. The cause of
 the slower passes was not found.
 
 The repair round then began on the old script, which routes the whole
-die, and was stopped when the working session closed. A make at commit
+die. Its first lines give the routed database's timing, on its own
+extraction with one SPEF read for each corner:
+
+.. code-block:: text
+
+   eco before slow: worst setup -8.8 ps, worst hold 14.2 ps
+   eco before fast: worst setup 317.7 ps, worst hold -28.8 ps
+   eco before: setup violations 2, hold violations 7, max slew violations 67
+   eco clock_slew: 9550 clock pins, worst 171.0 ps at u_stream_in/start_pending$_SDFFE_PP0P_/CLK, 4 nets over 55.0 ps
+   eco port skew before slow: 407 port registers, mean 584.3 ps, worst 52.5 ps at rst_early$_DFF_P_/CLK, 0 over 55.6 ps
+   eco SRAM clock skew before: 60.6 ps late at slow, 36.4 ps early at fast, 17 pins
+
+The round planned two SRAM clock buffer moves (bank 3 and the program
+store, estimated spreads 48.6 and 41.7 ps). It was stopped by hand in its
+incremental global route, before any repair, so that the working session
+could close between runs. A make at commit
 a1f2b48 or later goes on from the filled database with the round's
 windowed route (``eco-window``).
 

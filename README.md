@@ -386,7 +386,11 @@ Open:
   detailed route took 5 h 54 min on 14 threads; each pass took about twice
   as long as the same pass in `route-6`, whose first-pass count it
   nearly repeated (39,208 against 39,320), and the cause of the slower
-  passes was not found. Its global route is near capacity in the spine, where the
+  passes was not found. On its own extraction the routed database has setup
+  -8.8 ps at SS (2 endpoints), hold -28.8 ps at FF (7 endpoints), 67 pins
+  over the slew limit, 4 clock nets over the typical clock slew limit and
+  an SRAM clock spread of 60.6 ps at SS, which the repair round is to
+  mend (`route-7`). Its global route is near capacity in the spine, where the
   hold leftovers' buffers could not be routed incrementally. Whether the macro
   check derate and the test-mode hold of `rst_n` can be met, and at what
   cost in hold buffers, is not known yet. Release 1.0's figures in this
