@@ -24,16 +24,22 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOOLS := $(shell yosys -V; openroad -version)
 SDC = constraints/flow.sdc constraints/clock.tcl constraints/ports.tcl
-YOSYS_INPUTS = design.json $(RTL) flow/config.mk
+# The layout is synthesised from the RTL without the fill's busy repair,
+# which the repair round makes on the routed database (flow/busy_repair.tcl).
+# The files that the repair changes are taken back in build/flow/layout_rtl.
+LAYOUT_RTL_DIR = $(BUILD)/layout_rtl
+BUSY_REPAIR_FILES = rtl/roi_fill.sv rtl/stream_in.sv
+LAYOUT_RTL = $(foreach file,$(RTL),$(if $(filter $(file),$(BUSY_REPAIR_FILES)),$(LAYOUT_RTL_DIR)/$(file),$(file)))
+YOSYS_INPUTS = design.json $(LAYOUT_RTL) flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/lane_regions.tcl \
     flow/lane_members.tcl flow/pdn.tcl flow/pins.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl flow/tie_fanout.tcl
 CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/clock_tree_balance.tcl
 ROUTE_INPUTS = flow/global_route_setup.tcl flow/global_route_finish.tcl flow/hold_leftovers.tcl flow/grt_hold.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/sram_clock_taps.tcl flow/estimate_layers.tcl flow/extract.tcl flow/clock_slew.tcl flow/hold_leftovers.tcl flow/final_layers.tcl flow/lane_members.tcl
+ECO_INPUTS = flow/eco.tcl flow/busy_repair.tcl flow/eco_route.tcl flow/sram_clock_taps.tcl flow/estimate_layers.tcl flow/extract.tcl flow/clock_slew.tcl flow/hold_leftovers.tcl flow/final_layers.tcl flow/lane_members.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts grt routed route final ci ci-function ci-xcheck ci-bench ci-flow \
+.PHONY: all synth repaired-synth floorplan place cts grt routed route final ci ci-function ci-xcheck ci-bench ci-flow \
     check-floorplan check-floorplan-cases early ci-scan timing-place congestion-place picture dr1 FORCE
 all: ci-flow
 
@@ -46,8 +52,21 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/yosys.hash: FORCE
+$(STAMPS)/yosys.hash: $(LAYOUT_RTL_DIR)/.done FORCE
 	$(call stamp,$(YOSYS_INPUTS))
+
+# rewritten on every run, and only where the content differs
+$(LAYOUT_RTL_DIR)/.done: FORCE
+	@rm -rf $(LAYOUT_RTL_DIR).tmp
+	@mkdir -p $(LAYOUT_RTL_DIR).tmp/rtl $(LAYOUT_RTL_DIR)/rtl
+	@cp $(BUSY_REPAIR_FILES) $(LAYOUT_RTL_DIR).tmp/rtl/
+	@patch -p1 -R -s -d $(LAYOUT_RTL_DIR).tmp < flow/busy_repair.patch \
+	    || { echo "layout RTL: flow/busy_repair.patch does not apply in reverse to $(BUSY_REPAIR_FILES)"; exit 1; }
+	@for file in $(BUSY_REPAIR_FILES); do \
+	    cmp -s $(LAYOUT_RTL_DIR).tmp/$$file $(LAYOUT_RTL_DIR)/$$file || cp $(LAYOUT_RTL_DIR).tmp/$$file $(LAYOUT_RTL_DIR)/$$file; \
+	done
+	@rm -rf $(LAYOUT_RTL_DIR).tmp
+	@touch $@
 
 $(STAMPS)/synth.hash: $(STAMPS)/yosys.hash FORCE
 	$(call stamp,$(STAMPS)/yosys.hash $(SDC))
@@ -73,7 +92,20 @@ $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 # stages
 synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/yosys.hash
-	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(LAYOUT_RTL))' \
+	    do-yosys-canonicalize do-yosys
+
+# The RTL as delivered, with the busy repair, is synthesised on its own as
+# the reference of sign-off's equivalence check (files.synth).
+REPAIRED_BUILD = build/repaired
+REPAIRED_NETLIST = $(REPAIRED_BUILD)/results/asap7/vdsp/base/1_2_yosys.v
+$(STAMPS)/repaired.hash: FORCE
+	$(call stamp,design.json $(RTL) flow/config.mk)
+
+repaired-synth: $(REPAIRED_NETLIST)
+$(REPAIRED_NETLIST): $(STAMPS)/repaired.hash
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(REPAIRED_BUILD) \
+	    NUM_CORES=$(THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
 
 # the constraints enter at the netlist's first read, so they alone redo only that step
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash | $(RESULTS)/1_2_yosys.v
@@ -423,7 +455,7 @@ endef
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff-full:
+signoff-full: $(REPAIRED_NETLIST)
 	@mkdir -p build/signoff
 	signoff run signoff/vdsp.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full 2>&1 | tee build/signoff/full.log
 	$(call full_verdict,build/signoff/full.log)

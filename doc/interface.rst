@@ -13,10 +13,8 @@ bundle encoding and its operations, the timing that a program can see, and
 the outcome wherever two requests meet on one register, word or resource.
 The reference model in ``model/`` implements it bit for bit.
 
-It describes release 1.1. Release 1.1 adds the interrupt cause
-``FILL_STALL`` and the ordering rules of `Fill stall`_, and nothing else at
-the ports differs from release 1.0. Each rule that release 1.0 lacks is
-marked *(release 1.1)*.
+It describes release 1.0.1. Rules marked *(release 1.1)* hold only in
+release 1.1, which adds the interrupt cause ``FILL_STALL`` and is deferred.
 
 Ports
 -----
@@ -119,7 +117,7 @@ tile-table writes wait behind the held beat in stream order, and so does
 every beat after them. *(release 1.1)* Its ``IRQ_CLEAR`` writes act as
 given under `Fill stall`_ in either case.
 
-*(release 1.1)* A packet taken when idle whose header follows a pixel beat
+A packet taken when idle whose header follows a pixel beat
 that the fill holds for want of a free buffer is taken while that beat is
 held, once the core is idle, if no other pixel, tile-table or scratchpad
 beat lies between them in the stream. Control packets that write no
@@ -128,9 +126,7 @@ buffers can still be started, and it can release one. With such a beat
 between them, the packet waits until the held beat has been written. Such a
 packet must not write ``TILE_CFG``, ``FRAME_LINES``, ``BUF_BASE0``,
 ``BUF_BASE1`` or a tile-table entry, because where the held beat is written
-is then unspecified. Release 1.0 holds the packet until the held beat has
-been written, so there a program halted while it holds both buffers, with a
-third tile row offered, is recovered only by a reset.
+is then unspecified.
 
 A scratchpad line is 16 bytes at byte address ``16 * l``.
 
@@ -186,7 +182,7 @@ payload beat is transferred, when the input buffer is empty ahead of it, and
 ``irq`` falls one cycle later. A clear of ``FILL_STALL`` may act later, as
 `Fill stall`_ gives.
 
-Release 1.0 has bits 2 to 0 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and
+Release 1.0.1 has bits 2 to 0 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and
 ignores bits above 2 of an ``IRQ_ENABLE`` write. Software that writes ones
 to those bits, such as an enable of all ones, enables ``FILL_STALL`` in
 release 1.1.
@@ -551,7 +547,7 @@ a fill tile row needing a third buffer           the fill stops until a ``RELEAS
 ``RELEASE`` and a tile row's first written beat  unspecified whether ``FILL_STALL`` is set
 ``IRQ_CLEAR`` behind a held beat                 acts after the beat is written *(release 1.1)*
 a packet taken when idle right behind a held     taken once the core is idle, if no fill beat
-beat                                             lies between *(release 1.1)*
+beat                                             lies between
 ``SEND`` with the output FIFO full               the core stalls until there is room
 ``SETA`` or increment and the next bundle        the next bundle sees the new address
 ================================================ ===============================================

@@ -230,6 +230,19 @@ set sram_moves [sram_clock_retap clk 60.0 [expr {round(50 * [[ord::get_db_block]
 set block [ord::get_db_block]
 timed remove_fillers
 timed global_route -start_incremental
+
+# busy repair
+# The layout's netlist lacks the fill's busy repair, which is made here
+# (busy_repair.tcl). The global router routes the new nets when its
+# incremental mode ends, and starts again from those routes, so that every
+# net has a route for the estimate. Its cells count as changed below.
+source $script_dir/busy_repair.tcl
+set patched [dict create]
+foreach inst [busy_repair] {
+    dict set patched [$inst getName] 1
+}
+timed global_route -end_incremental
+timed global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     timed read_spef -corner $corner ${stem}_input.spef
@@ -283,13 +296,16 @@ proc write_swapped {} {
     clock_slew $::output ${::stem}_input.spef ${::stem}_clock_slew.txt
 }
 if {![violations] && ![llength $clock_nets] && ![llength $port_buffers] && ![llength $sram_moves]
-    && ![llength $lost]} {
+    && ![llength $lost] && ![dict size $patched]} {
     puts "eco: no violations left without new cells, so nothing is rerouted"
     write_swapped
     exit 0
 }
 # With ECO_REROUTE = 0 the round ends after the swaps, and names what it
 # leaves, because new cells need a second detailed route of the die.
+if {!$::env(ECO_REROUTE) && [dict size $patched]} {
+    error "eco: rerouting is off (ECO_REROUTE = 0), but the busy repair needs new cells"
+}
 if {!$::env(ECO_REROUTE) && [llength $lost]} {
     error "eco: rerouting is off (ECO_REROUTE = 0), but [llength $lost] nets lost their wires in the swaps:\
         [lmap net [lrange $lost 0 9] {$net getName}]"
@@ -394,6 +410,11 @@ port_skew_report repaired $port_pins
 # Only new and resized cells may move, so every other placed cell is locked
 # for the legalizer. New buffers join their lane groups first.
 #
+# A new cell named in a lane's hierarchy joins that lane's group through
+# lane_members.tcl wherever repair put it, so one whose centre lies farther
+# than two channel widths (2.16 um) from the group's region leaves the group
+# first (eco-7: a wire buffer of lane 7, put in lane 5's column on a net
+# across the lanes, was carried 28.6 um into its own).
 # A buffer that repair puts on a net crossing lane columns joins no group
 # through lane_members.tcl, and the legalizer keeps a cell out of every
 # region whose group it does not belong to. eco-3's two slew-missing buffers
@@ -421,6 +442,27 @@ proc join_lane_regions {} {
     if {![llength $regions]} {
         error "eco: no lane region found"
     }
+    set left 0
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {[$inst getPlacementStatus] ne "PLACED" || $group eq "NULL"
+            || ![string match lane_* [$group getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set near 0
+        foreach entry $regions {
+            lassign $entry owner x0 y0 x1 y1
+            if {$owner eq $group && max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1) <= $reach} {
+                set near 1
+            }
+        }
+        if {!$near} {
+            $group removeInst $inst
+            incr left
+        }
+    }
+    puts "eco: $left movable cells left a lane group whose region lies out of reach"
     set joined 0
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
@@ -479,6 +521,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lsearch -exact $busy_repair_cells $inst] >= 0} continue
     if {[[$inst getMaster] getName] eq [lindex [dict get $before $name] 0]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -518,7 +561,7 @@ set sram_old_nets [lmap move $sram_moves {lindex $move 2}]
 # reroute
 # A net is ripped up when any cell on it is new, resized, moved or
 # reconnected, which covers pin swaps as well as buffering, and so is a net
-# that an SRAM clock buffer left.
+# that an SRAM clock buffer left, and every net on a cell of the busy repair.
 set changed_nets {}
 foreach net $sram_old_nets {
     dict set changed_nets $net 1
@@ -528,7 +571,7 @@ foreach inst [$block getInsts] {
     set pins [connections $inst]
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq $now && ![dict exists $patched $name]} continue
     puts $changed_list $name
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

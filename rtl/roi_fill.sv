@@ -114,7 +114,10 @@ module roi_fill (
   assign output_hold = fill_valid & ~fill_ready;
   assign hold = output_hold | take_wait;
   assign advance = ~hold;
-  assign busy = lookup_pixel | lookup_table | lookup_scratchpad | place_pixel | place_scratchpad;
+  // A pixel beat held for want of a free buffer does not count as busy, so a
+  // packet taken when idle right behind it can start a program that frees one.
+  assign busy = lookup_pixel | lookup_table | lookup_scratchpad | place_scratchpad
+              | (place_pixel & ~take_wait);
 
   // beat position
   assign column_now = beat_frame_start ? 8'd0 : column;

@@ -155,7 +155,8 @@ module stream_in (
   assign new_start = payload_taken & (packet_type == 2'd1) & (head_data[7:0] == 8'h00);
   assign new_command = head_pixel | new_table | new_register | new_program | new_scratchpad;
 
-  // held packets wait at the header for an idle core and an empty fill pipeline,
+  // held packets wait at the header for an idle core and a fill pipeline that is
+  // empty or holds only a pixel beat that waits for a free buffer,
   // and the beats behind a START in its packet wait until its program has halted
   assign roi_busy = command_pixel | command_table | command_scratchpad | fill_busy;
   assign core_free = core_idle & ~start_pending & ~command_start;

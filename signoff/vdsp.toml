@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/vdsp/base/1_2_yosys.v"
+synth = "build/repaired/results/asap7/vdsp/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/vdsp/base/6_final.odb"
 gds = "build/flow/results/asap7/vdsp/base/6_final.gds"
 
