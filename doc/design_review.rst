@@ -185,16 +185,18 @@ ECO, was reviewed against the requirements in the same way.
        held for it. ``FRAME_END`` is set as the last beat enters the lookup
        stage, ahead of its take, so a clear behind it already acts after
        the set. A packet taken when idle right behind a held beat is taken
-       once the core is idle, so ``START`` can free a buffer. Release 1.0
-       held such a packet at its header until the fill was empty, so
-       there a program halted holding both buffers was recovered only by
-       a reset.
+       once the core is idle, so ``START`` can free a buffer. That part
+       holds in release 1.0.1 too, where a pixel beat held for a free
+       buffer does not count as fill-busy.
      - Bench run ``fill_stall``: clears behind a held beat for
        ``FILL_STALL`` (in a control packet and in a register write) and for
        ``FRAME_END`` on a held last beat, a clear that meets a held beat
        behind it, and a ``START`` that passes a held beat in a program
        halted holding both buffers, under the watchdog. A clear of the bit
-       that acts at once fails the run.
+       that acts at once fails the run. In release 1.0.1, bench run
+       ``fill_hazards``: packets taken when idle behind a third row held
+       for a buffer, which stop on the watchdog when the held beat counts
+       as fill-busy.
    * - DR-12
      - Whether a tile row's first written beat finds a free buffer depends
        on when a ``RELEASE`` acts, which the interface does not give to the

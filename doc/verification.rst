@@ -33,6 +33,19 @@ program first and two random orders), and the generator refuses a case whose
 outcome depends on the order. This catches stimulus that reads a buffer the
 program does not hold, or a ``WAIT`` whose own load reads the new row.
 
+A pixel beat held for a free buffer keeps its place in the stream, and the
+beats behind it go on while they are control packets without tile-table
+writes or packets taken when idle, under the rules that apply at the head of
+the stream. The first pixel, tile-table or scratchpad beat behind it stops
+them, and that beat and every beat after it wait in stream order. The
+payload of a scratchpad load that passes a held beat therefore waits too,
+as it does in the fill of the RTL, and no outcome at the ports differs. The
+model raises an error for a packet taken when idle that passes a held beat
+and writes ``TILE_CFG``, ``FRAME_LINES``, ``BUF_BASE0``, ``BUF_BASE1`` or a
+tile-table entry, because the specification leaves the held beat's line open
+then. ``FRAME_END`` is set as the frame's last beat enters the fill, before
+any hold for a buffer.
+
 Bytes that the specification leaves open are tracked as unknown: vector
 registers and accumulators after a reset, scratchpad and program store
 contents before they are written, the bytes of a store read by the very next
@@ -183,7 +196,9 @@ Run                              Contents
                                  full output FIFO, each read at ``t + 4`` and ``t + 5``;
                                  a stray ``RELEASE`` (``RELEASE_ERROR``, ``irq``, clear);
                                  the cycle in which ``irq`` rises for three stray
-                                 ``RELEASE`` bundles, one behind a four-way gather
+                                 ``RELEASE`` bundles, one behind a four-way gather;
+                                 DR-11: packets taken when idle behind a third row held
+                                 for a buffer, see Reset and corner cases
 ``+test=config_frames``          DR-6: settings, a lookup table and a program sent between
                                  frames while the first program still holds rows, and a
                                  tile-table write that passes at once; a header that ends an
@@ -300,6 +315,21 @@ tile row                                buffer in line 0, ``FRAME_LINES`` drops 
                                         drops to 1 inside that line; each row ends at
                                         its last line, so the program's ``WAIT`` takes
                                         it, and ``FRAME_END`` stays clear
+a packet taken when idle behind a row   ``fill_hazards``, three segments from a reset
+held for a free buffer                  with one-line rows of 16 pixels, ``FRAME_LINES``
+                                        0 and buffers at lines 16 and 48. A program
+                                        halts holding rows 0 and 1, and a ``START`` 50
+                                        cycles behind row 2 runs a program that
+                                        releases buffer 0, takes row 2 and sends 0x55;
+                                        rows 2 and 1 are then read back from lines 16
+                                        and 48. The fill takes rows 0 and 1 before any
+                                        program is loaded, and a control packet, a
+                                        program load and its ``START`` pass row 2. Row
+                                        3 lies between the held row 2 and a ``START``,
+                                        so the ``START`` waits until a running program
+                                        releases a buffer and then passes row 3, held
+                                        in turn. An RTL that counts the held beat as
+                                        fill-busy stops each segment on the watchdog
 the cycle in which ``irq`` rises        ``fill_hazards``, see Interrupt timing
 ``VREG_COUNT`` 12 and 24                ``make bench-vreg``, see Register-file sizes
 ======================================= ================================================
@@ -524,6 +554,11 @@ Not covered
 - ``VREG_COUNT`` from 13 to 15 and from 17 to 23, and ``tile_frames`` at any
   size but 16. The ends of the range and the size as built are run.
 - A reset shorter than 4 cycles, which the specification does not define.
+- A packet taken when idle kept waiting only by a pixel or scratchpad beat
+  between it and a held beat, with the core idle. No buffer is then ever
+  released, so the stream stops for good and the run could not end. In
+  ``fill_hazards`` the ``START`` behind such a beat also waits for the
+  running program.
 - Beats taken in the first four cycles of a reset are allowed and treated as
   lost.
 
@@ -715,9 +750,9 @@ because only these four checks ran.
 Not covered
 ~~~~~~~~~~~
 
-- Scratchpad loads and program loads that pass a held beat. The
-  specification allows them, but in the runs only register writes and
-  control packets pass one.
+- Scratchpad loads that pass a held beat. The specification allows them,
+  but in the runs only register writes, program loads and control packets
+  pass one.
 - A control packet with tile-table writes behind a held beat, whose writes
   and the beats after them wait in stream order.
 - A packet that passes a held beat and writes ``TILE_CFG``, ``FRAME_LINES``,

@@ -876,7 +876,135 @@ def fill_hazards():
         case.control([(REG_IRQ_CLEAR, IRQ_RELEASE_ERROR)])
         case.quiet()
         case.expect_irq()
+
+    start_behind_held_row(case, rng)
+    load_behind_held_row(case, rng)
+    start_behind_second_row(case, rng)
     return case
+
+
+# packets behind a row held for a free buffer
+
+HELD_BASE = (16, 48)
+
+
+def held_row_settings(case):
+    case.reset()
+    case.registers([(REG_TILE_CFG, tile_config(0, 0)), (REG_FRAME_LINES, 0),
+                    (REG_BUF_BASE0, HELD_BASE[0]), (REG_BUF_BASE1, HELD_BASE[1]),
+                    (REG_TILE_ENTRY, tile_entry(0, 0))])
+
+
+def hold_both_program(delay_cycles=0):
+    program = Program(0)
+    program.add(ctrl="WAIT")
+    program.add(ctrl="WAIT")
+    if delay_cycles:
+        delay(program, delay_cycles)
+        program.add(ctrl="RELEASE")
+    program.add(ctrl="HALT")
+    return program
+
+
+def start_behind_held_row(case, rng):
+    # the program halts holding both buffers, and the START that frees one
+    # follows the third row
+    held_row_settings(case)
+    program = Program(60)
+    program.add(ctrl="RELEASE")
+    program.add(ctrl="WAIT")
+    program.add(**alu("MOV", 5, imm=0x55))
+    program.add(**send(5, user=1, last=1))
+    program.add(ctrl="RELEASE")
+    program.add(ctrl="RELEASE")
+    program.add(ctrl="HALT")
+    case.program(program)
+    case.program(hold_both_program())
+    case.start(0)
+    frame = frame_beats(pixel_source(rng), 16, lines=3)
+    case.beats(frame[:2])
+    case.beats(frame[2:])
+    case.idle(50)
+    case.start(60)
+    case.quiet()
+    case.expect_irq()
+
+    # row 2 read back from buffer 0 and row 1 from buffer 1
+    program = Program(80)
+    program.add(**seta(0, HELD_BASE[0] * 16))
+    program.add(**seta(1, HELD_BASE[1] * 16))
+    program.add(**ld(1, 0, 0))
+    program.add(**ld(2, 1, 0))
+    program.nop(4)
+    program.add(**send(1, user=1))
+    program.add(**send(2, last=1))
+    program.add(ctrl="HALT")
+    case.program(program)
+    case.start(80)
+    case.quiet()
+    case.expect_irq()
+
+
+def load_behind_held_row(case, rng):
+    # The fill takes rows 0 and 1 before any program is loaded. A control packet,
+    # then the program load and its START follow the third row.
+    held_row_settings(case)
+    case.registers({REG_IRQ_ENABLE: IRQ_HALTED})
+    case.beats(frame_beats(pixel_source(rng), 16, lines=3))
+    case.idle(50)
+    case.control([(REG_IRQ_CLEAR, IRQ_HALTED)])
+    program = Program(0)
+    program.add(**seta(0, HELD_BASE[0] * 16))
+    program.add(**seta(1, HELD_BASE[1] * 16))
+    program.add(ctrl="WAIT")
+    program.add(ctrl="WAIT")
+    program.add(**ld(1, 0, 0))
+    program.add(**ld(2, 1, 0))
+    program.add(ctrl="RELEASE")
+    program.add(ctrl="WAIT")
+    program.add(**ld(3, 0, 0))
+    program.nop(4)
+    program.add(**send(1, user=1))
+    program.add(**send(2))
+    program.add(**send(3, last=1))
+    program.add(ctrl="RELEASE")
+    program.add(ctrl="RELEASE")
+    program.add(ctrl="HALT")
+    case.program(program)
+    case.start(0)
+    case.quiet()
+    case.expect_irq()
+    case.control([(REG_IRQ_CLEAR, IRQ_HALTED)])
+    case.quiet()
+    case.expect_irq()
+
+
+def start_behind_second_row(case, rng):
+    # Row 3 lies between the held row 2 and the START, so the START waits until
+    # row 2 is written. The running program's RELEASE writes it and leaves row 3
+    # held, which the START then passes once that program has halted.
+    held_row_settings(case)
+    program = Program(60)
+    program.add(**seta(0, HELD_BASE[0] * 16))
+    program.add(**seta(1, HELD_BASE[1] * 16))
+    program.add(ctrl="RELEASE")
+    program.add(ctrl="WAIT")
+    program.add(ctrl="WAIT")
+    program.add(**ld(1, 0, 0))
+    program.add(**ld(2, 1, 0))
+    program.nop(4)
+    program.add(**send(1, user=1))
+    program.add(**send(2, last=1))
+    program.add(ctrl="RELEASE")
+    program.add(ctrl="RELEASE")
+    program.add(ctrl="HALT")
+    case.program(program)
+    case.program(hold_both_program(100))
+    case.start(0)
+    case.beats(frame_beats(pixel_source(rng), 16, lines=4))
+    case.start(60)
+    case.quiet()
+    case.expect_irq()
 
 
 # Cycles from the beat of a SEND to the rise of irq for a RELEASE with no

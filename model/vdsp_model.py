@@ -54,6 +54,9 @@ IRQ_HALTED = 1
 IRQ_RELEASE_ERROR = 2
 IRQ_FRAME_END = 4
 
+# registers that a packet passing a held pixel beat must not write
+PASSING_FORBIDDEN = (REG_TILE_CFG, REG_FRAME_LINES, REG_BUF_BASE0, REG_BUF_BASE1)
+
 USER_PIXEL = 0
 USER_FRAME = 1
 USER_PAYLOAD = 2
@@ -323,6 +326,7 @@ class Model:
         self.ready = []
         self.next_buffer = 0
         self.packet = None
+        self.holding = False
         self.frame_open = False
         self.y = 0
         self.x = 0
@@ -350,7 +354,11 @@ class Model:
     def set_status(self, bits):
         self.irq_status |= bits
 
-    def write_register(self, address, value, control_only):
+    def write_register(self, address, value, control_only, passing=False):
+        if passing and not control_only and (address in PASSING_FORBIDDEN or
+                                              REG_TILE_ENTRY <= address < REG_TILE_ENTRY + 64):
+            raise ModelError("register 0x%02x written by a packet that passes a held beat"
+                             % address)
         if REG_TILE_ENTRY <= address < REG_TILE_ENTRY + 64:
             self.table[address - REG_TILE_ENTRY] = value
             return
@@ -380,34 +388,68 @@ class Model:
 
     def stream_step(self):
         beat = self.queue[0]
+        if beat.user in (USER_HEADER, USER_PAYLOAD):
+            if not self.configure(beat):
+                return False
+        else:
+            # a held beat ended the open packet when it entered, and the packets
+            # that have passed it since own the packet state
+            if not self.holding:
+                self.packet = None
+            if not self.fill(beat):
+                # a start of frame finishes the open row before its beat is held, so
+                # the first attempt counts as a step for a WAIT that needs that row
+                entered = not self.holding
+                self.holding = True
+                return self.pass_held() or entered
+            self.holding = False
+        self.queue.pop(0)
+        return True
+
+    def configure(self, beat, passing=False):
         if beat.user == USER_HEADER:
             packet_type = beat.data & 3
             self.packet = None
             if packet_type != 0 and self.running:
                 return False
             if not beat.last:
-                self.packet = [packet_type, beat.data, 0]
-        elif beat.user == USER_PAYLOAD:
-            if self.packet is not None:
-                # the beats behind a START in its packet wait until its program has halted
-                if self.packet[0] == 1 and self.running:
-                    return False
-                self.payload(beat)
-                if beat.last:
-                    self.packet = None
-        else:
-            self.packet = None
-            if not self.fill(beat):
+                self.packet = [packet_type, beat.data, 0, passing]
+        elif self.packet is not None:
+            # the beats behind a START in its packet wait until its program has halted
+            if self.packet[0] == 1 and self.running:
                 return False
-        self.queue.pop(0)
+            self.payload(beat)
+            if beat.last:
+                self.packet = None
+        return True
+
+    def fill_ordered(self, beat):
+        if beat.user != USER_PAYLOAD or self.packet is None:
+            return False
+        address = beat.data & 0xFF
+        table = REG_TILE_ENTRY <= address < REG_TILE_ENTRY + 64
+        return self.packet[0] == 3 or (self.packet[0] == 0 and table)
+
+    def pass_held(self):
+        # Behind a pixel beat held for a free buffer, configuration beats go on
+        # under the rules at the head of the stream. The first pixel, tile-table
+        # or scratchpad beat stops them, and it waits with every beat after it.
+        if len(self.queue) < 2:
+            return False
+        beat = self.queue[1]
+        if beat.user in (USER_PIXEL, USER_FRAME) or self.fill_ordered(beat):
+            return False
+        if not self.configure(beat, passing=True):
+            return False
+        self.queue.pop(1)
         return True
 
     def payload(self, beat):
-        packet_type, header, index = self.packet
+        packet_type, header, index, passing = self.packet
         self.packet[2] += 1
         if packet_type in (0, 1):
             self.write_register(beat.data & 0xFF, (beat.data >> 32) & 0xFFFFFFFF,
-                                packet_type == 0)
+                                packet_type == 0, passing)
         elif packet_type == 2:
             address = (((header >> 16) & 0xFF) + index) % PROGRAM_WORDS
             self.program[address] = None if self.taint else beat.data
@@ -446,6 +488,10 @@ class Model:
         height = 1 << height_code
         lines = self.frame_lines()
         x = self.x
+        # FRAME_END is set as the last beat enters, ahead of a hold for a buffer,
+        # so a clear that passes the held beat acts after the set
+        if beat.last and self.y == lines - 1 and not self.holding:
+            self.set_status(IRQ_FRAME_END)
         if self.y < lines and x < 4096:
             column = x // width
             entry = self.table[self.pointer] if self.pointer < 64 else 0
@@ -470,8 +516,6 @@ class Model:
             row_end = self.y % height == height - 1 or self.y == lines - 1
             if row_end and self.y < 4096 and self.row_buffer is not None:
                 self.finish_row()
-            if self.y == lines - 1:
-                self.set_status(IRQ_FRAME_END)
             self.y += 1
             self.x = 0
             self.pointer = 0
