@@ -1,7 +1,7 @@
 # The layout's synthesis reads the RTL without the busy repair
-# (flow/busy_repair.patch), so the repair is made here, on the routed
-# database, ahead of the round's timing repair. A pixel beat held for want of
-# a free buffer no longer counts as busy:
+# (flow/busy_repair.patch), so the repair round makes it on the routed
+# database. A pixel beat held for want of a free buffer no longer counts as
+# busy:
 #   busy = lookup_pixel | lookup_table | lookup_scratchpad | place_scratchpad
 #          | (place_pixel & ~take_wait)
 #   take_wait = place_pixel & place_write & ~(row_open & ~place_frame_start)

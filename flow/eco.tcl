@@ -64,6 +64,11 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] final_layers.tcl]
 
+# The layout's netlist lacks the fill's busy repair (busy_repair.tcl), so
+# every round makes it.
+source $script_dir/busy_repair.tcl
+set busy_repair_due 1
+
 # Estimates of the changed nets
 # The round times the nets that it changes on the global route's estimate,
 # and every other net on its extracted parasitics. On eco-3's routed
@@ -230,19 +235,6 @@ set sram_moves [sram_clock_retap clk 60.0 [expr {round(50 * [[ord::get_db_block]
 set block [ord::get_db_block]
 timed remove_fillers
 timed global_route -start_incremental
-
-# busy repair
-# The layout's netlist lacks the fill's busy repair, which is made here
-# (busy_repair.tcl). The global router routes the new nets when its
-# incremental mode ends, and starts again from those routes, so that every
-# net has a route for the estimate. Its cells count as changed below.
-source $script_dir/busy_repair.tcl
-set patched [dict create]
-foreach inst [busy_repair] {
-    dict set patched [$inst getName] 1
-}
-timed global_route -end_incremental
-timed global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     timed read_spef -corner $corner ${stem}_input.spef
@@ -296,14 +288,14 @@ proc write_swapped {} {
     clock_slew $::output ${::stem}_input.spef ${::stem}_clock_slew.txt
 }
 if {![violations] && ![llength $clock_nets] && ![llength $port_buffers] && ![llength $sram_moves]
-    && ![llength $lost] && ![dict size $patched]} {
+    && ![llength $lost] && !$busy_repair_due} {
     puts "eco: no violations left without new cells, so nothing is rerouted"
     write_swapped
     exit 0
 }
 # With ECO_REROUTE = 0 the round ends after the swaps, and names what it
 # leaves, because new cells need a second detailed route of the die.
-if {!$::env(ECO_REROUTE) && [dict size $patched]} {
+if {!$::env(ECO_REROUTE) && $busy_repair_due} {
     error "eco: rerouting is off (ECO_REROUTE = 0), but the busy repair needs new cells"
 }
 if {!$::env(ECO_REROUTE) && [llength $lost]} {
@@ -405,6 +397,23 @@ source [file join [file dirname [info script]] hold_leftovers.tcl]
 repair_hold_leftovers eco
 report_round repaired
 port_skew_report repaired $port_pins
+
+# busy repair
+# Its cells come after timing repair, because the estimator stops with
+# EST-0104 on a net made by hand while it estimates from global routes,
+# and ending and starting the incremental route to give the new nets routes
+# left a route tree of an untouched net broken (RSZ-0074 in repair_design).
+# The new logic gates the busy net ahead of its two loads. Its worst setup
+# path on the routed input, the command clock gate's enable, had 409 ps of
+# slack at SS with no wire on the new nets (run eco-7), and the added gates
+# only lengthen the hold paths, so it is not repaired here. The global
+# router routes its nets with the round's own, and the timing after the
+# detailed route includes them.
+set patched [dict create]
+foreach inst [busy_repair] {
+    dict set patched [$inst getName] 1
+}
+set busy_repair_due 0
 
 # legalize
 # Only new and resized cells may move, so every other placed cell is locked
