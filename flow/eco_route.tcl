@@ -14,7 +14,12 @@ proc read_names {path} {
 # The window
 # With a margin above 0, the router is given only the nets near the change:
 # the ripped nets, and every routed net with a guide that meets a changed
-# cell's outline grown by the margin or a ripped net's guide grown by it.
+# cell's outline grown by the margin or a ripped net's pin grown by it.
+# A ripped net runs between held nets elsewhere, on the tracks that its own
+# old wires left free. Windows over the ripped nets' guides freed 66,073 of
+# the 76,840 routed nets at full size (eco-7, where repair split some 500
+# read-data nets of 200 um), and the router's first pass then reached
+# 11,626 violations at 60% of the die.
 # Every other routed net is marked special for the run, without its guides,
 # so that the router keeps its wires as fixed shapes, and is made a signal
 # net again afterwards. Pin access runs first, on its own and before any
@@ -75,8 +80,11 @@ if {$margin > 0} {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
         dict set ripped $name 1
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
+        set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+        foreach bterm [$net getBTerms] {
+            lappend boxes [$bterm getBBox]
+        }
+        foreach box $boxes {
             add_window [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
                 [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
         }

@@ -102,13 +102,20 @@ checkout) is replaced by this one.
 
 ## Release 1.0.1 (under way, not signed off)
 
-Release 1.0.1 mends four defects of release 1.0 and adds nothing else:
+Release 1.0.1 mends five defects of release 1.0 and adds nothing else:
 
 - A type 1 packet's beats behind a `START` were decoded while the
   program that it started ran, so a second `START` in the packet was
   dropped and a setting behind a `START` (such as `MAC_CFG`) changed under
   its program. They now wait until that program has halted
   (`doc/interface.rst`, Configuration packets).
+- A packet taken when idle right behind a pixel beat that the fill held
+  for want of a free buffer waited until that beat had been written. So a
+  program halted while it held both buffers, with a third tile row
+  offered, was recovered only by a reset, and so was a program load behind
+  a third row that the fill took before any program ran. The held beat no
+  longer counts as fill-busy, so such a packet is taken once the core is
+  idle (`doc/interface.rst`, Configuration packets).
 - A tile row whose last line lay at or past a lowered `FRAME_LINES` was
   finished only by the next start of frame. It is now finished at the end
   of its last line (`doc/interface.rst`, Buffers and credits).
@@ -122,7 +129,7 @@ Release 1.0.1 mends four defects of release 1.0 and adds nothing else:
   flow repairs (`constraints/ports.tcl`, `doc/integration.rst`, Port
   timing).
 
-The bench has directed cases for the first two (`doc/verification.rst`),
+The bench has directed cases for the first three (`doc/verification.rst`),
 which fail on release 1.0's RTL and pass on release 1.0.1's. `make
 constraint-checks` reads each mode's constraints on the synthesized
 netlist and checks the macro check derate at every macro input and the
