@@ -504,8 +504,9 @@ ECO_THREADS ?= 4
 # 0 ends the round after the threshold swaps, with no second detailed route
 ECO_REROUTE ?= 1
 # margin in um of the window that the round's detailed route works in
-# (flow/eco_route.tcl); 0 gives it the whole die
-ECO_ROUTE_WINDOW ?= 2
+# (flow/eco_route.tcl); 0 gives it the whole die. At full size (eco-7) a
+# margin of 0.3 um freed 24,943 of the 76,840 routed nets, and 2 um 47,380.
+ECO_ROUTE_WINDOW ?= 0.3
 flow_var = $(shell MAKEFLAGS= $(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
 eco_fill_cells = $(call flow_var,FILL_CELLS)
 # the typical corner, for the clock slew that sign-off judges there

@@ -13,13 +13,14 @@ proc read_names {path} {
 
 # The window
 # With a margin above 0, the router is given only the nets near the change:
-# the ripped nets, and every routed net with a guide that meets a changed
+# the ripped nets, and every routed net with a wire that meets a changed
 # cell's outline grown by the margin or a ripped net's pin grown by it.
 # A ripped net runs between held nets elsewhere, on the tracks that its own
-# old wires left free. Windows over the ripped nets' guides freed 66,073 of
-# the 76,840 routed nets at full size (eco-7, where repair split some 500
-# read-data nets of 200 um), and the router's first pass then reached
-# 11,626 violations at 60% of the die.
+# old wires left free. At full size (eco-7, where repair split some 500
+# read-data nets of 200 um), windows over the ripped nets' guides freed
+# 66,073 of the 76,840 routed nets, and windows at their pins, with nets
+# judged by their guides, still freed 49,642; the router's first pass
+# reached 6,600 violations at half the die either way.
 # Every other routed net is marked special for the run, without its guides,
 # so that the router keeps its wires as fixed shapes, and is made a signal
 # net again afterwards. Pin access runs first, on its own and before any
@@ -39,27 +40,59 @@ proc add_window {x0 y0 x1 y1} {
         }
     }
 }
-proc near_window {net} {
+# the points of a wire's paths, and the segment bounds between them
+proc near_wire {net} {
     global windows bin
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set gx0 [$box xMin]
-        set gy0 [$box yMin]
-        set gx1 [$box xMax]
-        set gy1 [$box yMax]
-        for {set i [expr {$gx0 / $bin}]} {$i <= $gx1 / $bin} {incr i} {
-            for {set j [expr {$gy0 / $bin}]} {$j <= $gy1 / $bin} {incr j} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set points [dict create]
+    set last ""
+    set near 0
+    while {!$near} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH} {
+            set last ""
+            continue
+        }
+        if {$op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT
+                || $op == $odb::dbWireDecoder_VWIRE} {
+            set id [$decoder getJunctionValue]
+            set last [expr {[dict exists $points $id] ? [dict get $points $id] : ""}]
+            continue
+        }
+        if {$op == $odb::dbWireDecoder_POINT} {
+            set point [$decoder getPoint]
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint_ext] 0 1]
+        } else {
+            continue
+        }
+        dict set points [$decoder getJunctionId] $point
+        lassign $point x y
+        if {$last eq ""} {
+            set box [list $x $y $x $y]
+        } else {
+            lassign $last lx ly
+            set box [list [expr {min($x, $lx)}] [expr {min($y, $ly)}] [expr {max($x, $lx)}] [expr {max($y, $ly)}]]
+        }
+        set last $point
+        lassign $box sx0 sy0 sx1 sy1
+        for {set i [expr {$sx0 / $bin}]} {$i <= $sx1 / $bin && !$near} {incr i} {
+            for {set j [expr {$sy0 / $bin}]} {$j <= $sy1 / $bin && !$near} {incr j} {
                 if {![dict exists $windows "$i $j"]} continue
                 foreach window [dict get $windows "$i $j"] {
                     lassign $window x0 y0 x1 y1
-                    if {$gx0 <= $x1 && $gx1 >= $x0 && $gy0 <= $y1 && $gy1 >= $y0} {
-                        return 1
+                    if {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0} {
+                        set near 1
+                        break
                     }
                 }
             }
         }
     }
-    return 0
+    $decoder -delete
+    return $near
 }
 if {$margin > 0} {
     pin_access
@@ -92,7 +125,7 @@ if {$margin > 0} {
     set free 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $ripped [$net getName]]} continue
-        if {[near_window $net]} {
+        if {[near_wire $net]} {
             incr free
         } else {
             $net setSpecial

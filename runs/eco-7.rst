@@ -1,0 +1,83 @@
+Repair round of release 1.0.1, with the busy repair
+===================================================
+
+The repair round of ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in
+the clean clone of ``route-7``, on its routed and filled database. The
+stages up to the route stage were built at commits 9aec6cb to b53aeeb
+(``route-7``). Their content stamps held at the later commits, which
+change no input of theirs: the layout's synthesis now reads the RTL
+without the busy repair from ``build/flow/layout_rtl``, whose content
+equals the RTL that the layout was built from. A synthesis of those files
+in a fresh clone gave a netlist equal to the layout's, line for line,
+apart from the source paths in its attributes.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Commit
+     - Ended
+   * - 1
+     - b1ec6a6
+     - in legalization: a wire buffer of lane 7, put by repair in lane 5's
+       column on a net across the lanes, joined lane 7's group by its name
+       and was carried 28.6 um into that column, over the round's limit
+       of 20 um
+   * - 2
+     - f30f883
+     - in ``repair_design`` with RSZ-0074 on an untouched net of lane 8
+       (a route tree that reached 1 of its 16 pins)
+   * - 3
+     - 966ba64
+     - stopped by hand in the first pass of the detailed route
+   * - 4
+     - 343d448
+     - see below
+
+Attempt 1 had no busy repair. Since f30f883 a new cell in a lane group
+whose region lies more than 2.16 um away leaves the group before
+legalizing, and joins the nearest lane group within that reach, if any.
+In attempt 3 two cells left their group and the legalizer moved no cell
+more than 10 um.
+
+Attempt 2 made the busy repair (``flow/busy_repair.tcl``, 7 cells) right
+after the incremental global route started, then ended and restarted it
+to route the new nets for the estimate. One-off sessions on the same
+input, each with 4 threads, showed the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Result
+   * - start, repair, end, start, estimate from global routes, ``repair_design``
+     - RSZ-0074 on ``gen_lane[8].u_lane/u_vrf/net8238``
+   * - as above, the end with ``-allow_congestion``
+     - 18 nets rerouted, same RSZ-0074
+   * - start, end, start with no repair
+     - ``repair_design`` passed
+   * - start, repair, estimate from global routes
+     - EST-0005 (no global route for the new nets)
+   * - repair before the start
+     - EST-0005
+   * - start, estimate, repair, ``repair_design``
+     - EST-0104 (inconsistent parasitics state)
+   * - start, repair, estimate from placement
+     - ``repair_design`` passed
+
+Since 966ba64 the repair's cells come after the round's timing repair and
+ahead of legalization, and the global router routes their nets with the
+round's own. The repair is not timed before the route. Its worst setup
+path on the routed input, the command clock gate's enable through the
+gated busy net, had 409 ps of slack at SS with no wire on the new nets.
+
+Attempt 3 windowed the detailed route over the ripped nets' guides
+grown by 2 um. The repair had split about 500 read-data nets of some
+200 um, so the window freed 66,073 of the 76,840 routed nets and held
+10,767. The first pass reached 11,626 violations at 60% of the die in
+35 minutes, on course for a route of the whole die (``eco-6`` took 3 h
+9 min on a faster machine), and was stopped. Since 343d448 a ripped net
+opens windows only at its pins.
