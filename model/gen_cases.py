@@ -194,6 +194,14 @@ def probe_readers(program, target, latency, produce, old_value, store_line, rep)
             program.add(**send(reg))
 
 
+def halt_and_clear(case):
+    case.quiet()
+    case.expect_irq()
+    case.control([(REG_IRQ_CLEAR, IRQ_HALTED)])
+    case.quiet()
+    case.expect_irq()
+
+
 def load_use():
     case = Case("load_use")
     rng = random.Random(21)
@@ -280,11 +288,7 @@ def load_use():
     for program in programs:
         case.program(program)
         case.start(0)
-        case.quiet()
-        case.expect_irq()
-        case.control([(REG_IRQ_CLEAR, IRQ_HALTED)])
-        case.quiet()
-        case.expect_irq()
+        halt_and_clear(case)
     run(case, bound_program())
     return case
 
@@ -501,11 +505,7 @@ def run(case, program, address=0, settings=None):
     if program is not None:
         case.program(program)
     case.start(address)
-    case.quiet()
-    case.expect_irq()
-    case.control([(REG_IRQ_CLEAR, IRQ_HALTED)])
-    case.quiet()
-    case.expect_irq()
+    halt_and_clear(case)
 
 
 def alu_program():
@@ -972,11 +972,7 @@ def load_behind_held_row(case, rng):
     program.add(ctrl="HALT")
     case.program(program)
     case.start(0)
-    case.quiet()
-    case.expect_irq()
-    case.control([(REG_IRQ_CLEAR, IRQ_HALTED)])
-    case.quiet()
-    case.expect_irq()
+    halt_and_clear(case)
 
 
 def start_behind_second_row(case, rng):

@@ -35,6 +35,9 @@ Attempts
      - stopped by hand in the first pass of the detailed route
    * - 4
      - 343d448
+     - stopped by hand in the first pass of the detailed route
+   * - 5
+     - 1ce9628
      - see below
 
 Attempt 1 had no busy repair. Since f30f883 a new cell in a lane group
@@ -81,3 +84,42 @@ grown by 2 um. The repair had split about 500 read-data nets of some
 35 minutes, on course for a route of the whole die (``eco-6`` took 3 h
 9 min on a faster machine), and was stopped. Since 343d448 a ripped net
 opens windows only at its pins.
+
+Attempt 4 still judged the other nets by their guides, which are boxes of
+whole routing cells, and freed 49,642 nets. Its first pass reached 6,495
+violations at 30% of the die and 11,767 at 60% (35 minutes), the same
+course as attempt 3, and was stopped. Since 1ce9628 a net is freed when a
+segment of its wire lies within the margin of a window, and the margin is
+0.3 um. Counted on attempt 4's repaired database, without routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Margin (um)
+     - Routed nets freed
+     - Held
+   * - ripped nets' guides, nets by guides
+     - 2
+     - 66,073
+     - 10,767
+   * - ripped nets' pins, nets by guides
+     - 2
+     - 49,642
+     - 27,198
+   * - ripped nets' pins, nets by guides
+     - 0.3
+     - 30,660
+     - 46,180
+   * - ripped nets' pins, nets by wires
+     - 2
+     - 47,380
+     - 29,460
+   * - ripped nets' pins, nets by wires
+     - 0.3
+     - 24,943
+     - 51,897
+
+On the flow's ``gcd`` example with 6 buffers (``make eco-window-trial``)
+the wire rule freed 113 nets at 0.3 um and 378 at 2 um, and both routes
+ended with 0 violations and no new marker of the router's rule check.

@@ -21,9 +21,10 @@ marked.
 ## Status
 
 **Release 1.0 is signed off by the sign-off command, with four project
-targets missed. Four defects found in it since are mended in the RTL and
-the constraints, and their layout, release 1.0.1, is routed and is not
-signed off: its repair round, final stage and sign-off have not run.**
+targets missed. Five defects found in it since are mended in the RTL and
+the constraints. Their layout, release 1.0.1, is routed, and its repair
+round, which also makes the fifth repair on the routed database, has not
+finished, so no database of release 1.0.1 is signed off.**
 
 Release 1.0 is the final database of `eco-6`, built by `make` from a
 clean clone (`route-4` to detailed routing at commit 9574c32, the repair
@@ -35,16 +36,16 @@ checks pass. The project's own `make targets` fails on four items, so
 `make signoff` ends with one failed step: the cell count and the outline's
 aspect ratio miss by construction, and the clock tree misses its skew and
 insertion budgets after three attempts. Each stands in `signoff/pending`
-and in the Open list below. Release 1.0 has the four defects that release
+and in the Open list below. Release 1.0 has the five defects that release
 1.0.1 mends, listed under Release 1.0.1 below, and its sign-off figures
 were taken without the macro check derate and without the test-mode
 checks of `rst_n`.
 
-Release 1.0.1 is release 1.0's design with those four repairs and no other
+Release 1.0.1 is release 1.0's design with those five repairs and no other
 change. Its RTL, constraints and tests are in the repository from commit
-9aec6cb, and its layout is built by `make` from that commit. No database
-of it has been signed off yet, so the targets table below gives release
-1.0's figures.
+951a033 (four of the repairs from commit 9aec6cb). No database of it has
+been signed off yet, so the targets table below gives release 1.0's
+figures.
 
 Release 1.1, the interrupt cause `FILL_STALL` made as an ECO on release
 1.0's final database, is deferred and not signed off. Its scripts and
@@ -149,13 +150,32 @@ repair round. The build was started again from the global route at that
 commit, and `make signoff` at commit b53aeeb (no stage input changed)
 went on from the global route: its detailed route ended with 0 violations, 766,169 um of wire and 1,016,020 vias (`runs/route-7.rst`).
 On this machine that route took 5 h 54 min, about twice `route-6`'s 2 h 18
-for the same passes, so a repair round that routes the whole die again
-would not end inside one working session. Since commit a1f2b48 the
-round's detailed route works in a window around its change
-(`runs/eco-window.rst`), tried on the flow's `gcd` example and not yet at
-full size. The round, the final stage and the sign-off of release 1.0.1
-have not run, and its sign-off, targets and integration figures are not
-written.
+for the same passes.
+
+The fifth repair came after that route, so the layout's synthesis reads
+the RTL without it: `make` takes the repair back out of the two files that
+it changes, into `build/flow/layout_rtl` (`flow/busy_repair.patch`), and
+their content equals the RTL that the layout was built from, so the
+stages' content stamps hold. A synthesis of them in a fresh clone gave the
+layout's netlist line for line, apart from source paths in attributes.
+The repair round then makes the repair on the routed database
+(`flow/busy_repair.tcl`): seven gates gate the fill's busy net low when
+the beat in the take stage waits for a buffer and nothing else is in the
+fill, and its two loads move to the gated net. Sign-off's equivalence
+reference (`files.synth`) is a synthesis of the delivered RTL, with the
+repair (`make repaired-synth`).
+
+The repair round on the routed database has run four times this far
+(`runs/eco-7.rst`). The first stopped in legalization (a lane buffer
+carried 28.6 um), the second in `repair_design` on a broken route tree
+after the incremental global route was ended and restarted for the new
+nets, and both causes are mended. The third and fourth reached the
+detailed route, whose window over the ripped nets' guides, or around their
+pins with nets judged by their guides, freed 66,073 and 49,642 of the
+76,840 routed nets; each first pass was on course for a route of the
+whole die and was stopped. Since commit 1ce9628 the window frees a net
+only when a segment of its wire lies within 0.3 um of a changed cell or a
+ripped net's pin, which frees 24,943 nets. ROUTE_STATUS
 
 ## Release 1.1 (deferred, not signed off)
 
