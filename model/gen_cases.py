@@ -906,6 +906,14 @@ def hold_both_program(delay_cycles=0):
     return program
 
 
+def send_two_rows(program):
+    program.add(**ld(1, 0, 0))
+    program.add(**ld(2, 1, 0))
+    program.nop(4)
+    program.add(**send(1, user=1))
+    program.add(**send(2, last=1))
+
+
 def start_behind_held_row(case, rng):
     # the program halts holding both buffers, and the START that frees one
     # follows the third row
@@ -933,11 +941,7 @@ def start_behind_held_row(case, rng):
     program = Program(80)
     program.add(**seta(0, HELD_BASE[0] * 16))
     program.add(**seta(1, HELD_BASE[1] * 16))
-    program.add(**ld(1, 0, 0))
-    program.add(**ld(2, 1, 0))
-    program.nop(4)
-    program.add(**send(1, user=1))
-    program.add(**send(2, last=1))
+    send_two_rows(program)
     program.add(ctrl="HALT")
     case.program(program)
     case.start(80)
@@ -986,11 +990,7 @@ def start_behind_second_row(case, rng):
     program.add(ctrl="RELEASE")
     program.add(ctrl="WAIT")
     program.add(ctrl="WAIT")
-    program.add(**ld(1, 0, 0))
-    program.add(**ld(2, 1, 0))
-    program.nop(4)
-    program.add(**send(1, user=1))
-    program.add(**send(2, last=1))
+    send_two_rows(program)
     program.add(ctrl="RELEASE")
     program.add(ctrl="RELEASE")
     program.add(ctrl="HALT")
