@@ -11,6 +11,40 @@ equals the RTL that the layout was built from. A synthesis of those files
 in a fresh clone gave a netlist equal to the layout's, line for line,
 apart from the source paths in its attributes.
 
+What the round did
+------------------
+
+The round's own log lines in attempt 5, shortened. Up to the rip-up,
+attempts 3 to 5 gave the same lines.
+
+.. code-block:: text
+
+   eco before slow: worst setup -8.8 ps, worst hold 14.2 ps
+   eco before fast: worst setup 317.7 ps, worst hold -28.8 ps
+   eco before: setup violations 2, hold violations 7, max slew violations 67
+   eco clock_slew: 9550 clock pins, worst 171.0 ps at u_stream_in/start_pending$_SDFFE_PP0P_/CLK, 4 nets over 55.0 ps
+   eco SRAM clock skew before: 60.6 ps late at slow, 36.4 ps early at fast, 17 pins
+   eco swapped slow: worst setup 5.9 ps, worst hold 14.2 ps
+   [INFO RSZ-0038] Inserted 137 buffers in 77 nets.
+   [INFO RSZ-0059] Removed 3 buffers.
+   [INFO RSZ-0040] Inserted 2 buffers.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   eco repaired slow: worst setup 5.9 ps, worst hold 19.4 ps
+   eco repaired fast: worst setup 359.6 ps, worst hold 5.0 ps
+   eco repaired: setup violations 0, hold violations 0, max slew violations 0
+   busy repair: 7 cells added, 2 loads of u_stream_in/fill_busy moved to the gated net
+   eco: 2 movable cells left a lane group whose region lies out of reach
+   eco: the legalizer moved 150 of 186 movable cells
+   eco: moved 9.99 um: hold18982 (BUFx2_ASAP7_75t_R)
+   eco: moved 5.29 um: u_stream_in/u_roi_fill/busy_busy_repair (AND2x2_ASAP7_75t_L)
+   eco: 1987 nets changed, 1671 routed nets ripped up
+   eco_route: a window of 11157 boxes at a margin of 0.3 um: 1671 ripped nets
+              and 24943 routed nets go to the router, 51897 routed nets are held
+
+The "repaired" figures are the round's estimate (scaled layers for the
+changed nets, extracted parasitics for the rest) before the busy repair's
+cells were added; no routed timing of the round exists yet.
+
 Attempts
 --------
 

@@ -378,10 +378,10 @@ Open:
 - Over the whole die, the repair round's detailed route took 3 hours 9
   minutes on 14 threads in `eco-6`, after a first attempt that stopped
   on DRT-1231 at two scan-enable pins that the round had not touched.
-  The cause of those lost access points was not found. Since commit
-  a1f2b48 it works in a window; at full size the window has not run, and
-  the sign-off DRC of a windowed round's output has not run either
-  (`eco-window`).
+  The cause of those lost access points was not found. The round's route
+  now works in a window (`eco-window`, `eco-7`), and no windowed route
+  of the block has ended yet (see release 1.0.1 below), so neither its
+  time nor the sign-off DRC of its output is known.
 - Incremental global routing stopped with GRT-0228 (a usage of 65535 at a
   gcell far from the moved nets) when the SRAM tap move came ahead of the
   round's repair (`route-4`). The cause was not found; the round avoids it
@@ -408,20 +408,26 @@ Open:
   commit b53aeeb in 87 min 24 s at nice 5 beside its detailed route. It
   has not been timed alone since.
 - Release 1.0.1 is routed (`route-7`), but its repair round, final
-  stage and sign-off have not run: its sign-off, targets figures and
-  integration figures (timing, scan chain lengths) are not written. Its
-  detailed route took 5 h 54 min on 14 threads; each pass took about twice
-  as long as the same pass in `route-6`, whose first-pass count it
-  nearly repeated (39,208 against 39,320), and the cause of the slower
-  passes was not found. On its own extraction the routed database has setup
-  -8.8 ps at SS (2 endpoints), hold -28.8 ps at FF (7 endpoints), 67 pins
-  over the slew limit, 4 clock nets over the typical clock slew limit and
-  an SRAM clock spread of 60.6 ps at SS, which the repair round is to
-  mend (`route-7`). Its global route is near capacity in the spine, where the
-  hold leftovers' buffers could not be routed incrementally. Whether the macro
-  check derate and the test-mode hold of `rst_n` can be met, and at what
-  cost in hold buffers, is not known yet. Release 1.0's figures in this
-  README were taken without either check.
+  stage and sign-off have not finished: its sign-off, targets figures and
+  integration figures (timing, scan chain lengths) are not written, and
+  the README and integration notes still give release 1.0's. ROUTE_OPEN
+  Its detailed route took 5 h 54 min on 14 threads; each pass took about
+  twice as long as the same pass in `route-6`, and the cause of the slower
+  passes was not found. On its own extraction the routed database has
+  setup -8.8 ps at SS (2 endpoints), hold -28.8 ps at FF (7 endpoints),
+  67 pins over the slew limit, 4 clock nets over the typical clock slew
+  limit and an SRAM clock spread of 60.6 ps at SS. On the round's
+  estimate its repair takes these to +5.9 ps setup at SS, +5.0 ps hold at
+  FF and no slew pin (`eco-7`), before the busy repair's cells and the
+  route. Its global route is near capacity in the spine. Release 1.0's
+  figures in this README were taken without the macro check derate and
+  the test-mode hold of `rst_n`.
+- The busy repair enters the layout as an ECO on the routed database,
+  because the layout was routed before it. A full run from the delivered
+  RTL would not need it; `make` keeps the ECO path so that it rebuilds the
+  layout that is signed off. Its seven cells are placed after the round's
+  timing repair and are not timed before the route (409 ps of setup slack
+  at SS on their worst path, with no wire).
 - Release 1.1 is deferred and not signed off. On release 1.0's final
   database its last ECO run (commit f943ddf) passed LVS and failed DRC
   on 20 corner-to-corner spacing markers at the new cells, whose cause
@@ -443,7 +449,7 @@ Open:
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking testbench and the four-state reset check |
 | `constraints/` | one SDC per mode (`func`, `capture`, `shift`) and the flow's SDC |
-| `flow/` | OpenROAD-flow-scripts configuration and hook scripts |
+| `flow/` | OpenROAD-flow-scripts configuration and hook scripts, and the busy repair that the repair round makes |
 | `scripts/` | the project's own checks |
 | `eco/` | release 1.1's patches and ECO scripts, outside the build and CI (they run at commit 79949c0) |
 | `signoff/` | the sign-off configuration and the locked limits |
@@ -469,7 +475,10 @@ longest path is the flow through global placement.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make
 place`, `cts`, `grt`, `route` and `final` are its stages, the repair round
-included in `route`). It then runs two lines of steps side by side, with a
+included in `route`). The layout's synthesis reads the RTL without the
+busy repair (`build/flow/layout_rtl`), the repair round adds it, and
+`make repaired-synth` gives sign-off's equivalence reference from the
+delivered RTL. It then runs two lines of steps side by side, with a
 log for each step in `build/signoff`: the hand-off views and their
 read-back (`make check-views` and its damaged cases), and the full sign-off
 followed by the project's own scripts, `make constraint-checks-final`
