@@ -424,11 +424,11 @@ working tree, so their commit column is empty.
      -
    * - `eco-7 <eco-7.rst>`_
      - b1ec6a6 to 1ce9628
-     - release 1.0.1's repair round with the busy repair on route-7's routed database: stopped in legalization, in repair_design (RSZ-0074) and three times in the first pass of its windowed detailed route; not finished
+     - release 1.0.1's repair round with the busy repair on route-7's routed database: stopped in legalization, in repair_design (RSZ-0074), and three times in or after the first pass of its windowed detailed route (20,799 violations after 63.7 min with 24,943 of 76,840 nets free); not finished
      - +5.9 on the round's estimate
      -
      - +5.0 at FF, round's estimate
      -
-     - ROW_DRC
+     - 20,799 (router, first pass)
      -
      - +149 (7 busy repair cells, 145 buffers inserted, 3 removed)

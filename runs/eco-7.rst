@@ -72,7 +72,7 @@ Attempts
      - stopped by hand in the first pass of the detailed route
    * - 5
      - 1ce9628
-     - see below
+     - stopped by hand after the first pass of the detailed route
 
 Attempt 1 had no busy repair. Since f30f883 a new cell in a lane group
 whose region lies more than 2.16 um away leaves the group before
@@ -157,3 +157,40 @@ segment of its wire lies within the margin of a window, and the margin is
 On the flow's ``gcd`` example with 6 buffers (``make eco-window-trial``)
 the wire rule freed 113 nets at 0.3 um and 378 at 2 um, and both routes
 ended with 0 violations and no new marker of the router's rule check.
+
+Attempt 5 freed 24,943 nets and held 51,897. Its first pass took 63.7
+minutes on 14 threads (peak 32.2 GB) and ended with 20,799 violations,
+against 39,208 in ``route-7``'s first pass over the whole die from its
+global route and 18,929 in ``eco-6``'s first pass over the whole die.
+The counts at 30% and 60% of the die were 6,810 and 11,946, within 5%
+of attempts 3 and 4, so the number of free nets did not set them. The
+violations lie on every layer from M1 to M7:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    775      0    658      0    122      0     92      0
+   EOL                  0    263      0    256      0    361      0    106      0     58      0      8
+   Metal Spacing     1036   1656      0    597      0    397      0    175      0     90      0     11
+   Recheck              1    482      0    399      0    488      0    251      0     87      0     12
+   Short                0   1297     90   1444     25   2372     71    888     20    701      3     35
+   eolKeepOut           0   1686      0    991      0   1943      0    561      0    264      0     27
+   Total wire length = 767046 um.
+   Total number of vias = 1039829.
+
+The round was stopped there, because the passes still to come would not
+end, with the final stage and the sign-off after them, inside the working
+session. ``eco-6``'s route needed nine passes after one of this size.
+
+Not found and not run
+---------------------
+
+- Where the first pass's violations lie, and whether they involve held
+  nets, which the router cannot move. The router wrote no report of them,
+  since a report is written only at the end (``-drc_report_iter_step``
+  would give one for each pass). The repaired database that the route
+  read (``5_route_repaired.odb``) stays in the build folder for that
+  study.
+- The routed timing of the round, the final stage, the sign-off and the
+  project's scripts on release 1.0.1.
+

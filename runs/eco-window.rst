@@ -14,7 +14,8 @@ machine release 1.0.1's route stage took longer still (``route-7``), so a
 round over the whole die would not end inside one working session.
 
 Since commit a1f2b48, ``flow/eco_route.tcl`` gives the router a window
-(``ECO_ROUTE_WINDOW``, a margin of 2 um by default): the ripped nets, and
+(``ECO_ROUTE_WINDOW``, a margin of 2 um by default at that commit; the
+rule below was narrowed since, see ``eco-7``): the ripped nets, and
 every routed net with a guide that meets a changed cell's outline or a
 ripped net's guide, each grown by the margin. Every other routed net is
 marked special for the run, without its guides, so that the router keeps

@@ -165,17 +165,23 @@ fill, and its two loads move to the gated net. Sign-off's equivalence
 reference (`files.synth`) is a synthesis of the delivered RTL, with the
 repair (`make repaired-synth`).
 
-The repair round on the routed database has run four times this far
+The repair round on the routed database has run five times this far
 (`runs/eco-7.rst`). The first stopped in legalization (a lane buffer
 carried 28.6 um), the second in `repair_design` on a broken route tree
 after the incremental global route was ended and restarted for the new
-nets, and both causes are mended. The third and fourth reached the
-detailed route, whose window over the ripped nets' guides, or around their
+nets, and both causes are mended. The last three reached the
+detailed route. Its window over the ripped nets' guides, or around their
 pins with nets judged by their guides, freed 66,073 and 49,642 of the
-76,840 routed nets; each first pass was on course for a route of the
-whole die and was stopped. Since commit 1ce9628 the window frees a net
-only when a segment of its wire lies within 0.3 um of a changed cell or a
-ripped net's pin, which frees 24,943 nets. ROUTE_STATUS
+76,840 routed nets. Since commit 1ce9628 the window frees a net only when
+a segment of its wire lies within 0.3 um of a changed cell or a ripped
+net's pin, which frees 24,943 nets. The first pass reached the same
+counts in all three (about 6,500 violations at 30% of the die and 12,000
+at 60%), and in the last it ended with 20,799 after 63.7 minutes on 14
+threads, a size that took `eco-6`'s whole-die route nine more passes.
+That route was stopped, so the round has given no routed database, and
+the final stage, the sign-off and the project's scripts have not run on
+release 1.0.1. Its sign-off, targets and integration figures are not
+written.
 
 ## Release 1.1 (deferred, not signed off)
 
@@ -339,9 +345,10 @@ again in `route-4` and `eco-6`:
   15% low (`slew-estimate`). Routed in the clean build, this round
   left no pin over the slew limit (`eco-6`).
 - since commit a1f2b48, the round's detailed route works in a window
-  (`ECO_ROUTE_WINDOW`, a margin of 2 um): the ripped nets and every routed
-  net with a guide near a changed cell or a ripped net's guide go to the
-  router, and the other nets are held as fixed special nets for the run.
+  (`ECO_ROUTE_WINDOW`, since commit 1ce9628 a margin of 0.3 um): the
+  ripped nets and every routed net with a wire segment near a changed cell
+  or a ripped net's pin go to the router, and the other nets are held as
+  fixed special nets for the run.
   On the flow's `gcd` example with 6 buffers it ended with 0 violations
   and no new marker of the router's rule check (`eco-window`). A windowed
   attempt that leaves violations is followed by one over the whole die.
@@ -410,7 +417,9 @@ Open:
 - Release 1.0.1 is routed (`route-7`), but its repair round, final
   stage and sign-off have not finished: its sign-off, targets figures and
   integration figures (timing, scan chain lengths) are not written, and
-  the README and integration notes still give release 1.0's. ROUTE_OPEN
+  the README and integration notes still give release 1.0's. The round's
+windowed route did not shrink its first pass (`eco-7`), and where that
+pass's violations lie, and whether they involve held nets, is not known.
   Its detailed route took 5 h 54 min on 14 threads; each pass took about
   twice as long as the same pass in `route-6`, and the cause of the slower
   passes was not found. On its own extraction the routed database has
