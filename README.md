@@ -412,8 +412,9 @@ Open:
   checks left it, it passed (4 of 4 steps) at commit 81168c0 in 64 min 34
   s beside release 1.0.1's placement, tree and global route, and at
   commit dec1da3 in 55 min 28 s at nice 5 beside its global route, and at
-  commit b53aeeb in 87 min 24 s at nice 5 beside its detailed route. It
-  has not been timed alone since.
+  commit b53aeeb in 87 min 24 s at nice 5 beside its detailed route.
+  Alone in a fresh clone with an empty HOME it passed (4 of 4 steps) at
+  commit 168af67 in 38 min 54 s.
 - Release 1.0.1 is routed (`route-7`), but its repair round, final
   stage and sign-off have not finished: its sign-off, targets figures and
   integration figures (timing, scan chain lengths) are not written, and
