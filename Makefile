@@ -84,7 +84,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,$(STAMPS)/cts.hash $(ROUTE_INPUTS))
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call stamp,$(STAMPS)/route.hash $(ECO_INPUTS),ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW))
+	$(call stamp,$(STAMPS)/route.hash $(ECO_INPUTS),ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_INCREMENTAL=$(ECO_ROUTE_INCREMENTAL))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stamp,$(STAMPS)/eco.hash $(FINAL_INPUTS))
@@ -159,7 +159,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory eco ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_SDC=$(RESULTS)/5_1_grt.sdc \
-	    ECO_OUTPUT=$@ ECO_THREADS=$(THREADS) ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW)
+	    ECO_OUTPUT=$@ ECO_THREADS=$(THREADS) ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_INCREMENTAL=$(ECO_ROUTE_INCREMENTAL)
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
@@ -503,10 +503,9 @@ ECO_SCRIPT ?= flow/eco.tcl
 ECO_THREADS ?= 4
 # 0 ends the round after the threshold swaps, with no second detailed route
 ECO_REROUTE ?= 1
-# margin in um of the window that the round's detailed route works in
-# (flow/eco_route.tcl); 0 gives it the whole die. At full size (eco-7) a
-# margin of 0.3 um freed 24,943 of the 76,840 routed nets, and 2 um 47,380.
-ECO_ROUTE_WINDOW ?= 0.3
+# 1 routes the ripped nets and then the nets at the markers left, step by
+# step; 0 runs the router's own schedule over every net (flow/eco_route.tcl)
+ECO_ROUTE_INCREMENTAL ?= 1
 flow_var = $(shell MAKEFLAGS= $(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
 eco_fill_cells = $(call flow_var,FILL_CELLS)
 # the typical corner, for the clock slew that sign-off judges there
@@ -519,7 +518,7 @@ eco:
 	@ECO_INPUT=$(ECO_INPUT) ECO_SDC=$(ECO_SDC) ECO_OUTPUT=$(ECO_OUTPUT) FLOW_HOME=$(FLOW_HOME) \
 	    ECO_SLOW_LIBS='$(call corner_libs,SLOW)' ECO_FAST_LIBS='$(call corner_libs,FAST)' \
 	    ECO_DONT_USE='$(DONT_USE)' ECO_FILL_CELLS='$(eco_fill_cells)' \
-	    ECO_TYPICAL_LIBS='$(eco_typical_libs)' ECO_THREADS=$(ECO_THREADS) ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW) \
+	    ECO_TYPICAL_LIBS='$(eco_typical_libs)' ECO_THREADS=$(ECO_THREADS) ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_INCREMENTAL=$(ECO_ROUTE_INCREMENTAL) \
 	    openroad -no_init -exit -threads $(ECO_THREADS) $(ECO_SCRIPT) > $(basename $(ECO_OUTPUT)).log 2>&1 \
 	    || { tail -n 20 $(basename $(ECO_OUTPUT)).log; exit 1; }
 	@grep '^eco ' $(basename $(ECO_OUTPUT)).log

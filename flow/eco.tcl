@@ -606,15 +606,12 @@ puts "eco: [dict size $changed_nets] nets changed, $ripped routed nets ripped up
 timed global_route -end_incremental
 
 # detailed route
-# The router works through every window of the die in its first pass, not
-# only around the ripped nets, and reroutes the nets that it finds there,
-# so over the whole die this step costs about as much as the route stage.
-# With ECO_ROUTE_WINDOW set to a margin in um, eco_route.tcl holds every net
-# outside the changed cells and the ripped nets' guides fixed, and the
-# router works on the rest alone (see there). It runs in a session of its
-# own on the written repaired database, which also fills and writes the
-# output. A windowed attempt that leaves violations is followed by one over
-# the whole die.
+# eco_route.tcl routes the ripped nets in a session of its own on the
+# written repaired database, which also fills and writes the output. With
+# ECO_ROUTE_INCREMENTAL = 1 it routes only the ripped nets and then the
+# nets at the markers left (see there); an incremental attempt that leaves
+# violations is followed by the router's own schedule, which reroutes
+# every net of the die and costs about as much as the route stage.
 # The router can stop with DRT-1231 on a pin of a net that the round did not
 # touch (a pin without an access point). Those nets' wires are destroyed too
 # and the route is run again, up to three times, in a new session each time:
@@ -634,14 +631,12 @@ set ::env(ECO_ROUTE_INPUT) ${stem}_repaired.odb
 set ::env(ECO_ROUTE_OUTPUT) $output
 set ::env(ECO_ROUTE_NETS) ${stem}_routed_nets.txt
 set ::env(ECO_ROUTE_DRC) ${stem}_drc.rpt
-set ::env(ECO_ROUTE_RIPPED) ${stem}_ripped.txt
-set ::env(ECO_ROUTE_CELLS) ${stem}_changed_cells.txt
-set window $::env(ECO_ROUTE_WINDOW)
+set incremental $::env(ECO_ROUTE_INCREMENTAL)
 set attempt 1
 while {1} {
     write_db ${stem}_repaired.odb
     set log ${stem}_detailed_route_$attempt.log
-    set ::env(ECO_ROUTE_MARGIN) $window
+    set ::env(ECO_ROUTE_INCREMENTAL) $incremental
     if {![catch {timed exec openroad -no_init -exit -threads $::env(ECO_THREADS) \
             $::script_dir/eco_route.tcl > $log 2>@1}]} {
         break
@@ -649,10 +644,10 @@ while {1} {
     set file [open $log]
     set text [read $file]
     close $file
-    if {$window > 0 && [regexp {eco_route: (\d+) violations left in the window} $text -> left]
+    if {$incremental && [regexp {eco_route: (\d+) violations left after \d+ incremental steps} $text -> left]
             && $attempt < 3} {
-        puts "eco: the windowed route left $left violations, so the next attempt works on the whole die"
-        set window 0
+        puts "eco: the incremental route left $left violations, so the next attempt runs the router's own schedule"
+        set incremental 0
         incr attempt
         continue
     }

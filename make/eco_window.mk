@@ -1,15 +1,16 @@
-# Window trial of the repair round's detailed route (flow/eco_route.tcl) on
-# the flow's gcd example: gcd to its global route by the stock flow, a
-# detailed route, TRIAL_BUFFERS buffers added as the round adds them, the
-# windowed route at each margin of TRIAL_MARGINS, and the router's rule
-# check of each output against the routed database before the change
-# (scripts/eco_window/). It fails on a marker that the change brought, on a
-# route that left violations, and on a net that lost its wires.
+# Trial of the repair round's detailed route (flow/eco_route.tcl) on the
+# flow's gcd example: gcd to its global route by the stock flow, a detailed
+# route, TRIAL_BUFFERS buffers added as the round adds them, the round's
+# route in each mode of TRIAL_MODES (1 incremental, 0 the router's own
+# schedule), and the router's rule check of each output against the routed
+# database before the change (scripts/eco_window/). It fails on a marker
+# that the change brought, on a route that left violations, and on a net
+# that lost its wires.
 TRIAL_DIR = build/eco-window
 TRIAL_FLOW = $(TRIAL_DIR)/flow
 TRIAL_RESULTS = $(TRIAL_FLOW)/results/asap7/gcd/base
 TRIAL_BUFFERS ?= 6
-TRIAL_MARGINS ?= 0.3 2
+TRIAL_MODES ?= 1 0
 TRIAL_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TRIAL_LIBS = $(TRIAL_NLDM)/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz $(TRIAL_NLDM)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
     $(TRIAL_NLDM)/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz $(TRIAL_NLDM)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
@@ -32,18 +33,17 @@ eco-window-trial: eco-window-cases
 	@grep '^eco-window-trial' $(TRIAL_DIR)/change.log
 	TRIAL_DB=$(TRIAL_DIR)/routed.odb TRIAL_REPORT=$(TRIAL_DIR)/routed_drc.rpt \
 	    openroad -no_init -exit -threads 1 scripts/eco_window/drc.tcl > $(TRIAL_DIR)/routed_drc.log 2>&1
-	@for margin in $(TRIAL_MARGINS); do \
-	    ECO_ROUTE_INPUT=$(TRIAL_DIR)/repaired.odb ECO_ROUTE_OUTPUT=$(TRIAL_DIR)/window_$$margin.odb \
-	    ECO_ROUTE_NETS=$(TRIAL_DIR)/routed_nets.txt ECO_ROUTE_DRC=$(TRIAL_DIR)/window_$$margin.drc \
-	    ECO_ROUTE_RIPPED=$(TRIAL_DIR)/ripped.txt ECO_ROUTE_CELLS=$(TRIAL_DIR)/changed_cells.txt \
-	    ECO_ROUTE_MARGIN=$$margin ECO_FILL_CELLS='$(eco_fill_cells)' \
-	    openroad -no_init -exit -threads 1 flow/eco_route.tcl > $(TRIAL_DIR)/window_$$margin.log 2>&1 \
-	    || { tail -n 20 $(TRIAL_DIR)/window_$$margin.log; exit 1; }; \
-	    grep '^eco_route' $(TRIAL_DIR)/window_$$margin.log; \
-	    TRIAL_DB=$(TRIAL_DIR)/window_$$margin.odb TRIAL_REPORT=$(TRIAL_DIR)/window_$$margin.rpt \
-	    openroad -no_init -exit -threads 1 scripts/eco_window/drc.tcl > $(TRIAL_DIR)/window_$${margin}_drc.log 2>&1 \
+	@for mode in $(TRIAL_MODES); do \
+	    ECO_ROUTE_INPUT=$(TRIAL_DIR)/repaired.odb ECO_ROUTE_OUTPUT=$(TRIAL_DIR)/route_$$mode.odb \
+	    ECO_ROUTE_NETS=$(TRIAL_DIR)/routed_nets.txt ECO_ROUTE_DRC=$(TRIAL_DIR)/route_$$mode.drc \
+	    ECO_ROUTE_INCREMENTAL=$$mode ECO_FILL_CELLS='$(eco_fill_cells)' \
+	    openroad -no_init -exit -threads 1 flow/eco_route.tcl > $(TRIAL_DIR)/route_$$mode.log 2>&1 \
+	    || { tail -n 20 $(TRIAL_DIR)/route_$$mode.log; exit 1; }; \
+	    grep '^eco_route' $(TRIAL_DIR)/route_$$mode.log; \
+	    TRIAL_DB=$(TRIAL_DIR)/route_$$mode.odb TRIAL_REPORT=$(TRIAL_DIR)/route_$$mode.rpt \
+	    openroad -no_init -exit -threads 1 scripts/eco_window/drc.tcl > $(TRIAL_DIR)/route_$${mode}_drc.log 2>&1 \
 	    || exit 1; \
-	    $(PYTHON) scripts/eco_window/compare.py $(TRIAL_DIR)/routed_drc.rpt $(TRIAL_DIR)/window_$$margin.rpt \
+	    $(PYTHON) scripts/eco_window/compare.py $(TRIAL_DIR)/routed_drc.rpt $(TRIAL_DIR)/route_$$mode.rpt \
 	    || exit 1; \
 	done
 

@@ -21,7 +21,7 @@ def markers(path):
 before, before_count = markers(sys.argv[1])
 after, after_count = markers(sys.argv[2])
 new = after - before
-print(f"eco-window-trial: {before_count} markers before the change, {after_count} after the windowed route, "
+print(f"eco-window-trial: {before_count} markers before the change, {after_count} after the round's route, "
       f"{len(new)} new")
 for marker in sorted(new):
     print("eco-window-trial: new", marker)
