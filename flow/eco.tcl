@@ -23,13 +23,16 @@ proc extract {odb spef} {
     }
 }
 
-proc connections {inst} {
+# The pins of a net, sorted, as instance and pin names and port names.
+proc net_pins {net} {
     set pins {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    return $pins
+    foreach bterm [$net getBTerms] {
+        lappend pins "port:[$bterm getName]"
+    }
+    return [lsort $pins]
 }
 
 proc report_round {label} {
@@ -315,8 +318,13 @@ if {!$::env(ECO_REROUTE)} {
 # Cells swapped above count as unchanged, because their wires still fit.
 set before [dict create]
 foreach inst [$block getInsts] {
-    set pins [connections $inst]
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_pins [$net getName] [net_pins $net]
+    }
 }
 
 # A clock buffer whose leaf net is over the typical corner's clock slew
@@ -568,18 +576,22 @@ sram_clock_apply $sram_moves
 set sram_old_nets [lmap move $sram_moves {lindex $move 2}]
 
 # reroute
-# A net is ripped up when any cell on it is new, resized, moved or
-# reconnected, which covers pin swaps as well as buffering, and so is a net
-# that an SRAM clock buffer left, and every net on a cell of the busy repair.
+# A net is ripped up when any cell on it is new, resized or moved, or a
+# cell of the busy repair, when its set of pins changed (buffering, pin
+# swaps, reconnection), and when an SRAM clock buffer left it. A cell that
+# was only reconnected keeps the wires of its other nets, whose pins and
+# shapes are where they were. In eco-7 the rule that ripped every net of a
+# reconnected cell ripped 1,671 routed nets, of which 141 had changed; the
+# other 1,530, around the loads of split read-data and register-file nets,
+# were in 14,082 of the 20,261 markers of the first routing step.
 set changed_nets {}
 foreach net $sram_old_nets {
     dict set changed_nets $net 1
 }
 set changed_list [open ${stem}_changed_cells.txt w]
 foreach inst [$block getInsts] {
-    set pins [connections $inst]
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now && ![dict exists $patched $name]} continue
     puts $changed_list $name
     foreach iterm [$inst getITerms] {
@@ -587,6 +599,13 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set changed_nets $net 1
         }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+        dict set changed_nets $net 1
     }
 }
 set ripped 0
