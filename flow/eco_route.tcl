@@ -11,9 +11,9 @@ proc read_names {path} {
     return [lsearch -all -inline -not -exact $names ""]
 }
 
-# Nets with a non-default rule (the clock tree's, twice the spacing on M1
-# to M5) that keep their wires lose the rule for the route and get it back
-# before the database is written. Read back in a new session, their wires
+# In the incremental route, nets with a non-default rule (the clock
+# tree's, twice the spacing on M1 to M5) that keep their wires lose the
+# rule for the route and get it back before the database is written. Read back in a new session, their wires
 # from the route stage break the rule's spacing to the power rails at the
 # pins, although the route that laid them ended with 0 violations, and the
 # router's rule check does not report them: in eco-7 the first step of
@@ -23,11 +23,14 @@ proc read_names {path} {
 # window. Without the rule those wires are checked at the layers' own
 # spacing, which the sign-off deck checks as well. A net that is ripped
 # up keeps its rule and is routed with it; a kept net that a later step
-# reroutes is routed at the layers' own width and spacing.
+# reroutes is routed at the layers' own width and spacing. The router's
+# own schedule reroutes every net in its first pass, with the rules: on
+# gcd with the rule taken off, its route had 4 markers of the router's
+# rule check that the routed database before the change did not have.
 set rule_nets {}
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$::env(ECO_ROUTE_INCREMENTAL) && $rule ne "NULL" && [$net getWire] ne "NULL"} {
         lappend rule_nets [list $net $rule]
         $net setNonDefaultRule NULL
     }
