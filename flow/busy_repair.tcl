@@ -46,7 +46,8 @@ proc busy_repair_cell {master name args} {
     foreach {pin net} $args {
         [$inst findITerm $pin] connect $net
     }
-    set net [odb::dbNet_create $block u_stream_in/u_roi_fill/${name}_busy_repair]
+    # the output net's name differs from the cell's, which a netlist needs
+    set net [odb::dbNet_create $block u_stream_in/u_roi_fill/${name}_busy_repair_y]
     [$inst findITerm Y] connect $net
     lappend ::busy_repair_cells $inst
     return $net

@@ -394,15 +394,18 @@ foreach name $port_buffers {
 # Margins: the changed nets are estimated with the scaled layers above,
 # whose extracted slew came out up to 15% over the estimate, and eco-3 left
 # setup 0.5 ps above zero at the slow corner. So the round repairs slew to
-# 10% under the limit and setup to 3 ps above zero.
+# 10% under the limit and setup to 3 ps above zero. Hold is repaired to
+# 15 ps above zero at FF: in eco-7 (attempt 8) the route took 10 ps of a
+# 5 ps margin, and sign-off found 2 scan-input endpoints at -5.0 ps.
 set slew_margin 10
 set setup_margin 3
+set hold_margin 15
 timed repair_design -slew_margin $slew_margin
 timed repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-timed repair_timing -hold -hold_margin 5
+timed repair_timing -hold -hold_margin $hold_margin
 
 source [file join [file dirname [info script]] hold_leftovers.tcl]
-repair_hold_leftovers eco
+repair_hold_leftovers eco 30 $hold_margin
 report_round repaired
 port_skew_report repaired $port_pins
 
