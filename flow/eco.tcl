@@ -330,10 +330,24 @@ foreach net [$block getNets] {
 # A clock buffer whose leaf net is over the typical corner's clock slew
 # limit moves to the centre of its loads and gets twice the drive. The round
 # changes no other clock cell, and names those that it leaves.
+# The timer's names carry no escapes, and the database's escape the
+# brackets and the slashes inside a flat name, so both are looked up by
+# their names without escapes.
+proc plain_name {name} {
+    return [string map {\\ ""} $name]
+}
+proc find_plain {objects name} {
+    foreach object $objects {
+        if {[plain_name [$object getName]] eq $name} {
+            return $object
+        }
+    }
+    return NULL
+}
 foreach line $clock_nets {
     lassign $line net_name driver_name cell slew
-    set net [$block findNet $net_name]
-    set inst [$block findInst $driver_name]
+    set net [find_plain [$block getNets] $net_name]
+    set inst [find_plain [$block getInsts] $driver_name]
     if {$net eq "NULL" || $inst eq "NULL"
         || ![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $cell -> drive flavour]} {
         puts "eco: clock net $net_name, $slew ps at typical, is driven by $driver_name ($cell),\
