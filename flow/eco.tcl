@@ -409,11 +409,13 @@ foreach name $port_buffers {
 # whose extracted slew came out up to 15% over the estimate, and eco-3 left
 # setup 0.5 ps above zero at the slow corner. So the round repairs slew to
 # 10% under the limit and setup to 3 ps above zero. Hold is repaired to
-# 15 ps above zero at FF: in eco-7 (attempt 8) the route took 10 ps of a
-# 5 ps margin, and sign-off found 2 scan-input endpoints at -5.0 ps.
+# 5 ps above zero at FF. In eco-7 the route took 10 ps of that margin on 2
+# scan-input endpoints (attempt 8), and a margin of 15 ps found 4,823
+# endpoints, added 156 hold buffers (2.2% of the cell area) and left the
+# incremental global route congested (attempt 9, GRT-0116).
 set slew_margin 10
 set setup_margin 3
-set hold_margin 15
+set hold_margin 5
 timed repair_design -slew_margin $slew_margin
 timed repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 timed repair_timing -hold -hold_margin $hold_margin
