@@ -422,13 +422,33 @@ working tree, so their commit column is empty.
      - 0 (router)
      -
      -
+   * - `eco-incr-gcd <eco-window.rst>`_
+     - d4bff15
+     - the repair round's incremental detailed route on the flow's gcd example with 6 buffers: 19 violations after the INCR step, 0 after the next; no new marker of the router's rule check; the router's own schedule likewise
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
+   * - `eco-ndr-gcd <eco-window.rst>`_
+     - bb947fd and the next commit
+     - the incremental route with the clock tree's non-default rule taken off the routed nets: 15 violations after the INCR step, 0 after the next, no new marker; taking it off in the router's own schedule too gave 4 new markers, so only the incremental route takes it off
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
    * - `eco-7 <eco-7.rst>`_
-     - b1ec6a6 to 1ce9628
-     - release 1.0.1's repair round with the busy repair on route-7's routed database: stopped in legalization, in repair_design (RSZ-0074), and three times in or after the first pass of its windowed detailed route (20,799 violations after 63.7 min with 24,943 of 76,840 nets free); not finished
-     - +5.9 on the round's estimate
+     - b1ec6a6 to 0e59eb4
+     - release 1.0.1's repair round with the busy repair on route-7's routed database, nine attempts: attempts 1 to 7 stopped (legalization, RSZ-0074, five detailed routes stopped by hand); attempt 8 (bb947fd, only changed nets ripped, non-default rule off) routed in 46 min with 0 violations and failed sign-off on netlist names, hold at FF and clock slew at TT; attempt 9 stopped in global route (GRT-0116) after hold repair at 15 ps
+     - +10.6 at SS (attempt 8, sign-off)
      -
-     - +5.0 at FF, round's estimate
+     - -5.0 at FF, 2 endpoints (attempt 8, sign-off)
      -
-     - 20,799 (router, first pass)
-     -
+     - 0 (router, attempt 8); sign-off DRC passed
+     - 10,700.5 (attempt 8, sign-off)
      - +149 (7 busy repair cells, 145 buffers inserted, 3 removed)

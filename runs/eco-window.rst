@@ -1,83 +1,108 @@
-The repair round's detailed route in a window
-=============================================
+The repair round's detailed route: window, then incremental steps
+=================================================================
 
 Why
 ---
 
 The repair round (``flow/eco.tcl``) adds and resizes a few hundred cells
-on the routed database, rips up the nets on them and routes again. Given
-the whole die, the detailed router opens every window in its first pass
-and reroutes the nets that it finds there, not only the ripped ones: in
+on the routed database, rips up the nets that changed and routes again.
+Given the whole die, the detailed router's own schedule rips up and
+reroutes every net in its first passes, not only the ripped ones: in
 ``eco-6`` the round's route took 3 hours 9 minutes on 14 threads, more
 than the route stage's 2 hours 18 minutes in ``route-6``. On this
-machine release 1.0.1's route stage took longer still (``route-7``), so a
+machine release 1.0.1's route stage took 5 h 54 min (``route-7``), so a
 round over the whole die would not end inside one working session.
 
-Since commit a1f2b48, ``flow/eco_route.tcl`` gives the router a window
-(``ECO_ROUTE_WINDOW``, a margin of 2 um by default at that commit; the
-rule below was narrowed since, see ``eco-7``): the ripped nets, and
-every routed net with a guide that meets a changed cell's outline or a
-ripped net's guide, each grown by the margin. Every other routed net is
-marked special for the run, without its guides, so that the router keeps
-its wires as fixed shapes, and is made a signal net again before the
-database is written. Pin access runs first, on its own. A windowed
-attempt that leaves violations is followed by one over the whole die.
-Release 1.1's ECO (``eco1-route-trial``) held every net outside its
-change as special wires written through a DEF; the window keeps the nets
-around the change free, so that the router can move them.
+How the round routes now
+------------------------
 
-What was run (run ``eco-window-gcd``)
--------------------------------------
+Since commit d4bff15, ``flow/eco_route.tcl`` runs the router step by
+step (``detailed_route -single_step_dr``, then ``drt::step_dr``) with
+``ECO_ROUTE_INCREMENTAL=1``, the Makefile's default. Routed nets with a
+non-default rule lose it for the incremental route and get it back
+before the database is written. The first step uses
+the rip-up mode INCR: it routes only the nets without wires, along their
+guides, and keeps every other wire. Each later step reroutes only the
+nets at the markers left (mode DRC), over windows shifted by one routing
+cell at a time, with a marker cost that doubles every seven steps, until
+no marker is left; 43 steps at most. An incremental route that leaves
+violations stops the attempt, and the round's next attempt runs the
+router's own schedule over the whole die (``ECO_ROUTE_INCREMENTAL=0``).
+
+What was run on gcd
+-------------------
 
 The method was tried on the flow's example design ``gcd`` (ASAP7, 431
-routed nets) on one thread, first in one-off sessions and then as ``make
-eco-window-trial`` at commit a1f2b48, which builds gcd to its global route
-with the stock flow, routes it in detail, adds 6 buffers as the round
-adds them (12 nets changed, 6 of them routed and ripped up), runs
-``flow/eco_route.tcl`` at margins of 0.3 and 2 um, and compares the
+routed nets) on one thread with ``make eco-window-trial``, which builds
+gcd to its global route with the stock flow, routes it in detail, adds 6
+buffers as the round adds them (12 nets changed, 6 of them routed and
+ripped up), runs ``flow/eco_route.tcl`` in each mode, and compares the
 markers of ``drt::check_drc`` on each output with those on the routed
 database before the change.
 
-=========================================== ========= ========== ===============================
-Route of the changed database               Router    Violations Note
-=========================================== ========= ========== ===============================
-one-off sessions, an earlier build of gcd:
-whole die (the round until now)             87 s      0          full route: 135 s
-every unchanged net held                    1,359 s   23         passes stalled at 5
-guides of unchanged nets removed            1,396 s   23
-``make eco-window-trial``:
-window, margin 0.3 um                       57 s      0          151 nets held, 248 free
-window, margin 2 um                         63 s      0          5 nets held, 394 free
-=========================================== ========= ========== ===============================
+At commit d4bff15 (run ``eco-incr-gcd``):
 
-The router's times are its own (``DRT-0267``); the trial's full route of
-gcd took 105 s.
+.. code-block:: text
 
-- Windowed at either margin, the router ended with 0 violations, every
-  net routed before the change had wires again, and ``drt::check_drc``
-  gave the same 5 markers (a corner spacing on M2 and a metal spacing and
-  three end-of-line keep-outs on M3, at nets that the change does not
-  touch) as on the routed database before it: ``eco-window-trial: 5
-  markers before the change, 5 after the windowed route, 0 new``.
-- With every unchanged net held, the router could not move the wires
-  beside the new buffers, and stalled at 5 violations (metal spacing on
-  M1, a short on M2). That is why the window keeps the nets around the
-  change free.
-- Without a separate pin access, the router stopped with a segmentation
-  fault in ``dbITerm::setAccessPoint`` while writing the access points
-  back, and so did ``pin_access`` once the held nets were marked. Run
-  before the marking, ``pin_access`` served the route (``-no_pin_access``).
-- The comparison (``scripts/eco_window/compare.py``) fails on a new
-  marker and on a marker that does not parse (``make
-  eco-window-cases``).
+   eco_route: step 0 (7 0 3 8 0 32 0.8 3 1): 19 violations
+   eco_route: step 1 (7 0 8 8 32 32 0.8 0 0): 0 violations
+   eco_route: 0 violations left by detailed_route
+   eco_route: 431 nets routed in the input have wires
+   eco-window-trial: 5 markers before the change, 5 after the round's route, 0 new
+   eco_route: 0 violations left by detailed_route
+   eco_route: 431 nets routed in the input have wires
+   eco-window-trial: 5 markers before the change, 5 after the round's route, 0 new
+
+The first four lines are the incremental route, the last three the
+router's own schedule. In a one-off session on the same repaired gcd, the
+INCR step changed the wires of 4 of the 399 nets routed in its input, and
+a first step in mode ALL those of 205.
+
+Since commit bb947fd the incremental route takes the clock tree's
+non-default rule off the routed nets that carry it for the route (``eco-7``,
+attempt 7). At bb947fd, where both modes took it off, the trial failed:
+the incremental route left 15 violations after the INCR step and 0 after
+the next, with 0 new markers, but the router's own schedule, which ended
+with 0 violations, gave 4 new markers of the rule check (end-of-line
+keep-out and metal spacing on M2 at net ``_011_``). Since then only the
+incremental route takes the rule off, and the trial passed (run
+``eco-ndr-gcd``):
+
+.. code-block:: text
+
+   eco_route: 2 routed nets with a non-default rule lose it for the route
+   eco_route: step 0 (7 0 3 8 0 32 0.8 3 1): 15 violations
+   eco_route: step 1 (7 0 8 8 32 32 0.8 0 0): 0 violations
+   eco_route: 0 violations left by detailed_route
+   eco_route: 431 nets routed in the input have wires
+   eco-window-trial: 5 markers before the change, 5 after the round's route, 0 new
+   eco_route: 0 routed nets with a non-default rule lose it for the route
+   eco_route: 0 violations left by detailed_route
+   eco_route: 431 nets routed in the input have wires
+   eco-window-trial: 5 markers before the change, 5 after the round's route, 0 new
+
+The comparison (``scripts/eco_window/compare.py``) fails on a new marker
+and on a marker that does not parse (``make eco-window-cases``).
+
+The window that came before (run ``eco-window-gcd``)
+----------------------------------------------------
+
+From commit a1f2b48 to commit 1ce9628 the round's route worked in a
+window (``ECO_ROUTE_WINDOW``): the ripped nets and every routed net near a
+changed cell or a ripped net's pin went to the router, and the other nets
+were held as fixed special nets for the run. On gcd it ended with 0
+violations at margins of 0.3 and 2 um (57 and 63 s of router time, 151
+and 5 nets held), with the same 5 markers as before the change; with
+every unchanged net held, the router stalled at 5 violations, and without
+a separate pin access it stopped in ``dbITerm::setAccessPoint``. At full
+size the window did not shorten the first pass (``eco-7``, attempts 3 to
+5), and it was replaced by the incremental steps.
 
 Not run
 -------
 
-- The window on the block itself, as written here. On gcd the timings
-  say nothing of the gain, since its whole die is one or two router
-  windows. At full size it freed 66,073 of 76,840 routed nets, and the
-  window was then narrowed twice (``eco-7``), with the gcd trial repeated
-  each time.
-- ``drt::check_drc`` reads the router's rules, not the sign-off deck. The
-  sign-off DRC of a windowed round's output has not run.
+- ``drt::check_drc`` reads the router's rules, not the sign-off deck.
+  The sign-off DRC passed on one incremental round's output at full size
+  (``eco-7``, attempt 8).
+- On gcd the timings say nothing of the gain at full size, since its
+  whole die is one or two router windows.

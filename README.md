@@ -23,8 +23,10 @@ marked.
 **Release 1.0 is signed off by the sign-off command, with four project
 targets missed. Five defects found in it since are mended in the RTL and
 the constraints. Their layout, release 1.0.1, is routed, and its repair
-round, which also makes the fifth repair on the routed database, has not
-finished, so no database of release 1.0.1 is signed off.**
+round, which also makes the fifth repair on the routed database, has
+routed once with 0 violations, but that database failed sign-off on
+three items. Their fixes are in the round and have not yet been routed,
+so no database of release 1.0.1 is signed off.**
 
 Release 1.0 is the final database of `eco-6`, built by `make` from a
 clean clone (`route-4` to detailed routing at commit 9574c32, the repair
@@ -165,23 +167,50 @@ fill, and its two loads move to the gated net. Sign-off's equivalence
 reference (`files.synth`) is a synthesis of the delivered RTL, with the
 repair (`make repaired-synth`).
 
-The repair round on the routed database has run five times this far
-(`runs/eco-7.rst`). The first stopped in legalization (a lane buffer
-carried 28.6 um), the second in `repair_design` on a broken route tree
-after the incremental global route was ended and restarted for the new
-nets, and both causes are mended. The last three reached the
-detailed route. Its window over the ripped nets' guides, or around their
-pins with nets judged by their guides, freed 66,073 and 49,642 of the
-76,840 routed nets. Since commit 1ce9628 the window frees a net only when
-a segment of its wire lies within 0.3 um of a changed cell or a ripped
-net's pin, which frees 24,943 nets. The first pass reached the same
-counts in all three (about 6,500 violations at 30% of the die and 12,000
-at 60%), and in the last it ended with 20,799 after 63.7 minutes on 14
-threads, a size that took `eco-6`'s whole-die route nine more passes.
-That route was stopped, so the round has given no routed database, and
-the final stage, the sign-off and the project's scripts have not run on
-release 1.0.1. Its sign-off, targets and integration figures are not
-written.
+The repair round on the routed database has run nine times this far
+(`runs/eco-7.rst`). The first
+stopped in legalization (a lane buffer carried 28.6 um), the second in
+`repair_design` on a broken route tree after the incremental global
+route was ended and restarted for the new nets; both causes are mended.
+Attempts 3 to 5 routed in a window around the change, and their first
+pass over the die took about an hour and left about 20,000 violations
+however many nets the window freed. Attempt 6 routed only the nets
+without wires in its first step (rip-up mode INCR, commit d4bff15) and
+still left 20,261. A marker report of that step showed that 1,530 of its
+1,671 ripped nets were nets of reconnected loads whose pins had not
+changed, and that they were in 14,082 of its markers. Since commit
+5271a57 the round rips up only the nets that changed. Attempt 7 then
+ripped up 19 routed nets and routed 328 changed nets, and its first step
+took 61 minutes on 14 threads and left 7,427 violations; its second
+step ran as slowly as a pass over the whole die, because about 2,000
+markers at clock nets with a non-default rule, which it had not routed,
+lay in every lane (see Open below), and it was stopped.
+
+Since commit bb947fd the incremental route takes the clock tree's
+non-default rule off the routed nets for the route. Attempt 8 then routed
+in 46 minutes with 0 violations (first step 13 minutes, 4,473
+violations, and five more steps), and `make signoff` went on to the final
+stage and the sign-off run, which ended `SIGNOFF FAIL`. DRC, LVS,
+routing, electrical, placement and the macro checks passed, and setup was
+met by 10.6 ps at SS. It failed on three causes:
+
+- The busy repair had named each new net as its cell, so every check
+  that reads the final netlist stopped in yosys, and the SPEF lost those
+  nets. The nets are named apart since commit e42b371.
+- Hold at FF missed by 5.0 ps on 2 scan-input endpoints in every mode,
+  after the round's 5 ps margin. A margin of 15 ps (attempt 9) added 156
+  hold buffers and left the round's global route congested (GRT-0116),
+  so the margin is 5 ps again since commit 0e59eb4, and the 2 endpoints
+  are open.
+- The clock slew at TT was 60.569 ps against 60 ps on 3 pins of one leaf
+  net, which the round had listed but not found in the database by its
+  name. Since commit d764644 the round finds such nets and doubles their
+  drivers (attempt 9 did so on two nets, up to the global route).
+
+Attempt 8's `make signoff` was stopped after its sign-off run, to start
+attempt 9, so the views check and the project's scripts after the
+sign-off run did not finish on it, and release 1.0.1's targets and
+integration figures are not written.
 
 ## Release 1.1 (deferred, not signed off)
 
@@ -344,14 +373,18 @@ again in `route-4` and `eco-6`:
   median and up to 66% low against extraction, and the scaled one at most
   15% low (`slew-estimate`). Routed in the clean build, this round
   left no pin over the slew limit (`eco-6`).
-- since commit a1f2b48, the round's detailed route works in a window
-  (`ECO_ROUTE_WINDOW`, since commit 1ce9628 a margin of 0.3 um): the
-  ripped nets and every routed net with a wire segment near a changed cell
-  or a ripped net's pin go to the router, and the other nets are held as
-  fixed special nets for the run.
-  On the flow's `gcd` example with 6 buffers it ended with 0 violations
-  and no new marker of the router's rule check (`eco-window`). A windowed
-  attempt that leaves violations is followed by one over the whole die.
+- since commit d4bff15, the round's detailed route is incremental
+  (`ECO_ROUTE_INCREMENTAL`): its first step routes only the nets without
+  wires and keeps every other wire, and later steps reroute only the nets
+  at the markers left (`flow/eco_route.tcl`). An incremental route that
+  leaves violations is followed by the router's own schedule over the
+  whole die. On the flow's `gcd` example with 6 buffers it ended with 0
+  violations and no new marker of the router's rule check (`eco-window`).
+  Since commit 5271a57 the round rips up a net only when its pins
+  changed, when a cell on it is new, resized or moved, or when an SRAM
+  clock buffer left it, and no longer every net of a reconnected load
+  (`eco-7`). From commit a1f2b48 to 1ce9628 the route worked in a window
+  instead, which did not shorten its first pass at full size.
 - since commits 27f480f and 1e7396f, the round moves the SRAM clock
   buffer that sets the SRAM clock spread to another ungated tap of the
   register tree, judged on the routed parasitics, after its legalization
@@ -386,9 +419,21 @@ Open:
   minutes on 14 threads in `eco-6`, after a first attempt that stopped
   on DRT-1231 at two scan-enable pins that the round had not touched.
   The cause of those lost access points was not found. The round's route
-  now works in a window (`eco-window`, `eco-7`), and no windowed route
-  of the block has ended yet (see release 1.0.1 below), so neither its
-  time nor the sign-off DRC of its output is known.
+  is now incremental (`eco-window`, `eco-7`). It routed release 1.0.1's
+  round in 46 minutes with 0 violations, and sign-off's DRC passed on that
+  output (attempt 8), but the round at the current commit has not been
+  routed.
+- In a new session on the repaired database, the router's first step
+  reported 2,043 metal-spacing markers on M1 and M2 between the power
+  rails and nets that it did not reroute (`eco-7`, attempt 6), all of
+  them nets with one of the clock tree's non-default rules (twice the
+  spacing on M1 to M5). `route-7`'s route, which laid those wires, ended
+  with 0 violations, and the router's rule check does not report them on
+  the routed database, so why the router reads them back as violations
+  was not found. Since commit bb947fd the round's incremental route takes the rule
+  off the routed nets that carry it and puts it back before the database
+  is written, so a kept clock net that a later step reroutes is routed at
+  the layers' own width and spacing, not the rule's.
 - Incremental global routing stopped with GRT-0228 (a usage of 65535 at a
   gcell far from the moved nets) when the SRAM tap move came ahead of the
   round's repair (`route-4`). The cause was not found; the round avoids it
@@ -415,13 +460,15 @@ Open:
   commit b53aeeb in 87 min 24 s at nice 5 beside its detailed route.
   Alone in a fresh clone with an empty HOME it passed (4 of 4 steps) at
   commit 168af67 in 38 min 54 s.
-- Release 1.0.1 is routed (`route-7`), but its repair round, final
-  stage and sign-off have not finished: its sign-off, targets figures and
-  integration figures (timing, scan chain lengths) are not written, and
-  the README and integration notes still give release 1.0's. The round's
-windowed route did not shrink its first pass (`eco-7`), and where that
-pass's violations lie, and whether they involve held nets, is not known.
-  Its detailed route took 5 h 54 min on 14 threads; each pass took about
+- Release 1.0.1 is routed (`route-7`), but no final database of it is
+  signed off: its sign-off, targets figures and integration figures
+  (timing, scan chain lengths) are not written, and the README and
+  integration notes still give release 1.0's. The round at the current
+  commit has not been routed: the netlist names and the clock slew fix
+  are untried past the global route, and hold at FF on the 2 endpoints
+  of attempt 8 (-5.0 ps) has no repair yet that keeps the round small
+  (`eco-7`).
+  The route stage of `route-7` took 5 h 54 min on 14 threads; each pass took about
   twice as long as the same pass in `route-6`, and the cause of the slower
   passes was not found. On its own extraction the routed database has
   setup -8.8 ps at SS (2 endpoints), hold -28.8 ps at FF (7 endpoints),
@@ -499,9 +546,10 @@ count, clock skew and insertion delay) and the four-state check on the RTL
 and on the final netlist. `make signoff SIGNOFF_ARGS=--record` also writes
 the sign-off run's figures to `runs/signoff.csv`. From a clean checkout it
 reached the routed database in 4 hours 3 minutes on 14 threads
-(`route-4`, detailed route 2 h 53 min). The repair round reroutes the die
-again (3 h 35 min in `eco-6`), the final stage takes 11 minutes, and the
-steps after it took 15 minutes (`signoff-4`), about 8 hours in all. `make grt` includes `make grt-hold`,
+(`route-4`, detailed route 2 h 53 min). The repair round rerouted the die
+again in 3 h 35 min in `eco-6`; its incremental route took 46 minutes in
+`eco-7` (attempt 8). The final stage takes 11 minutes, and the
+steps after it took 15 minutes (`signoff-4`), about 8 hours in all on the machine of `eco-6`. `make grt` includes `make grt-hold`,
 which buffers the global route's hold leftovers in a session of its own. `make views` writes the GDS, abstract LEF,
 netlist, SPEF, SDC and Liberty at SS and at FF into `build/views`, each
 Liberty view in a session with one corner loaded.
