@@ -278,7 +278,8 @@ Spread over every lane, they give every window of the die work in every
 DRC step, which is why the second step was as slow as a pass over the
 whole die. Since bb947fd the routed nets with such a rule lose it for the
 round's route and get it back before the database is written
-(``flow/eco_route.tcl``); a ripped net keeps its rule.
+(``flow/eco_route.tcl``), and since 7c2a6bc only for the incremental
+route (``eco-window``). A ripped net keeps its rule.
 
 Attempt 8 ran the same round (328 nets changed, 19 routed nets ripped
 up) and took the rule off 879 routed nets. The route:
