@@ -36,7 +36,9 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supply_connect.tcl flow/tie_fanout.tcl
 CTS_INPUTS = flow/route.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/clock_tree_balance.tcl
 ROUTE_INPUTS = flow/global_route_setup.tcl flow/global_route_finish.tcl flow/hold_leftovers.tcl flow/grt_hold.tcl
-ECO_INPUTS = flow/eco.tcl flow/busy_repair.tcl flow/eco_route.tcl flow/sram_clock_taps.tcl flow/estimate_layers.tcl flow/extract.tcl flow/clock_slew.tcl flow/hold_leftovers.tcl flow/final_layers.tcl flow/lane_members.tcl
+DROUTE_INPUTS = flow/route_part.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_common.tcl flow/busy_repair.tcl flow/eco_route.tcl flow/sram_clock_taps.tcl flow/estimate_layers.tcl flow/extract.tcl flow/clock_slew.tcl flow/hold_leftovers.tcl flow/final_layers.tcl flow/lane_members.tcl
+HOLD_INPUTS = flow/hold_eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/extract.tcl flow/final_layers.tcl flow/lane_members.tcl
 FINAL_INPUTS = flow/final_layers.tcl flow/final_timing.tcl
 
 .PHONY: all synth repaired-synth floorplan place cts grt routed route final ci ci-function ci-xcheck ci-bench ci-flow \
@@ -83,11 +85,17 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,$(STAMPS)/cts.hash $(ROUTE_INPUTS))
 
-$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call stamp,$(STAMPS)/route.hash $(ECO_INPUTS),ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_INCREMENTAL=$(ECO_ROUTE_INCREMENTAL))
+$(STAMPS)/droute.hash: $(STAMPS)/route.hash FORCE
+	$(call stamp,$(STAMPS)/route.hash $(DROUTE_INPUTS))
 
-$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
-	$(call stamp,$(STAMPS)/eco.hash $(FINAL_INPUTS))
+$(STAMPS)/eco.hash: $(STAMPS)/droute.hash FORCE
+	$(call stamp,$(STAMPS)/droute.hash $(ECO_INPUTS),ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_INCREMENTAL=$(ECO_ROUTE_INCREMENTAL))
+
+$(STAMPS)/hold.hash: $(STAMPS)/eco.hash FORCE
+	$(call stamp,$(STAMPS)/eco.hash $(HOLD_INPUTS),HOLD_ECO_TARGET=$(HOLD_ECO_TARGET))
+
+$(STAMPS)/final.hash: $(STAMPS)/hold.hash FORCE
+	$(call stamp,$(STAMPS)/hold.hash $(FINAL_INPUTS))
 
 # stages
 synth: $(RESULTS)/1_synth.odb
@@ -150,16 +158,57 @@ grt-hold:
 	    *) tail -n 20 $(GRT_LOG); rm -f $(RESULTS)/5_1_grt.odb; exit 1 ;; \
 	esac
 
+# The detailed route runs in parts, each a session that writes a database
+# (flow/route_part.tcl): the flow's route stopped after its first pass, then
+# its second pass, then its third with the rule-check steps to the end.
+ROUTE_PART = $(RESULTS)/5_2_route_part
 routed: $(RESULTS)/5_3_fillcell.odb
-$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell
+$(ROUTE_PART)1.odb: $(STAMPS)/droute.hash | $(RESULTS)/5_1_grt.odb
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' DETAILED_ROUTE_END_ITERATION=0 do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+$(ROUTE_PART)2.odb: $(ROUTE_PART)1.odb
+	$(call route_part,$<,$@,-2,0)
+$(RESULTS)/5_2_route.odb: $(ROUTE_PART)2.odb
+	$(call route_part,$<,$@,-5,1)
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell
+define route_part
+	@echo "route_part: $(1) to $(2), log in $(basename $(2)).log"
+	@ROUTE_PART_INPUT=$(1) ROUTE_PART_OUTPUT=$(2) ROUTE_PART_DRC=$(basename $(2))_drc.rpt \
+	    ROUTE_PART_OFFSET=$(3) ROUTE_PART_LAST=$(4) \
+	    $(OPENROAD) flow/route_part.tcl > $(basename $(2)).log 2>&1 || { tail -n 20 $(basename $(2)).log; exit 1; }
+	@grep '^route_part' $(basename $(2)).log
+endef
 
-# The repair round on the routed database gives the database that the
-# finish stage reads, in place of the flow's copy of the filled one.
+# The repair round on the routed database (5_4_eco.odb) and the hold
+# repair after it give the database that the finish stage reads, in place
+# of the flow's copy of the filled one.
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory eco ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_SDC=$(RESULTS)/5_1_grt.sdc \
 	    ECO_OUTPUT=$@ ECO_THREADS=$(THREADS) ECO_REROUTE=$(ECO_REROUTE) ECO_ROUTE_INCREMENTAL=$(ECO_ROUTE_INCREMENTAL)
+
+# The hold repair (flow/hold_eco.tcl) runs up to three times, each on the
+# previous output, and stops when no endpoint at FF is under the target.
+# Endpoints that it leaves are left to sign-off, which reports them.
+HOLD_ECO_TARGET ?= 2
+HOLD_ECO_ROUNDS = 1 2 3
+$(RESULTS)/5_route.odb: $(STAMPS)/hold.hash | $(RESULTS)/5_4_eco.odb
+	@input=$(RESULTS)/5_4_eco; \
+	for round in $(HOLD_ECO_ROUNDS); do \
+	    output=$(RESULTS)/5_5_hold_$$round; \
+	    echo "hold_eco: round $$round on $$input.odb, log in $$output.log"; \
+	    HOLD_ECO_INPUT=$$input.odb HOLD_ECO_SPEF=$$input.spef HOLD_ECO_SDC=$$input.sdc \
+	    HOLD_ECO_OUTPUT=$$output.odb HOLD_ECO_TARGET=$(HOLD_ECO_TARGET) HOLD_ECO_ROUND=$$round HOLD_ECO_LANES=1 \
+	    FLOW_HOME=$(FLOW_HOME) ECO_SLOW_LIBS='$(call corner_libs,SLOW)' ECO_FAST_LIBS='$(call corner_libs,FAST)' \
+	    ECO_DONT_USE='$(DONT_USE)' ECO_FILL_CELLS='$(eco_fill_cells)' ECO_THREADS=$(THREADS) \
+	    $(OPENROAD) flow/hold_eco.tcl > $$output.log 2>&1 || { tail -n 20 $$output.log; exit 1; }; \
+	    grep '^hold_eco' $$output.log; \
+	    input=$$output; \
+	    if grep -q '^hold_eco: no ' $$output.log; then break; fi; \
+	done; \
+	cp $$input.spef $(RESULTS)/5_route.spef && cp $$input.sdc $(RESULTS)/5_route.sdc \
+	    && cp $$input.odb $@.tmp && mv $@.tmp $@
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb

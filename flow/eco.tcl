@@ -3,37 +3,8 @@ set output $::env(ECO_OUTPUT)
 set stem [file rootname $output]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-proc timed {args} {
-    set start [clock seconds]
-    uplevel 1 $args
-    puts "eco: [lindex $args 0] [lrange $args 1 end] took [expr {[clock seconds] - $start}] s"
-}
-
-# Extraction runs in a session of its own (extract.tcl) on a written
-# database, because extract_parasitics rewrites the wires of the database
-# that it runs on.
 set script_dir [file dirname [file normalize [info script]]]
-proc extract {odb spef} {
-    set ::env(EXTRACT_ODB) $odb
-    set ::env(EXTRACT_SPEF) $spef
-    timed exec openroad -no_init -exit -threads $::env(ECO_THREADS) $::script_dir/extract.tcl \
-        > [file rootname $spef]_extract.log 2>@1
-    foreach corner {slow fast} {
-        timed read_spef -corner $corner $spef
-    }
-}
-
-# The pins of a net, sorted, as instance and pin names and port names.
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins "port:[$bterm getName]"
-    }
-    return [lsort $pins]
-}
+source $script_dir/eco_common.tcl
 
 proc report_round {label} {
     foreach corner {slow fast} {
@@ -282,12 +253,14 @@ if {[sta::endpoint_violation_count max]} {
 }
 set lost [unrouted $routed]
 puts "eco: [llength $lost] nets lost their wires in the swaps"
-# Threshold swaps keep every wire, so the routed parasitics still hold.
+# Threshold swaps keep every wire, so the routed parasitics still hold, and
+# the input's SPEF is the output's.
 proc write_swapped {} {
     timed filler_placement $::env(ECO_FILL_CELLS)
     global_connect
     write_db $::output
     write_sdc -no_timestamp ${::stem}.sdc
+    file copy -force ${::stem}_input.spef ${::stem}.spef
     clock_slew $::output ${::stem}_input.spef ${::stem}_clock_slew.txt
 }
 if {![violations] && ![llength $clock_nets] && ![llength $port_buffers] && ![llength $sram_moves]
@@ -445,114 +418,6 @@ set busy_repair_due 0
 # legalize
 # Only new and resized cells may move, so every other placed cell is locked
 # for the legalizer. New buffers join their lane groups first.
-#
-# A new cell named in a lane's hierarchy joins that lane's group through
-# lane_members.tcl wherever repair put it, so one whose centre lies farther
-# than two channel widths (2.16 um) from the group's region leaves the group
-# first (eco-7: a wire buffer of lane 7, put in lane 5's column on a net
-# across the lanes, was carried 28.6 um into its own).
-# A buffer that repair puts on a net crossing lane columns joins no group
-# through lane_members.tcl, and the legalizer keeps a cell out of every
-# region whose group it does not belong to. eco-3's two slew-missing buffers
-# went so to the nearest free site outside the columns, 32 and 40 um from
-# where repair had judged them. So every movable cell that is still in no
-# group joins the nearest lane group when the group's region holds its
-# centre or lies within two channel widths (2.16 um) of it, and a cell that
-# straddles the region's edge is first moved inside (the legalizer stops
-# with DPL-0017 on a straddling cell, naming a locked neighbour). Cells in
-# the spine and along the core's edges stay in no group. The round names
-# the cells moved farthest and stops if one moved more than 20 um, because
-# repair's estimate no longer holds for it.
-set move_limit 20.0
-proc join_lane_regions {} {
-    set block [ord::get_db_block]
-    set reach [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
-    set regions {}
-    foreach group [$block getGroups] {
-        set region [$group getRegion]
-        if {$region eq "NULL" || ![string match lane_* [$group getName]]} continue
-        foreach box [$region getBoundaries] {
-            lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    if {![llength $regions]} {
-        error "eco: no lane region found"
-    }
-    set left 0
-    foreach inst [$block getInsts] {
-        set group [$inst getGroup]
-        if {[$inst getPlacementStatus] ne "PLACED" || $group eq "NULL"
-            || ![string match lane_* [$group getName]]} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set near 0
-        foreach entry $regions {
-            lassign $entry owner x0 y0 x1 y1
-            if {$owner eq $group && max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1) <= $reach} {
-                set near 1
-            }
-        }
-        if {!$near} {
-            $group removeInst $inst
-            incr left
-        }
-    }
-    puts "eco: $left movable cells left a lane group whose region lies out of reach"
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
-        set box [$inst getBBox]
-        set width [expr {[$box xMax] - [$box xMin]}]
-        set height [expr {[$box yMax] - [$box yMin]}]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest ""
-        set distance $reach
-        foreach entry $regions {
-            lassign $entry group x0 y0 x1 y1
-            set d [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
-            if {$d <= $distance} {
-                set distance $d
-                set nearest $entry
-            }
-        }
-        if {$nearest eq ""} continue
-        lassign $nearest group x0 y0 x1 y1
-        $inst setLocation [expr {min(max([$box xMin], $x0), $x1 - $width)}] \
-            [expr {min(max([$box yMin], $y0), $y1 - $height)}]
-        $group addInst $inst
-        incr joined
-    }
-    puts "eco: $joined movable cells joined the nearest lane group"
-}
-proc report_moves {locations} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set moves {}
-    dict for {inst location} $locations {
-        lassign $location x0 y0
-        lassign [$inst getLocation] x1 y1
-        set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-        if {$distance > 0} {
-            lappend moves [list $distance [$inst getName] [[$inst getMaster] getName]]
-        }
-    }
-    set moves [lsort -real -decreasing -index 0 $moves]
-    puts "eco: the legalizer moved [llength $moves] of [dict size $locations] movable cells"
-    foreach move [lrange $moves 0 9] {
-        lassign $move distance name master
-        puts [format "eco: moved %.2f um: %s (%s)" $distance $name $master]
-    }
-    set far 0
-    foreach move $moves {
-        if {[lindex $move 0] > $::move_limit} {
-            incr far
-        }
-    }
-    if {$far} {
-        error "eco: $far cells moved more than $::move_limit um in legalization"
-    }
-}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
