@@ -7,28 +7,14 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/eco_common.tcl
 
 proc report_round {label} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        puts [format "eco %s %s: worst setup %.1f ps, worst hold %.1f ps" $label $corner \
-            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-            [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-    }
-    puts "eco $label: setup violations [sta::endpoint_violation_count max],\
-        hold violations [sta::endpoint_violation_count min],\
-        max slew violations [sta::max_slew_violation_count]"
+    report_slacks eco $label
     report_checks -path_delay max -scenes slow -fields {slew cap fanout}
     report_checks -path_delay min -scenes fast -fields {slew cap fanout}
     report_check_types -max_slew -violators
 }
 
 # libraries and design
-define_corners slow fast
-foreach lib $::env(ECO_SLOW_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(ECO_FAST_LIBS) {
-    read_liberty -corner fast $lib
-}
+read_corner_libs
 timed read_db $input
 
 set ::clock_tree_built 1
@@ -468,43 +454,8 @@ set sram_old_nets [lmap move $sram_moves {lindex $move 2}]
 # reconnected cell ripped 1,671 routed nets, of which 141 had changed; the
 # other 1,530, around the loads of split read-data and register-file nets,
 # were in 14,082 of the 20,261 markers of the first routing step.
-set changed_nets {}
-foreach net $sram_old_nets {
-    dict set changed_nets $net 1
-}
-set changed_list [open ${stem}_changed_cells.txt w]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now && ![dict exists $patched $name]} continue
-    puts $changed_list $name
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed_nets $net 1
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
-        dict set changed_nets $net 1
-    }
-}
-set ripped 0
-set ripped_list [open ${stem}_ripped.txt w]
-foreach net [dict keys $changed_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        puts $ripped_list [$net getName]
-        incr ripped
-    }
-}
-close $ripped_list
-close $changed_list
-puts "eco: [dict size $changed_nets] nets changed, $ripped routed nets ripped up"
+lassign [rip_up_changed $stem $before $before_pins $patched $sram_old_nets] changed ripped
+puts "eco: $changed nets changed, $ripped routed nets ripped up"
 
 timed global_route -end_incremental
 
@@ -525,15 +476,7 @@ timed global_route -end_incremental
 if {$output ne $::env(ECO_OUTPUT)} {
     error "eco: the output path was overwritten ($output)"
 }
-set file [open ${stem}_routed_nets.txt w]
-foreach net $routed {
-    puts $file [$net getName]
-}
-close $file
-set ::env(ECO_ROUTE_INPUT) ${stem}_repaired.odb
-set ::env(ECO_ROUTE_OUTPUT) $output
-set ::env(ECO_ROUTE_NETS) ${stem}_routed_nets.txt
-set ::env(ECO_ROUTE_DRC) ${stem}_drc.rpt
+eco_route_inputs $stem $output $routed
 set incremental $::env(ECO_ROUTE_INCREMENTAL)
 set attempt 1
 while {1} {

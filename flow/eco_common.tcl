@@ -21,6 +21,31 @@ proc extract {odb spef} {
     }
 }
 
+# The libraries of the two corners, slow and fast.
+proc read_corner_libs {} {
+    define_corners slow fast
+    foreach lib $::env(ECO_SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(ECO_FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
+
+# The worst setup and hold slack at each corner and the counts of
+# violations, each line beginning with the prefix and the label.
+proc report_slacks {prefix label} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s %s %s: worst setup %.1f ps, worst hold %.1f ps" $prefix $label $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    }
+    puts "$prefix $label: setup violations [sta::endpoint_violation_count max],\
+        hold violations [sta::endpoint_violation_count min],\
+        max slew violations [sta::max_slew_violation_count]"
+}
+
 # The pins of a net, sorted, as instance and pin names and port names.
 proc net_pins {net} {
     set pins {}
@@ -140,4 +165,67 @@ proc report_moves {locations} {
     if {$far} {
         error "eco: $far cells moved more than $::move_limit um in legalization"
     }
+}
+
+# Rip-up after a change
+# The nets of every cell that is new, resized or moved, or named in
+# patched, every net whose set of pins changed, and the extra nets given
+# lose their wires, so that the router routes them again; the others keep
+# theirs. The changed cells and the ripped nets are listed in
+# ${stem}_changed_cells.txt and ${stem}_ripped.txt. Returns the number of
+# changed nets and of ripped routed nets.
+proc rip_up_changed {stem before before_pins patched extra_nets} {
+    set block [ord::get_db_block]
+    set changed_nets {}
+    foreach net $extra_nets {
+        dict set changed_nets $net 1
+    }
+    set changed_list [open ${stem}_changed_cells.txt w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now && ![dict exists $patched $name]} continue
+        puts $changed_list $name
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed_nets $net 1
+            }
+        }
+    }
+    close $changed_list
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+            dict set changed_nets $net 1
+        }
+    }
+    set ripped 0
+    set ripped_list [open ${stem}_ripped.txt w]
+    foreach net [dict keys $changed_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            puts $ripped_list [$net getName]
+            incr ripped
+        }
+    }
+    close $ripped_list
+    return [list [dict size $changed_nets] $ripped]
+}
+
+# The settings of eco_route.tcl, which routes the written database
+# ${stem}_repaired.odb in a session of its own and writes output; the nets
+# that had wires before the change (routed) must have them after it.
+proc eco_route_inputs {stem output routed} {
+    set file [open ${stem}_routed_nets.txt w]
+    foreach net $routed {
+        puts $file [$net getName]
+    }
+    close $file
+    set ::env(ECO_ROUTE_INPUT) ${stem}_repaired.odb
+    set ::env(ECO_ROUTE_OUTPUT) $output
+    set ::env(ECO_ROUTE_NETS) ${stem}_routed_nets.txt
+    set ::env(ECO_ROUTE_DRC) ${stem}_drc.rpt
 }

@@ -35,18 +35,6 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/eco_common.tcl
 
-proc report_hold {label} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        puts [format "hold_eco %s %s: worst setup %.1f ps, worst hold %.1f ps" $label $corner \
-            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-            [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-    }
-    puts "hold_eco $label: setup violations [sta::endpoint_violation_count max],\
-        hold violations [sta::endpoint_violation_count min],\
-        max slew violations [sta::max_slew_violation_count]"
-}
-
 # The endpoints under the target at FF, worst first.
 proc under_target {target} {
     set pins {}
@@ -57,13 +45,7 @@ proc under_target {target} {
     return $pins
 }
 
-define_corners slow fast
-foreach lib $::env(ECO_SLOW_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(ECO_FAST_LIBS) {
-    read_liberty -corner fast $lib
-}
+read_corner_libs
 timed read_db $input
 read_sdc $::env(HOLD_ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -73,7 +55,7 @@ set_dont_use $::env(ECO_DONT_USE)
 foreach corner {slow fast} {
     timed read_spef -corner $corner $::env(HOLD_ECO_SPEF)
 }
-report_hold before
+report_slacks hold_eco before
 
 set pins [under_target $target]
 if {![llength $pins]} {
@@ -138,7 +120,7 @@ if {!$added} {
     puts "hold_eco: no buffer could be added, so the input is the output"
     exit 0
 }
-report_hold buffered
+report_slacks hold_eco buffered
 
 # legalize the new cells alone
 set locked {}
@@ -165,45 +147,14 @@ foreach inst $locked {
 }
 
 # rip up the nets of the new cells and the nets whose pins changed
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed_nets $net 1
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
-        dict set changed_nets $net 1
-    }
-}
-set ripped 0
-foreach net [dict keys $changed_nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr ripped
-    }
-}
-puts "hold_eco: [dict size $changed_nets] nets changed, $ripped routed nets ripped up"
+lassign [rip_up_changed $stem $before $before_pins {} {}] changed ripped
+puts "hold_eco: $changed nets changed, $ripped routed nets ripped up"
 timed global_route -end_incremental
 
 # incremental detailed route in a session of its own, which also fills and
 # writes the output
 write_db ${stem}_repaired.odb
-set file [open ${stem}_routed_nets.txt w]
-foreach net $routed {
-    puts $file [$net getName]
-}
-close $file
-set ::env(ECO_ROUTE_INPUT) ${stem}_repaired.odb
-set ::env(ECO_ROUTE_OUTPUT) $output
-set ::env(ECO_ROUTE_NETS) ${stem}_routed_nets.txt
-set ::env(ECO_ROUTE_DRC) ${stem}_drc.rpt
+eco_route_inputs $stem $output $routed
 set ::env(ECO_ROUTE_INCREMENTAL) 1
 set log ${stem}_detailed_route.log
 if {[catch {timed exec openroad -no_init -exit -threads $::env(ECO_THREADS) \
@@ -216,7 +167,7 @@ puts [exec grep {^eco_route} $log]
 # timing of the result on its own extraction
 write_sdc -no_timestamp ${stem}.sdc
 extract $output ${stem}.spef
-report_hold after
+report_slacks hold_eco after
 report_checks -path_delay min -scenes fast -fields {slew cap fanout}
 puts "hold_eco: [llength [under_target 0]] endpoints under 0 ps and\
     [llength [under_target $target]] under $target ps at FF left"
