@@ -158,24 +158,26 @@ grt-hold:
 	    *) tail -n 20 $(GRT_LOG); rm -f $(RESULTS)/5_1_grt.odb; exit 1 ;; \
 	esac
 
-# The detailed route runs in parts, each a session that writes a database
-# (flow/route_part.tcl): the flow's route stopped after its first pass, then
-# its second pass, then its third with the rule-check steps to the end.
+# The detailed route runs in four parts, each a session that writes a
+# database (flow/route_part.tcl): the flow's route stopped after its first
+# pass, its second and its third pass, and the rule-check steps to the end.
 ROUTE_PART = $(RESULTS)/5_2_route_part
 routed: $(RESULTS)/5_3_fillcell.odb
 $(ROUTE_PART)1.odb: $(STAMPS)/droute.hash | $(RESULTS)/5_1_grt.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' DETAILED_ROUTE_END_ITERATION=0 do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 $(ROUTE_PART)2.odb: $(ROUTE_PART)1.odb
-	$(call route_part,$<,$@,-2,0)
-$(RESULTS)/5_2_route.odb: $(ROUTE_PART)2.odb
-	$(call route_part,$<,$@,-5,1)
+	$(call route_part,$<,$@,all,-2)
+$(ROUTE_PART)3.odb: $(ROUTE_PART)2.odb
+	$(call route_part,$<,$@,all,-5)
+$(RESULTS)/5_2_route.odb: $(ROUTE_PART)3.odb
+	$(call route_part,$<,$@,drc,0)
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell
 define route_part
 	@echo "route_part: $(1) to $(2), log in $(basename $(2)).log"
 	@ROUTE_PART_INPUT=$(1) ROUTE_PART_OUTPUT=$(2) ROUTE_PART_DRC=$(basename $(2))_drc.rpt \
-	    ROUTE_PART_OFFSET=$(3) ROUTE_PART_LAST=$(4) \
+	    ROUTE_PART_MODE=$(3) ROUTE_PART_OFFSET=$(4) \
 	    $(OPENROAD) flow/route_part.tcl > $(basename $(2)).log 2>&1 || { tail -n 20 $(basename $(2)).log; exit 1; }
 	@grep '^route_part' $(basename $(2)).log
 endef

@@ -4,43 +4,46 @@
 # keeps nothing of a route that its session does not finish. So the make
 # routes in parts, each a session of its own that writes a database: the
 # flow's detailed route stopped after its first pass
-# (DETAILED_ROUTE_END_ITERATION = 0, its pass 0 alone), then this script once for each of
-# the next passes. It reads the previous part's database and runs the
+# (DETAILED_ROUTE_END_ITERATION = 0, its pass 0 alone), then this script
+# for three more parts. It reads the previous part's database and runs the
 # router step by step (detailed_route -single_step_dr) from the wires that
 # it finds there.
 #
 # The router's own schedule rips up every net in its first three passes
 # (rip-up mode ALL, window offsets 0, -2 and -5 routing cells) and then
-# reroutes only the nets at the markers left (rip-up mode DRC). In the
-# last part the pass with offset -5 is followed, in the same session, by
-# DRC steps over shifted windows with a marker cost that doubles every
-# seven steps, as in the repair round's incremental route (eco_route.tcl),
-# until no marker is left. A DRC step needs the markers of the step before
-# it in the same session, so the DRC steps are not split over sessions.
+# reroutes only the nets at the markers left (rip-up mode DRC). Parts 2
+# and 3 are its passes with offsets -2 and -5. Part 4 runs DRC steps over
+# shifted windows with a marker cost that doubles every seven steps, as in
+# the repair round's incremental route (eco_route.tcl), until no marker is
+# left.
 #
-# Inputs: ROUTE_PART_INPUT, ROUTE_PART_OUTPUT, ROUTE_PART_DRC (the router's
-# marker report), ROUTE_PART_OFFSET (the ALL pass's window offset) and
-# ROUTE_PART_LAST (1 for the part that ends with the DRC steps).
-# Arguments of a step, in order: window size in routing cells, window
-# offset, maze iterations, rule-violation cost, marker cost, fixed-shape
-# cost, marker decay, rip-up mode (0 DRC, 1 ALL, 3 INCR), follow guides.
-read_db $::env(ROUTE_PART_INPUT)
-set offset $::env(ROUTE_PART_OFFSET)
-set last $::env(ROUTE_PART_LAST)
-
 # The router sets up the pins on window boundaries in the first step of a
 # session, and a first step with a window offset other than 0 stopped it
 # in initDR_mergeBoundaryPin (an index past the end) on gcd. So each part
 # begins with a step at offset 0 in rip-up mode INCR, which reroutes no
-# net, since every net has wires, and then runs its pass.
-set steps [list [list 7 0 3 8 0 32 0.8 3 1] [list 7 $offset 3 8 8 32 0.8 1 1]]
-if {$last} {
+# net, since every net has wires, and finds the markers of the wires that
+# it reads, which the DRC steps of part 4 start from.
+#
+# Inputs: ROUTE_PART_INPUT, ROUTE_PART_OUTPUT, ROUTE_PART_DRC (the router's
+# marker report), ROUTE_PART_MODE (all: one ALL pass at the window offset
+# ROUTE_PART_OFFSET; drc: the DRC steps to the end).
+# Arguments of a step, in order: window size in routing cells, window
+# offset, maze iterations, rule-violation cost, marker cost, fixed-shape
+# cost, marker decay, rip-up mode (0 DRC, 1 ALL, 3 INCR), follow guides.
+read_db $::env(ROUTE_PART_INPUT)
+set mode $::env(ROUTE_PART_MODE)
+set steps [list [list 7 0 3 8 0 32 0.8 3 1]]
+if {$mode eq "all"} {
+    lappend steps [list 7 $::env(ROUTE_PART_OFFSET) 3 8 8 32 0.8 1 1]
+} elseif {$mode eq "drc"} {
     for {set round 0} {$round < 6} {incr round} {
         set marker [expr {32 << $round}]
         for {set shift 0} {$shift > -7} {incr shift -1} {
             lappend steps [list 7 $shift 8 8 $marker 32 0.8 0 0]
         }
     }
+} else {
+    error "route_part: ROUTE_PART_MODE is $mode, not all or drc"
 }
 
 detailed_route -output_drc $::env(ROUTE_PART_DRC) -verbose 1 -single_step_dr
@@ -51,13 +54,13 @@ foreach args $steps {
     set left [detailed_route_num_drvs]
     puts "route_part: step $step ($args): $left violations, [expr {[clock seconds] - $start}] s"
     incr step
-    if {$last && !$left} break
+    if {$mode eq "drc" && !$left} break
 }
 drt::step_end
 
 # cells added by repair, the clock tree and fill join the supply nets
 global_connect
-if {$last && $left} {
+if {$mode eq "drc" && $left} {
     write_db [file rootname $::env(ROUTE_PART_OUTPUT)]_unfinished.odb
     error "route_part: $left violations left after $step steps"
 }

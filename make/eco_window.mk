@@ -86,7 +86,7 @@ hold-eco-trial:
 
 # Trial of the detailed route in parts (flow/route_part.tcl) on the trial's
 # gcd (its global route from eco-window-trial, which must have run): the
-# flow's route stopped after its first pass, then the two parts, and the
+# flow's route stopped after its first pass, then the three parts, and the
 # router's rule check of the result against gcd routed in one session. It
 # fails when the first part routed more than one pass, on violations left,
 # and on a new marker.
@@ -102,8 +102,9 @@ route-parts-trial:
 	    echo "route-parts-trial: the first part ran $$iterations passes"; \
 	    test "$$iterations" = 1 || exit 1
 	mv $(TRIAL_RESULTS)/5_2_route.odb $(TRIAL_DIR)/part1.odb
-	$(call route_part,$(TRIAL_DIR)/part1.odb,$(TRIAL_DIR)/part2.odb,-2,0)
-	$(call route_part,$(TRIAL_DIR)/part2.odb,$(TRIAL_DIR)/part3.odb,-5,1)
-	TRIAL_DB=$(TRIAL_DIR)/part3.odb TRIAL_REPORT=$(TRIAL_DIR)/part3.rpt \
-	    openroad -no_init -exit -threads 1 scripts/eco_window/drc.tcl > $(TRIAL_DIR)/part3_drc.log 2>&1
-	$(PYTHON) scripts/eco_window/compare.py $(TRIAL_DIR)/routed_drc.rpt $(TRIAL_DIR)/part3.rpt
+	$(call route_part,$(TRIAL_DIR)/part1.odb,$(TRIAL_DIR)/part2.odb,all,-2)
+	$(call route_part,$(TRIAL_DIR)/part2.odb,$(TRIAL_DIR)/part3.odb,all,-5)
+	$(call route_part,$(TRIAL_DIR)/part3.odb,$(TRIAL_DIR)/part4.odb,drc,0)
+	TRIAL_DB=$(TRIAL_DIR)/part4.odb TRIAL_REPORT=$(TRIAL_DIR)/part4.rpt \
+	    openroad -no_init -exit -threads 1 scripts/eco_window/drc.tcl > $(TRIAL_DIR)/part4_drc.log 2>&1
+	$(PYTHON) scripts/eco_window/compare.py $(TRIAL_DIR)/routed_drc.rpt $(TRIAL_DIR)/part4.rpt
