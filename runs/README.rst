@@ -452,3 +452,23 @@ working tree, so their commit column is empty.
      - 0 (router, attempt 8); sign-off DRC passed
      - 10,700.5 (attempt 8, sign-off)
      - +149 (7 busy repair cells, 145 buffers inserted, 3 removed)
+   * - `route-parts-gcd <eco-window.rst>`_
+     - 2fa4677, 25e744d
+     - the detailed route in four sessions on the flow's gcd example (the flow's pass 0, pass 1, pass 2, the rule-check steps): 63, 12, 5 and 0 violations, no new marker of the router's rule check
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
+   * - `hold-eco-gcd <eco-window.rst>`_
+     - 2fa4677
+     - the hold repair on the routed database on the flow's gcd example with a target of 40 ps at FF: 19 buffers, routed incrementally with 0 violations and no new marker; worst hold at FF from 28.6 to 40.4 ps
+     -
+     -
+     - +40.4 at FF (target 40)
+     -
+     - 0 (router)
+     -
+     - +19

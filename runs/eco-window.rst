@@ -84,6 +84,74 @@ incremental route takes the rule off, and the trial passed (run
 The comparison (``scripts/eco_window/compare.py``) fails on a new marker
 and on a marker that does not parse (``make eco-window-cases``).
 
+The detailed route in parts (run ``route-parts-gcd``)
+-----------------------------------------------------
+
+Since commit 2fa4677 the route stage runs the detailed route in sessions
+that each write a database (``flow/route_part.tcl``), four since
+commit 25e744d: the flow's route stopped after its pass 0
+(``DETAILED_ROUTE_END_ITERATION`` = 0), a part with pass 1 (rip-up mode
+ALL, window offset -2), a part with pass 2 (ALL, offset -5), and a part
+with the rule-check steps of the incremental route until no marker is
+left. A stopped session then loses one part, not the whole route. ``make
+route-parts-trial`` runs the parts on gcd's global route from ``make
+eco-window-trial`` and compares the router's rule check of the result
+with that of gcd routed in one session. With four parts, on one thread:
+
+.. code-block:: text
+
+   route-parts-trial: the first part ran 1 passes
+   route_part: step 0 (7 0 3 8 0 32 0.8 3 1): 49 violations, 25 s
+   route_part: step 1 (7 -2 3 8 8 32 0.8 1 1): 12 violations, 42 s
+   route_part: 12 violations after 2 steps
+   route_part: step 0 (7 0 3 8 0 32 0.8 3 1): 16 violations, 24 s
+   route_part: step 1 (7 -5 3 8 8 32 0.8 1 1): 5 violations, 43 s
+   route_part: 5 violations after 2 steps
+   route_part: step 0 (7 0 3 8 0 32 0.8 3 1): 9 violations, 21 s
+   route_part: step 1 (7 0 8 8 32 32 0.8 0 0): 0 violations, 22 s
+   route_part: 0 violations after 2 steps
+   eco-window-trial: 5 markers before the change, 1 after the round's route, 0 new
+
+The flow's pass 0 left 63 violations. A first step at offset -2 in a new
+session stopped the router in ``initDR_mergeBoundaryPin`` (an index past
+the end of a vector), so each part begins with a step at offset 0 in
+rip-up mode INCR, which reroutes no net and finds the markers of the
+wires that it reads. It finds more than the part before it left (49
+against 63, 16 against 12, 9 against 5), as the repair round's route did
+on reading back a routed database (``eco-7``, attempt 6). The
+comparison's wording is the window trial's: "after the round's route"
+there means after the last part. With three parts (pass 2 and the
+rule-check steps in one session, commit 2fa4677) the trial also ended
+with 0 violations and no new marker. The parts' figures at full size are
+not measured; the INCR step took 13 minutes there in ``eco-7`` (attempt
+8).
+
+The hold repair on the routed database (run ``hold-eco-gcd``)
+-------------------------------------------------------------
+
+Since commit 2fa4677 a stage after the repair round (``flow/hold_eco.tcl``)
+times the round's routed output on its extraction, puts one buffer in
+front of each endpoint under 2 ps of hold slack at FF at the endpoint's
+cell, legalizes the new buffers alone, rips up the nets that they change
+and routes them with the round's incremental route; the make runs it up
+to three times. ``make hold-eco-trial`` runs it once on the window
+trial's routed gcd with a target of 40 ps, above gcd's own slack, and
+without the setup floor, since gcd misses setup at SS on its own clock.
+At commit 2fa4677:
+
+.. code-block:: text
+
+   hold_eco before fast: worst setup -264.8 ps, worst hold 28.6 ps
+   hold_eco: 19 endpoints under 40 ps at FF, 19 buffers, 0 left
+   hold_eco: 38 nets changed, 19 routed nets ripped up
+   hold_eco after fast: worst setup -265.5 ps, worst hold 40.4 ps
+   hold_eco: 0 endpoints under 0 ps and 0 under 40 ps at FF left
+   eco-window-trial: 5 markers before the change, 5 after the round's route, 0 new
+
+With the setup floor of 30 ps the trial added no buffer and failed, as it
+must (every endpoint of gcd is under the floor at SS). The stage has not
+run at full size.
+
 The window that came before (run ``eco-window-gcd``)
 ----------------------------------------------------
 

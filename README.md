@@ -22,11 +22,14 @@ marked.
 
 **Release 1.0 is signed off by the sign-off command, with four project
 targets missed. Five defects found in it since are mended in the RTL and
-the constraints. Their layout, release 1.0.1, is routed, and its repair
-round, which also makes the fifth repair on the routed database, has
+the constraints. Their layout, release 1.0.1, was routed once, and its
+repair round, which also makes the fifth repair on the routed database,
 routed once with 0 violations, but that database failed sign-off on
-three items. Their fixes are in the round and have not yet been routed,
-so no database of release 1.0.1 is signed off.**
+three items. Their fixes are in the flow and have not yet been routed,
+so no database of release 1.0.1 is signed off. The routed databases were
+lost with the build machine, and the layout is being built again by
+`make` from a clean clone, now with the detailed route in four parts
+and a hold repair on the routed database after the round (`route-8`).**
 
 Release 1.0 is the final database of `eco-6`, built by `make` from a
 clean clone (`route-4` to detailed routing at commit 9574c32, the repair
@@ -211,6 +214,28 @@ Attempt 8's `make signoff` was stopped after its sign-off run, to start
 attempt 9, so the views check and the project's scripts after the
 sign-off run did not finish on it, and release 1.0.1's targets and
 integration figures are not written.
+
+Two stages are new since commit 2fa4677 (`runs/eco-window.rst`):
+
+- The detailed route runs in four parts, each a session that writes a
+  database (`flow/route_part.tcl`): the flow's route stopped after its
+  pass 0, then pass 1, then pass 2, then the rule-check steps of the
+  incremental route until no marker is left. `route-7`'s route took longer
+  than a working session on this machine, and a stopped router keeps
+  nothing. `make route-parts-trial` routed the flow's gcd example so with
+  0 violations and no new marker of the router's rule check.
+- After the repair round (now `5_4_eco.odb`), a hold repair on the routed
+  database (`flow/hold_eco.tcl`) times the round's output on its
+  extraction and puts one buffer in front of each endpoint under 2 ps of
+  hold slack at FF with 30 ps of setup slack to spare, legalizes only the
+  new buffers and routes only the nets that they change, up to three
+  times. It is meant for the 2 endpoints of attempt 8. `make
+  hold-eco-trial` ran it on gcd with a target of 40 ps: 19 buffers,
+  routed with 0 violations and no new marker. Neither stage has run at
+  full size.
+
+The build folder was lost with the machine after attempt 9, so the layout
+is being built again from a clean clone (`runs/route-8.rst`).
 
 ## Release 1.1 (deferred, not signed off)
 
@@ -458,16 +483,20 @@ Open:
   s beside release 1.0.1's placement, tree and global route, and at
   commit dec1da3 in 55 min 28 s at nice 5 beside its global route, and at
   commit b53aeeb in 87 min 24 s at nice 5 beside its detailed route.
+  At commit d764644 it passed (4 of 4 steps) in 52 min 10 s at nice 5
+  beside release 1.0.1's repair round for its first 30 minutes.
   Alone in a fresh clone with an empty HOME it passed (4 of 4 steps) at
   commit 168af67 in 38 min 54 s.
-- Release 1.0.1 is routed (`route-7`), but no final database of it is
-  signed off: its sign-off, targets figures and integration figures
-  (timing, scan chain lengths) are not written, and the README and
-  integration notes still give release 1.0's. The round at the current
-  commit has not been routed: the netlist names and the clock slew fix
-  are untried past the global route, and hold at FF on the 2 endpoints
-  of attempt 8 (-5.0 ps) has no repair yet that keeps the round small
-  (`eco-7`).
+- No final database of release 1.0.1 is signed off: its sign-off,
+  targets figures and integration figures (timing, scan chain lengths)
+  are not written, and the README and integration notes still give
+  release 1.0's. The routed database of `route-7` was lost with the build
+  machine, and the rebuild (`route-8`) has not yet reached the routed
+  database. The round at the current commit has not been routed: the
+  netlist names and the clock slew fix are untried past the global route,
+  and the hold repair on the routed database, meant for the 2 endpoints
+  of attempt 8 (-5.0 ps at FF), and the route in parts have run only on
+  gcd (`runs/eco-window.rst`).
   The route stage of `route-7` took 5 h 54 min on 14 threads; each pass took about
   twice as long as the same pass in `route-6`, and the cause of the slower
   passes was not found. On its own extraction the routed database has
@@ -531,8 +560,9 @@ seconds at commit 36423bc without them), with 14 threads for the flow; its
 longest path is the flow through global placement.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make
-place`, `cts`, `grt`, `route` and `final` are its stages, the repair round
-included in `route`). The layout's synthesis reads the RTL without the
+place`, `cts`, `grt`, `routed`, `route` and `final` are its stages; `routed`
+is the detailed route in four parts, each written as a database, and
+`route` the repair round and the hold repair after it). The layout's synthesis reads the RTL without the
 busy repair (`build/flow/layout_rtl`), the repair round adds it, and
 `make repaired-synth` gives sign-off's equivalence reference from the
 delivered RTL. It then runs two lines of steps side by side, with a
@@ -549,7 +579,7 @@ reached the routed database in 4 hours 3 minutes on 14 threads
 (`route-4`, detailed route 2 h 53 min). The repair round rerouted the die
 again in 3 h 35 min in `eco-6`; its incremental route took 46 minutes in
 `eco-7` (attempt 8). The final stage takes 11 minutes, and the
-steps after it took 15 minutes (`signoff-4`), about 8 hours in all on the machine of `eco-6`. `make grt` includes `make grt-hold`,
+steps after it took 15 minutes (`signoff-4`), about 8 hours in all on the machine of `eco-6`. On the machine of `route-7` the detailed route took 5 h 54 min, so the make is meant to run over more than one working session, each part of the route in one of them; a make started again goes on from the last database written. `make grt` includes `make grt-hold`,
 which buffers the global route's hold leftovers in a session of its own. `make views` writes the GDS, abstract LEF,
 netlist, SPEF, SDC and Liberty at SS and at FF into `build/views`, each
 Liberty view in a session with one corner loaded.
