@@ -485,6 +485,9 @@ Open:
   commit b53aeeb in 87 min 24 s at nice 5 beside its detailed route.
   At commit d764644 it passed (4 of 4 steps) in 52 min 10 s at nice 5
   beside release 1.0.1's repair round for its first 30 minutes.
+  At commit b9468df, in a fresh clone with an empty HOME, it passed (4
+  of 4 steps) in 47 min 44 s at nice 5 beside the rebuild's clock tree
+  and global route (`route-8`).
   Alone in a fresh clone with an empty HOME it passed (4 of 4 steps) at
   commit 168af67 in 38 min 54 s.
 - No final database of release 1.0.1 is signed off: its sign-off,
