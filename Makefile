@@ -163,23 +163,37 @@ grt-hold:
 # pass, its second and its third pass, and the rule-check steps to the end.
 ROUTE_PART = $(RESULTS)/5_2_route_part
 routed: $(RESULTS)/5_3_fillcell.odb
-$(ROUTE_PART)1.odb: $(STAMPS)/droute.hash | $(RESULTS)/5_1_grt.odb
+# The first part is the flow's own route, so it depends on the global
+# route's inputs alone, and the other parts on flow/route_part.tcl too.
+$(ROUTE_PART)1.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' DETAILED_ROUTE_END_ITERATION=0 do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
-$(ROUTE_PART)2.odb: $(ROUTE_PART)1.odb
-	$(call route_part,$<,$@,all,-2)
+$(ROUTE_PART)2.odb: $(STAMPS)/droute.hash $(ROUTE_PART)1.odb
+	$(call route_part,$(ROUTE_PART)1.odb,$@,all,-2)
 $(ROUTE_PART)3.odb: $(ROUTE_PART)2.odb
 	$(call route_part,$<,$@,all,-5)
 $(RESULTS)/5_2_route.odb: $(ROUTE_PART)3.odb
 	$(call route_part,$<,$@,drc,0)
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell
+# A part that stops on DRT-1231 (a pin without an access point) runs again
+# with the nets at those pins ripped up, up to four attempts in all.
 define route_part
-	@echo "route_part: $(1) to $(2), log in $(basename $(2)).log"
-	@ROUTE_PART_INPUT=$(1) ROUTE_PART_OUTPUT=$(2) ROUTE_PART_DRC=$(basename $(2))_drc.rpt \
-	    ROUTE_PART_MODE=$(3) ROUTE_PART_OFFSET=$(4) \
-	    $(OPENROAD) flow/route_part.tcl > $(basename $(2)).log 2>&1 || { tail -n 20 $(basename $(2)).log; exit 1; }
-	@grep '^route_part' $(basename $(2)).log
+	@echo "route_part: $(1) to $(2), logs in $(basename $(2))_*.log"
+	@rm -f $(basename $(2))_rip.txt; \
+	for attempt in 1 2 3 4; do \
+	    log=$(basename $(2))_$$attempt.log; \
+	    if ROUTE_PART_INPUT=$(1) ROUTE_PART_OUTPUT=$(2) ROUTE_PART_DRC=$(basename $(2))_drc.rpt \
+	        ROUTE_PART_MODE=$(3) ROUTE_PART_OFFSET=$(4) ROUTE_PART_RIP=$(basename $(2))_rip.txt \
+	        $(OPENROAD) flow/route_part.tcl > $$log 2>&1; then \
+	        grep '^route_part' $$log; exit 0; \
+	    fi; \
+	    pins=$$(sed -n 's/.*DRT-1231. Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
+	    if [ -z "$$pins" ]; then tail -n 20 $$log; exit 1; fi; \
+	    echo "route_part: attempt $$attempt stopped on DRT-1231 at $$(echo "$$pins" | wc -l) pins"; \
+	    echo "$$pins" >> $(basename $(2))_rip.txt; \
+	done; \
+	echo "route_part: DRT-1231 in each of 4 attempts"; exit 1
 endef
 
 # The repair round on the routed database (5_4_eco.odb) and the hold

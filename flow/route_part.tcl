@@ -21,8 +21,8 @@
 # session, and a first step with a window offset other than 0 stopped it
 # in initDR_mergeBoundaryPin (an index past the end) on gcd. So each part
 # begins with a step at offset 0 in rip-up mode INCR, which reroutes no
-# net, since every net has wires, and finds the markers of the wires that
-# it reads, which the DRC steps of part 4 start from.
+# net that has wires and finds the markers of the wires that it reads,
+# which the DRC steps of part 4 start from.
 #
 # Inputs: ROUTE_PART_INPUT, ROUTE_PART_OUTPUT, ROUTE_PART_DRC (the router's
 # marker report), ROUTE_PART_MODE (all: one ALL pass at the window offset
@@ -32,6 +32,39 @@
 # cost, marker decay, rip-up mode (0 DRC, 1 ALL, 3 INCR), follow guides.
 read_db $::env(ROUTE_PART_INPUT)
 set mode $::env(ROUTE_PART_MODE)
+
+# The router can stop with DRT-1231 on a pin that has no access point in
+# the new session, although the part before routed its net (route-8, part
+# 2: three flip-flop D and SI pins, 22 minutes into the INCR step), as the
+# repair round's route did on pins that it had not touched (eco-3, eco-6).
+# The make then runs the part again with the nets at those pins, listed in
+# ROUTE_PART_RIP, without their wires, as the round does, so that the INCR
+# step routes them again.
+set ripped 0
+if {[info exists ::env(ROUTE_PART_RIP)] && [file exists $::env(ROUTE_PART_RIP)]} {
+    set block [ord::get_db_block]
+    set file [open $::env(ROUTE_PART_RIP)]
+    set pins [split [string trim [read $file]] "\n"]
+    close $file
+    foreach pin $pins {
+        if {$pin eq ""} continue
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "route_part: no instance for pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "route_part: no net at pin $pin"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ripped
+        }
+    }
+    puts "route_part: [llength $pins] pins at DRT-1231 before, $ripped nets ripped up"
+}
 set steps [list [list 7 0 3 8 0 32 0.8 3 1]]
 if {$mode eq "all"} {
     lappend steps [list 7 $::env(ROUTE_PART_OFFSET) 3 8 8 32 0.8 1 1]
