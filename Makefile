@@ -177,16 +177,17 @@ $(RESULTS)/5_2_route.odb: $(ROUTE_PART)3.odb
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell
 # A part that stops on DRT-1231 (a pin without an access point) runs again
-# with the nets at those pins ripped up, up to four attempts in all.
+# with the nets at those pins ripped up, up to four attempts in all. The
+# list of those pins stays until the part ends well, so that a make started
+# again after a stopped session begins with it.
 define route_part
 	@echo "route_part: $(1) to $(2), logs in $(basename $(2))_*.log"
-	@rm -f $(basename $(2))_rip.txt; \
-	for attempt in 1 2 3 4; do \
+	@for attempt in 1 2 3 4; do \
 	    log=$(basename $(2))_$$attempt.log; \
 	    if ROUTE_PART_INPUT=$(1) ROUTE_PART_OUTPUT=$(2) ROUTE_PART_DRC=$(basename $(2))_drc.rpt \
 	        ROUTE_PART_MODE=$(3) ROUTE_PART_OFFSET=$(4) ROUTE_PART_RIP=$(basename $(2))_rip.txt \
 	        $(OPENROAD) flow/route_part.tcl > $$log 2>&1; then \
-	        grep '^route_part' $$log; exit 0; \
+	        grep '^route_part' $$log; rm -f $(basename $(2))_rip.txt; exit 0; \
 	    fi; \
 	    pins=$$(sed -n 's/.*DRT-1231. Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
 	    if [ -z "$$pins" ]; then tail -n 20 $$log; exit 1; fi; \

@@ -39,7 +39,8 @@ set mode $::env(ROUTE_PART_MODE)
 # repair round's route did on pins that it had not touched (eco-3, eco-6).
 # The make then runs the part again with the nets at those pins, listed in
 # ROUTE_PART_RIP, without their wires, as the round does, so that the INCR
-# step routes them again.
+# step routes them again. A pin of the list that the input does not have,
+# from a stopped make on an earlier input, is passed over.
 set ripped 0
 if {[info exists ::env(ROUTE_PART_RIP)] && [file exists $::env(ROUTE_PART_RIP)]} {
     set block [ord::get_db_block]
@@ -51,11 +52,13 @@ if {[info exists ::env(ROUTE_PART_RIP)] && [file exists $::env(ROUTE_PART_RIP)]}
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {
-            error "route_part: no instance for pin $pin"
+            puts "route_part: no instance for pin $pin of the list, which is passed over"
+            continue
         }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "route_part: no net at pin $pin"
+            puts "route_part: no net at pin $pin of the list, which is passed over"
+            continue
         }
         set net [$iterm getNet]
         if {[$net getWire] ne "NULL"} {
