@@ -472,3 +472,13 @@ working tree, so their commit column is empty.
      - 0 (router)
      -
      - +19
+   * - `route-8 <route-8.rst>`_
+     - d9c96d7 (to the global route), b9468df, 8da6ce4 and the next commit
+     - clean build of release 1.0.1 after the build machine was lost, equal to route-7 to the end of pass 0 (39,208 violations); the detailed route in four parts, the second stopped on DRT-1231 at three pins and runs again with their nets ripped up
+     - +16.0 at global route
+     -
+     - -29.6 at FF, global route
+     - 0
+     -
+     - 14,448 (design area at global route, macros included)
+     -

@@ -223,7 +223,10 @@ Two stages are new since commit 2fa4677 (`runs/eco-window.rst`):
   incremental route until no marker is left. `route-7`'s route took longer
   than a working session on this machine, and a stopped router keeps
   nothing. `make route-parts-trial` routed the flow's gcd example so with
-  0 violations and no new marker of the router's rule check.
+  0 violations and no new marker of the router's rule check. At full size
+  the second part stopped on DRT-1231 at three pins that the first part
+  had routed, so a part that stops so runs again with the nets at those
+  pins ripped up, up to four attempts (`route-8`).
 - After the repair round (now `5_4_eco.odb`), a hold repair on the routed
   database (`flow/hold_eco.tcl`) times the round's output on its
   extraction and puts one buffer in front of each endpoint under 2 ps of
@@ -235,7 +238,10 @@ Two stages are new since commit 2fa4677 (`runs/eco-window.rst`):
   full size.
 
 The build folder was lost with the machine after attempt 9, so the layout
-is being built again from a clean clone (`runs/route-8.rst`).
+is being built again from a clean clone (`runs/route-8.rst`). Up to the
+end of the detailed route's pass 0 every figure equals `route-7`'s
+(39,208 violations after pass 0, which took 48 min against 79), and the
+second part is under way.
 
 ## Release 1.1 (deferred, not signed off)
 
