@@ -122,9 +122,18 @@ on reading back a routed database (``eco-7``, attempt 6). The
 comparison's wording is the window trial's: "after the round's route"
 there means after the last part. With three parts (pass 2 and the
 rule-check steps in one session, commit 2fa4677) the trial also ended
-with 0 violations and no new marker. The parts' figures at full size are
-not measured; the INCR step took 13 minutes there in ``eco-7`` (attempt
-8).
+with 0 violations and no new marker. A session that began with a DRC step
+instead, on gcd's database after an ALL pass with 30 violations, reported
+0 violations after each of three DRC steps, while the router's rule
+check of its output found 22 markers (21 new): the DRC steps of a new
+session start from the markers that an earlier step of the same session
+found, so the last part needs the INCR step before them. A session that
+began with an ALL pass at offset 0 went from 63 to 57 violations, and on
+to 30 after an ALL pass at offset -5.
+
+At full size the INCR step is not cheap: in ``route-8`` it took about 20
+minutes for the first 30% of the die, with CI beside it, against 48
+minutes for the whole of pass 0, since it checks every window.
 
 The hold repair on the routed database (run ``hold-eco-gcd``)
 -------------------------------------------------------------
