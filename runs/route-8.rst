@@ -67,4 +67,29 @@ stays until the part ends well. The make was started again at the
 next commit with the three pins in the list, and the part began with
 ``route_part: 3 pins at DRT-1231 before, 3 nets ripped up``.
 
-PART2-TO-COME
+At 50% of the die the INCR step met DRT-1231 again, at a fourth pin
+(``gen_lane\[1\].u_lane/u_vrf/gen_entry\[4\].value\[3\]$_DFF_P_/D``),
+after 45 minutes with CI beside it. Pin access was the same in both
+sessions (18,572 access points generated, 0 pins without one), so the
+error does not come from pin access itself; its cause is not found. The
+INCR step checks every window of the die: it found 16,015 violations by
+30% and 23,874 by 60%, and took about as long as a pass. The working
+session ended during the second part, so the build folder keeps the
+global route, the first part's database (pass 0) and the list of the
+pins at DRT-1231.
+
+What this means for the next run
+--------------------------------
+
+- On this machine pass 0 took 48 min against 79 min in ``route-7``. If
+  the other passes scale alike, the flow's route in one session would
+  take about 3 h 40 min, which fits a working session with the repair
+  round, the hold repair, the final stage and the sign-off steps only
+  narrowly.
+- In parts, each new session costs its pin access and an INCR step of
+  about an hour, and it can stop on DRT-1231 at pins that the earlier
+  part routed, which costs another INCR step per attempt.
+- A part can begin with an ALL pass at offset 0 instead of the INCR step
+  (on gcd, 63 to 57 violations), which saves the INCR step of each ALL
+  part; the last part still needs the INCR step before its DRC steps.
+  This was not tried at full size.

@@ -240,8 +240,11 @@ Two stages are new since commit 2fa4677 (`runs/eco-window.rst`):
 The build folder was lost with the machine after attempt 9, so the layout
 is being built again from a clean clone (`runs/route-8.rst`). Up to the
 end of the detailed route's pass 0 every figure equals `route-7`'s
-(39,208 violations after pass 0, which took 48 min against 79), and the
-second part is under way.
+(39,208 violations after pass 0, which took 48 min against 79). The
+second part stopped on DRT-1231 at three pins that pass 0 had routed,
+ran again with their nets ripped up, met the error at a fourth pin, and
+was cut off with the working session. The build folder keeps the global
+route and pass 0's database.
 
 ## Release 1.1 (deferred, not signed off)
 
@@ -506,6 +509,15 @@ Open:
   and the hold repair on the routed database, meant for the 2 endpoints
   of attempt 8 (-5.0 ps at FF), and the route in parts have run only on
   gcd (`runs/eco-window.rst`).
+- The detailed route in parts does not yet serve at full size
+  (`route-8`): each part's new session met DRT-1231 at pins that the part
+  before had routed, although pin access gave the same access points in
+  both sessions, and the INCR step that begins each part checks every
+  window and took about as long as a pass. The cause of the DRT-1231
+  errors is not found. On this machine the flow's route in one session
+  is estimated from pass 0 at about 3 h 40 min, so one session may serve
+  again; an ALL pass at offset 0 as a part's first step would save the
+  INCR step of the ALL parts and has run only on gcd.
   The route stage of `route-7` took 5 h 54 min on 14 threads; each pass took about
   twice as long as the same pass in `route-6`, and the cause of the slower
   passes was not found. On its own extraction the routed database has
