@@ -496,7 +496,10 @@ Open:
   beside release 1.0.1's repair round for its first 30 minutes.
   At commit b9468df, in a fresh clone with an empty HOME, it passed (4
   of 4 steps) in 47 min 44 s at nice 5 beside the rebuild's clock tree
-  and global route (`route-8`).
+  and global route (`route-8`), and at commit 78d1941, the last commit
+  that changes code or the flow, in 71 min 0 s at nice 5 beside the
+  detailed route's second part. Later commits change records and this
+  README alone.
   Alone in a fresh clone with an empty HOME it passed (4 of 4 steps) at
   commit 168af67 in 38 min 54 s.
 - No final database of release 1.0.1 is signed off: its sign-off,
