@@ -74,8 +74,8 @@ sessions (18,572 access points generated, 0 pins without one), so the
 error does not come from pin access itself; its cause is not found. The
 INCR step checks every window of the die: it found 16,015 violations by
 30% and 23,874 by 60%, and took about as long as a pass. That attempt
-stopped on it, and the make's third attempt of the part (the second of
-commit 78d1941) began with the four pins' nets ripped up; the working
+stopped on it, and the make's second attempt began with the four pins'
+nets ripped up; the working
 session ended during it. The build folder keeps the global route, the
 first part's database (pass 0) and the list of the four pins.
 
