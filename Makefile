@@ -158,11 +158,15 @@ grt-hold:
 	    *) tail -n 20 $(GRT_LOG); rm -f $(RESULTS)/5_1_grt.odb; exit 1 ;; \
 	esac
 
-# The detailed route runs in four parts, each a session that writes a
-# database (flow/route_part.tcl): the flow's route stopped after its first
-# pass, its second and its third pass, and the rule-check steps to the end.
+# The detailed route is the flow's own, in one session. ROUTE_IN_PARTS=1
+# runs it instead in four parts, each a session that writes a database
+# (flow/route_part.tcl): the flow's route stopped after its first pass, its
+# second and its third pass, and the rule-check steps to the end. At full
+# size the parts have not yet routed to the end (runs/route-8.rst).
+ROUTE_IN_PARTS ?= 0
 ROUTE_PART = $(RESULTS)/5_2_route_part
 routed: $(RESULTS)/5_3_fillcell.odb
+ifeq ($(ROUTE_IN_PARTS),1)
 # The first part is the flow's own route, so it depends on the global
 # route's inputs alone, and the other parts on flow/route_part.tcl too.
 $(ROUTE_PART)1.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
@@ -174,6 +178,10 @@ $(ROUTE_PART)3.odb: $(ROUTE_PART)2.odb
 	$(call route_part,$<,$@,all,-5)
 $(RESULTS)/5_2_route.odb: $(ROUTE_PART)3.odb
 	$(call route_part,$<,$@,drc,0)
+else
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route
+endif
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell
 # A part that stops on DRT-1231 (a pin without an access point) runs again
