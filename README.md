@@ -217,8 +217,10 @@ integration figures are not written.
 
 Two stages are new since commit 2fa4677 (`runs/eco-window.rst`):
 
-- The detailed route runs in four parts, each a session that writes a
-  database (`flow/route_part.tcl`): the flow's route stopped after its
+- With `ROUTE_IN_PARTS=1` the detailed route runs in four parts, each a
+  session that writes a database (`flow/route_part.tcl`), in place of the
+  flow's route in one session, which is the default again since the
+  parts did not serve at full size: the flow's route stopped after its
   pass 0, then pass 1, then pass 2, then the rule-check steps of the
   incremental route until no marker is left. `route-7`'s route took longer
   than a working session on this machine, and a stopped router keeps
@@ -585,8 +587,9 @@ longest path is the flow through global placement.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make
 place`, `cts`, `grt`, `routed`, `route` and `final` are its stages; `routed`
-is the detailed route in four parts, each written as a database, and
-`route` the repair round and the hold repair after it). The layout's synthesis reads the RTL without the
+is the flow's detailed route in one session, or with `ROUTE_IN_PARTS=1`
+in four parts, each written as a database, and `route` the repair round
+and the hold repair after it). The layout's synthesis reads the RTL without the
 busy repair (`build/flow/layout_rtl`), the repair round adds it, and
 `make repaired-synth` gives sign-off's equivalence reference from the
 delivered RTL. It then runs two lines of steps side by side, with a
