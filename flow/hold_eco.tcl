@@ -153,16 +153,44 @@ timed global_route -end_incremental
 
 # incremental detailed route in a session of its own, which also fills and
 # writes the output
-write_db ${stem}_repaired.odb
+# The router can stop with DRT-1231 on a pin of a net that this stage did
+# not touch (release 1.0.1's first hold round stopped so at a scan-enable
+# pin, route-9). Those nets' wires are destroyed too and the route runs
+# again in a new session, up to three attempts, as in the repair round.
 eco_route_inputs $stem $output $routed
 set ::env(ECO_ROUTE_INCREMENTAL) 1
-set log ${stem}_detailed_route.log
-if {[catch {timed exec openroad -no_init -exit -threads $::env(ECO_THREADS) \
-        $script_dir/eco_route.tcl > $log 2>@1}]} {
-    puts [exec tail -n 20 $log]
-    error "hold_eco: the incremental route failed, see $log"
+for {set attempt 1} {1} {incr attempt} {
+    write_db ${stem}_repaired.odb
+    set log ${stem}_detailed_route_$attempt.log
+    if {![catch {timed exec openroad -no_init -exit -threads $::env(ECO_THREADS) \
+            $script_dir/eco_route.tcl > $log 2>@1}]} {
+        break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+    if {![llength $pins] || $attempt >= 3} {
+        puts [exec tail -n 20 $log]
+        error "hold_eco: the incremental route failed in attempt $attempt, see $log"
+    }
+    set ripped_again 0
+    foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "hold_eco: no instance for pin $pin in DRT-1231"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ripped_again
+            puts "hold_eco: DRT-1231 at $pin, net [$net getName] ripped up"
+        }
+    }
+    if {!$ripped_again} {
+        error "hold_eco: DRT-1231 in attempt $attempt, but no routed net at its pins"
+    }
 }
 puts [exec grep {^eco_route} $log]
+puts "hold_eco: routed in attempt $attempt"
 
 # timing of the result on its own extraction
 write_sdc -no_timestamp ${stem}.sdc
