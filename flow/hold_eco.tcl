@@ -136,12 +136,33 @@ foreach inst [$block getInsts] {
 }
 # HOLD_ECO_LANES = 0 leaves out the lane groups, for a trial on a design
 # without them.
+# lane_members.tcl also puts a buffer named outside the lanes into the lane
+# whose cells alone its nets reach, and a new buffer can make that true of
+# a buffer that was there before. Such a cell is locked where it stands,
+# outside the lane's region, so it keeps the group it had (route-9: four
+# old buffers joined lane groups so, and the region check after the route
+# failed on them).
 if {$::env(HOLD_ECO_LANES)} {
+    set groups_before [dict create]
+    foreach inst $locked {
+        dict set groups_before $inst [$inst getGroup]
+    }
     source $script_dir/lane_members.tcl
+    set kept 0
+    foreach inst $locked {
+        set group [$inst getGroup]
+        if {$group ne [dict get $groups_before $inst]} {
+            $group removeInst $inst
+            incr kept
+        }
+    }
+    puts "hold_eco: $kept cells of the input left the lane group that they joined"
     join_lane_regions
 }
 timed detailed_placement
 report_moves $movable
+# the region check that the route's fill stage makes, before the route
+check_placement -verbose
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
