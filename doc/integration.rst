@@ -19,37 +19,38 @@ View                  Contents
 ``vdsp_FF.lib``       timing model at FF, 0.77 V, 0 C
 ===================== ==========================================================
 
-The figures below come from the final layout and from the views written
-from it. The layout was built from a fresh clone at commit 9574c32 in run
-``route-4`` (placement to detailed route) and finished in run ``eco-6`` at
-commit 6dd8168, the routed repair round whose output is the final database.
-That round moved the clock buffer of SRAM bank 3 to another tap of the
-register tree, repaired setup, hold and slew on extracted parasitics and
-rerouted. Run ``signoff-4`` at commit 36423bc is the full sign-off of that
-database, and it also wrote the views and read them back.
+The figures below are those of release 1.0.1, from the final layout and
+from the views written from it. The layout was built by ``make`` from a
+fresh clone: the stages up to the detailed route and the repair round at
+commit 936520a (runs ``route-9`` and ``eco-8``), and the hold repair on
+the routed database and the final stage at commit 67eead0 (``eco-8``). The
+repair round makes the fill's busy repair on the routed database,
+repairs setup, hold and slew on extracted parasitics, doubles the drivers
+of clock nets over the typical clock slew target, moves one SRAM clock
+buffer to another tap of the register tree and reroutes the nets that
+changed; the hold repair then buffers the endpoints under 2 ps of hold
+slack at FF. Run ``signoff-5`` at commit 67eead0 is the full sign-off of
+that database, and it also wrote the views and read them back. The
+figures are taken with the macros' setup and hold checks derated by 1.10
+and with ``rst_n`` timed in the test modes (Port timing below).
 
-These figures are those of release 1.0. Release 1.0.1 mends two units'
-RTL, derates the macros' setup and hold checks and times ``rst_n`` in the
-test modes (Port timing below). Its layout is not yet signed off, and the
-figures of release 1.0 were taken without those two constraints.
-
-The layout is signed off. In ``signoff-4`` the sign-off command ended
-``SIGNOFF PASS`` with 28 checks passed. The layout meets setup (+3.3 ps at
-SS) and hold (+0.9 ps at FF) in every mode, and no pin exceeds the cell
-library's slew limit of 320 ps at any corner. The project's own
-``make targets`` still fails on the following items in ``signoff-4``:
+The layout is signed off. In ``signoff-5`` the sign-off command ended
+``SIGNOFF PASS`` with 28 checks passed. The layout meets setup (+11.5 ps
+at SS) and hold (+2.5 ps at FF) in every mode, and no pin exceeds the
+cell library's slew limit of 320 ps at any corner. The project's own
+``make targets`` still fails on the following items in ``signoff-5``:
 
 ========================== ================ =============
-Item                       Target           ``signoff-4``
+Item                       Target           ``signoff-5``
 ========================== ================ =============
-placed cells               45,000 to 55,000 78,736
+placed cells               45,000 to 55,000 78,532
 die aspect ratio           3.80 to 4.20     3.78
-insertion delay at SS (ps) at most 550      689.0
-clock skew at SS (ps)      at most 100      202.4
-clock skew at FF (ps)      at most 100      167.7
+insertion delay at SS (ps) at most 550      648.3
+clock skew at SS (ps)      at most 100      139.0
+clock skew at FF (ps)      at most 100      106.8
 ========================== ================ =============
 
-The SRAM clock skew passes, at 28.3 ps at SS and 25.8 ps at FF against its
+The SRAM clock skew passes, at 47.6 ps at SS and 35.0 ps at FF against its
 limit of 60 ps.
 
 Outline and pins
@@ -76,7 +77,7 @@ North and south pins stand 0.48 to 0.53 um apart. On the west edge each
 chain's ``scan_in`` and ``scan_out`` lie at the height of the band that the
 chain covers, and ``scan_en`` (y = 39.70 um), ``test_mode`` (42.00),
 ``clk`` (44.26), ``rst_n`` (46.51) and ``irq`` (48.82) lie at mid height.
-Spans and positions are taken from the abstract written in ``signoff-4``,
+Spans and positions are taken from the abstract written in ``signoff-5``,
 and a position is the lower-left corner of its pin.
 
 Layers and keep-outs
@@ -96,15 +97,15 @@ Supply pins and IR drop
 ``VDD`` and ``VSS`` are pins on M9 only: 15 ``VDD`` and 16 ``VSS`` stripes,
 1.6 um wide, running north to south from y = 2.15 to 86.41 um. Stripes of one
 net repeat every 21.6 um, ``VSS`` from x = 4.28 um and ``VDD`` from
-x = 7.48 um (abstract of ``signoff-4``). The chip's grid must reach them
+x = 7.48 um (abstract of ``signoff-5``). The chip's grid must reach them
 from above through V9, or with its own M9 straps laid over them, because
 every other part of M9 over the block is blocked.
 
 Because the drop inside the block adds to the drop of the chip's grid above
 it, the specification's limit of 2% per rail is the block's own share. With
 ideal supplies at the M9 pins, the static drop on the workload is 1.85%
-(13.0 mV) on ``VSS`` and 1.82% (12.7 mV) on ``VDD``, worst at bank 7
-(``signoff-4``). It rests on the sign-off figure of 77.6 mW, which counts the
+(13.0 mV) on ``VSS`` and 1.82% (12.8 mV) on ``VDD``, worst at bank 7
+(``signoff-5``). It rests on the sign-off figure of 77.6 mW, which counts the
 SRAMs twice (see Power), and is an estimate. The chip's grid must hold its
 own drop to the chip's budget less these 2%.
 
@@ -124,21 +125,21 @@ arrival:
 ====================================== ========== ========== ==========
 Figure                                 SS         TT         FF
 ====================================== ========== ========== ==========
-mean register arrival (ps)             541.8      412.8      340.5
-arrival range, timing view (ps)        418.8 to              268.7 to
-                                       662.9                 459.9
-``clk`` pin capacitance (fF)           20.2                  20.7
+mean register arrival (ps)             559.1      425.4      350.8
+arrival range, timing view (ps)        433.2 to              280.5 to
+                                       618.7                 409.8
+``clk`` pin capacitance (fF)           24.7                  25.2
 ====================================== ========== ========== ==========
 
-The mean arrivals are from ``signoff-4``. The range and the pin capacitance
-are those of the timing views written in ``signoff-4``, and the range is
+The mean arrivals are from ``signoff-5``. The range and the pin capacitance
+are those of the timing views written in ``signoff-5``, and the range is
 their rising-edge clock tree path, without the 5% on-chip variation. The
-clock skew over all flip-flops is 202.4 ps at SS and 167.7 ps at FF, far
+clock skew over all flip-flops is 139.0 ps at SS and 106.8 ps at FF,
 above the specification's budget of 100 ps, and the latest flip-flop at SS
-is reached 689.0 ps after the clock edge, against a budget of 550 ps
-(``signoff-4``, ``make targets``). The registers at the ports lie within
-32.4 ps of the mean at SS and 53.3 ps at FF, under sign-off's limit of
-55.6 ps (``signoff-4``).
+is reached 648.3 ps after the clock edge, against a budget of 550 ps
+(``signoff-5``, ``make targets``). The registers at the ports lie within
+40.8 ps of the mean at SS and 32.2 ps at FF in the func and capture modes,
+under sign-off's limit of 55.6 ps (``signoff-5``).
 
 Port timing
 -----------
@@ -165,14 +166,18 @@ input delay. It is bounded by a maximum delay of 1,111 ps and has no hold
 relation to ``clk``. In capture and shift the tester drives ``rst_n`` in step
 with the scan clock, and it is timed for setup and hold with the mode's input
 delays, at the synchronizer's first stage and at the three registers of the
-first reset stage, which it reaches through the bypass. ``test_mode`` is held
+first reset stage, which it reaches through the bypass. In ``signoff-5``
+(``make constraint-checks-final``) its hold slack in capture and shift is
+at least +32.7 ps at FF (synchronizer's first stage) and +78.1 to +136.5
+ps at the first reset stage, and its setup slack in capture is at least
++147.7 ps at SS. ``test_mode`` is held
 by case analysis in every mode, and ``scan_en`` in func and capture. The
 shift mode times ``scan_en`` against an input delay of 4 ns. Neither is timed
 in the timing views, which are of the functional mode. In ``vdsp.sdc`` the
 port delays refer to the clock pin of one
 register at the mean arrival
-(``gen_lane[1].u_lane/u_vrf/gen_entry[13].value[5]$_DFF_P_/CLK`` in
-``signoff-4``), so that file serves timing of the block's own netlist.
+(``gen_lane[3].u_lane/store_byte[2]$_DFF_P_/CLK`` in
+``signoff-5``), so that file serves timing of the block's own netlist.
 
 The timing views are written for the functional mode. Their arcs count from
 the clock edge at the ``clk`` pin, so they contain the clock tree. Setup,
@@ -183,19 +188,19 @@ each of these loads on the routed parasitics. The output pins therefore have
 no capacitance of their own, and the wire from each output buffer to its pin
 is inside the table. ``VDD`` and ``VSS`` are power and ground pins
 (``pg_pin``) at the corner's voltage, and every signal pin is related to
-them. At 5 fF and over both edges, the views written in ``signoff-4`` give:
+them. At 5 fF and over both edges, the views written in ``signoff-5`` give:
 
 =============================================== ================ ================
 Arc                                             SS (ps)          FF (ps)
 =============================================== ================ ================
-setup, ISP inputs                               -296.0 to -139.0 -218.9 to -152.9
-setup, ``noc_tready``                           -21.5 to -17.1   -83.2 to -82.6
-hold, inputs                                    197.0 to 337.3   219.0 to 249.1
-clock to output, all outputs                    617.3 to 766.8   383.9 to 478.5
+setup, ISP inputs                               -339.6 to -216.3 -245.6 to -173.0
+setup, ``noc_tready``                           -152.5 to -146.5 -140.6 to -139.1
+hold, inputs                                    335.3 to 415.4   248.7 to 283.5
+clock to output, all outputs                    623.6 to 816.0   391.4 to 477.9
 =============================================== ================ ================
 
 The ``scan_out`` outputs lie at the low end of the clock-to-output row, at
-617.3 to 690.2 ps at SS and 383.9 to 419.5 ps at FF.
+627.2 to 708.0 ps at SS and 391.4 to 456.2 ps at FF.
 
 The views carry nominal delays, without the specification's 5% on-chip
 variation. ``write_timing_model`` ignores ``set_timing_derate``, and a derate
@@ -206,14 +211,14 @@ variation to the block as follows:
 - Its cell-delay derates (0.95 early, 1.05 late) scale the clock-to-output
   and clock tree arcs. Every delay in these arcs is a cell or net delay that
   the block's own timing derates by the same factor, so the result is the
-  block's derated arrival (``isp_tready`` at SS: 677.51 ps nominal and
-  711.38 ps derated in the views check of ``signoff-4``, 1.05 times the
+  block's derated arrival (``isp_tready`` at SS: 668.11 ps nominal and
+  701.53 ps derated in the views check of ``signoff-5``, 1.05 times the
   nominal).
 - Setup and hold arcs are timing checks, which cell-delay derates leave
   unchanged. The block's derated setup exceeds the arc by 5% of the input's
-  path to its register plus 5% of the capture insertion, which is 36.3 to
-  46.7 ps at SS and 21.4 to 23.5 ps at FF on the six inputs that the check
-  compares (``signoff-4``). The chip must leave this margin at the block's
+  path to its register plus 5% of the capture insertion, which is 28.8 to
+  36.8 ps at SS and 17.9 to 21.9 ps at FF on the six inputs that the check
+  compares (``signoff-5``). The chip must leave this margin at the block's
   inputs. Hold needs the same margin from the early path and the late
   insertion, which has not been measured.
 
@@ -241,11 +246,11 @@ Scan
 
 Every functional flip-flop is a scan flip-flop on one of 16 chains. The
 chains are stitched by location after placement and hold 570 to 572
-flip-flops each, 9,123 in all, with 2,807 buffers on links (``signoff-4``,
+flip-flops each, 9,123 in all, with 2,527 buffers on links (``signoff-5``,
 ``make scan-shift`` on the final netlist). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. Links take the ``QN`` output of the scan
 flip-flops and may pass inverters, so the polarity of each chain follows from
-the netlist. In ``signoff-4`` chain 15 inverts and the other chains do not.
+the netlist. In ``signoff-5`` chain 15 inverts and the other chains do not.
 
 ============= ============ ===============================================
 Port          Level        Use
@@ -258,7 +263,7 @@ Port          Level        Use
 
 ``scan_out`` is not defined in operation. Each ``scan_out`` is driven by a
 buffer of its own (``BUFx2_ASAP7_75t_L`` in the netlist written in
-``signoff-4``).
+``signoff-5``).
 
 Stream ports
 ------------
@@ -296,20 +301,20 @@ Power
 The sign-off run measures the workload of the testbench (a 3x3 convolution at
 1.111 ns, 16 MACs a cycle) at TT in the functional mode, with the activity of
 a simulation without cell delays, so glitch power is left out
-(``signoff-4``):
+(``signoff-5``):
 
 ======================================== ==========
 Part                                     Power (mW)
 ======================================== ==========
-clock network                            8.2
+clock network                            8.1
 sequential cells                         5.5
 combinational cells                      7.0
-standard cells, subtotal                 20.7
+standard cells, subtotal                 20.6
 SRAMs, stated powers (8 x 1.5 + 2.5)     14.5
-estimate for the block                   35.2
+estimate for the block                   35.1
 ======================================== ==========
 
-The sign-off figure of 77.6 mW counts 57.0 mW for the macros, which is the
+The sign-off figure of 77.6 mW counts 56.9 mW for the macros, which is the
 power tables of the SRAM models (42.5 mW) and the stated powers (14.5 mW)
 together. The SRAM models are placeholders whose tables stand for no real
 memory, so the estimate above takes the stated powers alone. It amounts to
@@ -350,16 +355,16 @@ The views are now written with measured tables and supply pins. Written from
 the clock-tree database of the closure build at commit c2283ed, with
 parasitics estimated from placement and the GDS of ``route-1`` in place of a
 GDS of that database, they passed all 65 items. The views of the final
-layout, written in ``signoff-4``, pass all 65 items as well, and each of the
+layout, written in ``signoff-5``, pass all 65 items as well, and each of the
 11 damaged copies failed with its own message. The differences between the
 views and the timer were as follows, on the closure build's database before
 and after the change and on the final layout:
 
 ====================================== ================= ================= ==================
-Compared arcs                          Before (ps)       After (ps)        ``signoff-4`` (ps)
+Compared arcs                          Before (ps)       After (ps)        ``signoff-5`` (ps)
 ====================================== ================= ================= ==================
-clock to output, SS                    -21.41 to +10.67  -0.04 to -0.01    -0.08 to +0.07
-clock to output, FF                    -9.79 to +4.80    -0.06 to +0.03    -0.11 to -0.01
+clock to output, SS                    -21.41 to +10.67  -0.04 to -0.01    -0.04 to -0.01
+clock to output, FF                    -9.79 to +4.80    -0.06 to +0.03    -0.04 to +0.01
 setup and insertion, SS and FF         within 0.01       within 0.01       within 0.01
 ====================================== ================= ================= ==================
 
@@ -367,7 +372,7 @@ Not checked
 -----------
 
 - The clock tree misses the specification's skew and insertion budgets
-  (``signoff-4``, ``make targets``), so a repaired tree may change the
+  (``signoff-5``, ``make targets``), so a repaired tree may change the
   clock and port figures here.
 - The timing views cover the functional mode at SS and FF. Capture and shift
   have no view, so the chip times them with ``constraints/capture.sdc`` and
@@ -378,10 +383,10 @@ Not checked
 - The GDS contains the nine SRAMs as empty cells, because the kit's SRAM
   macros have no layout. Chip DRC and LVS need their layouts from elsewhere.
 - No chip-level DRC, LVS or timing has been run with these views.
-- Sign-off's DRC deck ran on 62 of the die's 306 windows in ``signoff-4``.
+- Sign-off's DRC deck ran on 62 of the die's 306 windows in ``signoff-5``.
   The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins and extracted no device.
-- The ``area`` of the timing views (14,305.3 um2 in ``signoff-4``) is the
+- The ``area`` of the timing views (14,283.8 um2 in ``signoff-5``) is the
   area of the cells and macros, not the 28,910.4 um2 footprint.
 - Power and IR drop rest on the SRAMs' placeholder models and stated powers,
   and the SRAMs' timing views are typical only, so both are estimates.
@@ -405,6 +410,7 @@ enable of ``FILL_STALL``. Software that writes ones there, such as an enable
 of all ones, enables the new cause and must clear it through ``IRQ_CLEAR``
 bit 3.
 
-The ECO has not yet been run on a rebuilt final database, so the timing,
-scan chain lengths and power of release 1.1 are not yet given here, and
-every figure above is release 1.0's.
+The ECO has run only on release 1.0's final database and does not carry
+release 1.0.1's repairs, so the timing, scan chain lengths and power of
+release 1.1 are not given here, and every figure above is release
+1.0.1's.

@@ -482,3 +482,33 @@ working tree, so their commit column is empty.
      -
      - 14,448 (design area at global route, macros included)
      -
+   * - `route-9 <route-9.rst>`_
+     - 936520a
+     - clean build of release 1.0.1, the flow's detailed route in one session (2 h 22 min, 0 violations); every figure equal to route-7's
+     - +16.0 at global route
+     -
+     - -29.6 at FF, global route
+     - 0
+     - 0 (router)
+     -
+     -
+   * - `eco-8 <eco-8.rst>`_
+     - 936520a (round), 952e511 and 67eead0 (hold repair)
+     - repair round with the busy repair, routed incrementally with 0 violations; hold repair on the routed database, 10 buffers, routed in its second attempt after DRT-1231
+     - +11.5
+     -
+     - +2.4 at FF
+     -
+     - 0 (router)
+     -
+     -
+   * - `signoff-5 <signoff-5.rst>`_
+     - 67eead0
+     - full sign-off of the final database of release 1.0.1, SIGNOFF PASS; make targets fails on the four listed items
+     - +11.5
+     -
+     - +2.5 at FF
+     -
+     - 0
+     - 10,702
+     - 78,532

@@ -20,37 +20,19 @@ marked.
 
 ## Status
 
-**Release 1.0 is signed off by the sign-off command, with four project
-targets missed. Five defects found in it since are mended in the RTL and
-the constraints. Their layout, release 1.0.1, was routed once, and its
-repair round, which also makes the fifth repair on the routed database,
-routed once with 0 violations, but that database failed sign-off on
-three items. Their fixes are in the flow and have not yet been routed,
-so no database of release 1.0.1 is signed off. The routed databases were
-lost with the build machine, and the layout is being built again by
-`make` from a clean clone, now with the detailed route in four parts
-and a hold repair on the routed database after the round (`route-8`).**
+**Release 1.0.1 is signed off by the sign-off command: run `signoff-5`
+ended `SIGNOFF PASS` (28 checks) on the final database that `make` built
+from a clean clone, with the figures of commit 67eead0. It is release
+1.0's design with five repairs and no other change (see Release 1.0.1
+below). The project's own `make targets` fails on the same four items as
+in release 1.0 (cell count, aspect ratio, clock skew and insertion delay),
+each listed in `signoff/pending` and under Open, so `make signoff` ends
+with one failed step.**
 
-Release 1.0 is the final database of `eco-6`, built by `make` from a
-clean clone (`route-4` to detailed routing at commit 9574c32, the repair
-round and the final stage at commit 6dd8168). Its sign-off run
-`signoff-4` (commit 36423bc) ended `SIGNOFF PASS`: setup is met by
-3.3 ps at SS and hold by 0.9 ps at FF in every mode, no pin is over the
-slew limit, and DRC, LVS, routing, parasitics, IR drop and the clock
-checks pass. The project's own `make targets` fails on four items, so
-`make signoff` ends with one failed step: the cell count and the outline's
-aspect ratio miss by construction, and the clock tree misses its skew and
-insertion budgets after three attempts. Each stands in `signoff/pending`
-and in the Open list below. Release 1.0 has the five defects that release
-1.0.1 mends, listed under Release 1.0.1 below, and its sign-off figures
-were taken without the macro check derate and without the test-mode
-checks of `rst_n`.
-
-Release 1.0.1 is release 1.0's design with those five repairs and no other
-change. Its RTL, constraints and tests are in the repository from commit
-951a033 (four of the repairs from commit 9aec6cb). No database of it has
-been signed off yet, so the targets table below gives release 1.0's
-figures.
+Release 1.0.1 replaces release 1.0 (the final database of `eco-6`,
+signed off in `signoff-4`, commit 36423bc), which has the five defects
+that release 1.0.1 mends and whose figures were taken without the macro
+check derate and without the test-mode checks of `rst_n`.
 
 Release 1.1, the interrupt cause `FILL_STALL` made as an ECO on release
 1.0's final database, is deferred and not signed off. Its scripts and
@@ -61,29 +43,30 @@ patches stay in `eco/`, outside the build and CI, and run at commit
 
 Each figure names its run; the runs and their records are in `runs/`, and
 every miss stands in `signoff/pending` or in the Open list below.
-`signoff-4` is the sign-off run of release 1.0 (final database of
-`eco-6`, commit 36423bc), with `make targets` on the same database.
-`signoff-3` is the previous full run (final database of `eco-3`, commit
-2632084), and `signoff-1` the first (commit 87ecfff).
+`signoff-5` is the sign-off run of release 1.0.1 (final database of
+`route-9` and `eco-8`, commit 67eead0), with `make targets` on the same
+database. `signoff-4` is that of release 1.0 (final database of `eco-6`,
+commit 36423bc), taken without the macro check derate and the test-mode
+checks of `rst_n`.
 
-| Target | Specification | `signoff-4`, routed (release 1.0) | `signoff-3`, routed | `signoff-1`, routed |
+| Target | Specification | `signoff-5`, routed (release 1.0.1) | `signoff-4`, routed (release 1.0) | `signoff-3`, routed |
 |---|---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +3.3 ps at SS, met | +0.5 ps, met | -61.6 ps, 28 endpoints, missed |
-| hold at SS, TT and FF | no violation | +10.7, +8.9 and +0.9 ps, met | +10.0, +11.8 and +5.0 ps, met | -9.3 ps at FF, missed |
-| shift mode | 100 MHz | setup +816 ps, hold as the functional mode, met | setup +816 ps, met | met after a constraint fix on `rst_n` |
-| MACs per cycle | 16 | 16.0 (bench `workload`) | 16.0 | 16.0 |
-| vector loads per cycle | 1 | 1.0 (bench `workload`) | 1.0 | 1.0 |
-| load-to-use | at most 5 cycles | 5 (bench `load_use`) | same RTL | 5 |
-| gather | 1 cycle without conflicts, 8 at worst | 1 to 8 (bench `gather_stall`) | same RTL | 1 to 8 |
-| placed cells | about 50,000 | 78,736, missed | 78,654, missed | 77,929, missed |
-| outline | about 4:1 at 46% starting utilization | die 330.48 x 87.48 um (3.78:1), core 3.90:1, 46.2% at floorplan; die ratio missed | same outline | same outline, 46.1% |
-| signal layers | M1 to M7, M8 and M9 power only | held (routing check) | held | held |
-| DRC, LVS, antennas | clean | 0 router violations, 0 open nets, DRC and LVS passed; the kit has no antenna rules | clean | clean |
-| signal slew | Liberty's 320 ps | 0 pins over at every corner, met | 12 pins at SS, worst 393 ps, missed | 426 pins, worst 569 ps |
-| SLVT share | at most 25% of cells | 1.1% | 1.1% | 0.8% |
-| static IR drop | at most 2% per rail | 1.85% on `VSS`, 1.82% on `VDD`, on the SRAMs' stated powers and their models' tables | 1.85% | 1.85% |
-| clock tree | plan budgets: skew 100 ps, insertion 550 ps, SRAM skew 60 ps | skew 202.4 ps and insertion 689.0 ps at SS, missed; SRAM skew 28.3 ps at SS and 25.8 ps at FF, met; clock slew 50.5 ps at TT, met | skew 202.6 ps, insertion 689.0 ps, SRAM skew 60.3 ps at SS, missed | skew 263.7 ps, insertion 646.2 ps, SRAM skew 167.0 ps |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | 100%, 99.3% | 100%, 99.3% |
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +11.5 ps at SS, met | setup +3.3 ps at SS, met | +0.5 ps, met |
+| hold at SS, TT and FF | no violation | +10.2, +9.8 and +2.5 ps, met | +10.7, +8.9 and +0.9 ps, met | +10.0, +11.8 and +5.0 ps, met |
+| shift mode | 100 MHz | setup +516.8 ps, hold as the functional mode, met | setup +816 ps, hold as the functional mode, met | setup +816 ps, met |
+| MACs per cycle | 16 | 16.0 (bench `workload`) | 16.0 (bench `workload`) | 16.0 |
+| vector loads per cycle | 1 | 1.0 (bench `workload`) | 1.0 (bench `workload`) | 1.0 |
+| load-to-use | at most 5 cycles | 5 (bench `load_use`) | 5 (bench `load_use`) | same RTL |
+| gather | 1 cycle without conflicts, 8 at worst | 1 to 8 (bench `gather_stall`) | 1 to 8 (bench `gather_stall`) | same RTL |
+| placed cells | about 50,000 | 78,532, missed | 78,736, missed | 78,654, missed |
+| outline | about 4:1 at 46% starting utilization | die 330.48 x 87.48 um (3.78:1), core 3.90:1, 46.2% at floorplan; die ratio missed | die 330.48 x 87.48 um (3.78:1), core 3.90:1, 46.2% at floorplan; die ratio missed | same outline |
+| signal layers | M1 to M7, M8 and M9 power only | held (routing check) | held (routing check) | held |
+| DRC, LVS, antennas | clean | 0 router violations, 0 open nets, DRC and LVS passed; the kit has no antenna rules | 0 router violations, 0 open nets, DRC and LVS passed; the kit has no antenna rules | clean |
+| signal slew | Liberty's 320 ps | 0 pins over at every corner, met | 0 pins over at every corner, met | 12 pins at SS, worst 393 ps, missed |
+| SLVT share | at most 25% of cells | 1.0% | 1.1% | 1.1% |
+| static IR drop | at most 2% per rail | 1.85% on `VSS`, 1.82% on `VDD`, met | 1.85% on `VSS`, 1.82% on `VDD`, on the SRAMs' stated powers and their models' tables | 1.85% |
+| clock tree | plan budgets: skew 100 ps, insertion 550 ps, SRAM skew 60 ps | skew 139.0 ps and insertion 648.3 ps at SS, missed; SRAM skew 47.6 ps at SS and 35.0 ps at FF, met; clock slew 50.7 ps at TT, met | skew 202.4 ps and insertion 689.0 ps at SS, missed; SRAM skew 28.3 ps at SS and 25.8 ps at FF, met; clock slew 50.5 ps at TT, met | skew 202.6 ps, insertion 689.0 ps, SRAM skew 60.3 ps at SS, missed |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | 100% lines, 99.3% branches | 100%, 99.3% |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 100% | 100%, 100% |
 
 ## Release 1.0
@@ -106,7 +89,7 @@ has no release tag. An earlier record of
 release 1.0 (`signoff-3`, `SIGNOFF OPEN`, layout not rebuilt from a clean
 checkout) is replaced by this one.
 
-## Release 1.0.1 (under way, not signed off)
+## Release 1.0.1
 
 Release 1.0.1 mends five defects of release 1.0 and adds nothing else:
 
@@ -143,110 +126,47 @@ checks of `rst_n` at its loads. It fails on release 1.0's constraints in
 every mode and on each of the four bad edits in
 `tests/cases/constraints/`. It runs in CI and in `make signoff`.
 
-The layout is built by `make final THREADS=14` in a clean clone
-(`runs/route-7.rst`), started at commit 9aec6cb. Up to the global route
-it gave 0 overflow after 29 of the router's 30 extra iterations, +16.0 ps
-of setup at SS in the flow's estimate and 8 hold endpoints at FF down to
--29.6 ps. The hold leftovers' buffers could not then be routed
-incrementally without congestion (GRT-0116 at one gcell), and a full
-route cost 143 ps of setup, so since commit dec1da3 `make grt-hold` keeps
-the stage's database when that happens and leaves the endpoints to the
-repair round. The build was started again from the global route at that
-commit, and `make signoff` at commit b53aeeb (no stage input changed)
-went on from the global route: its detailed route ended with 0 violations, 766,169 um of wire and 1,016,020 vias (`runs/route-7.rst`).
-On this machine that route took 5 h 54 min, about twice `route-6`'s 2 h 18
-for the same passes.
+Release 1.0.1 of `vdsp` is the final database that `make signoff` built
+in a fresh clone (`runs/route-9.rst`, `runs/eco-8.rst`), with the views
+that `make views` wrote from it (`doc/integration.rst`). Its sign-off
+verdict is `SIGNOFF PASS` in run `signoff-5` (`runs/signoff-5.rst`),
+whose figures come from commit 67eead0 and are recorded in
+`runs/signoff.csv`: the stages up to the detailed route and the repair
+round ran at commit 936520a, and the hold repair and the final stage at
+commit 67eead0, which the content stamps tie together. The views were read
+back by `make check-views` (65 of 65 items), `make constraint-checks-final`
+passed in every mode (every macro input carries the check derate; the
+worst macro input hold slack is +4.3 ps at FF, and `rst_n`'s test-mode
+hold slack at least +32.7 ps at FF), the scan shift simulation passed on
+every chain, and the four-state check passed on the RTL and on the final
+netlist. `make targets` fails on the four items above.
 
-The fifth repair came after that route, so the layout's synthesis reads
-the RTL without it: `make` takes the repair back out of the two files that
-it changes, into `build/flow/layout_rtl` (`flow/busy_repair.patch`), and
-their content equals the RTL that the layout was built from, so the
-stages' content stamps hold. A synthesis of them in a fresh clone gave the
-layout's netlist line for line, apart from source paths in attributes.
-The repair round then makes the repair on the routed database
-(`flow/busy_repair.tcl`): seven gates gate the fill's busy net low when
-the beat in the take stage waits for a buffer and nothing else is in the
-fill, and its two loads move to the gated net. Sign-off's equivalence
-reference (`files.synth`) is a synthesis of the delivered RTL, with the
-repair (`make repaired-synth`).
+How the layout is made:
 
-The repair round on the routed database has run nine times this far
-(`runs/eco-7.rst`). The first
-stopped in legalization (a lane buffer carried 28.6 um), the second in
-`repair_design` on a broken route tree after the incremental global
-route was ended and restarted for the new nets; both causes are mended.
-Attempts 3 to 5 routed in a window around the change, and their first
-pass over the die took about an hour and left about 20,000 violations
-however many nets the window freed. Attempt 6 routed only the nets
-without wires in its first step (rip-up mode INCR, commit d4bff15) and
-still left 20,261. A marker report of that step showed that 1,530 of its
-1,671 ripped nets were nets of reconnected loads whose pins had not
-changed, and that they were in 14,082 of its markers. Since commit
-5271a57 the round rips up only the nets that changed. Attempt 7 then
-ripped up 19 routed nets and routed 328 changed nets, and its first step
-took 61 minutes on 14 threads and left 7,427 violations; its second
-step ran as slowly as a pass over the whole die, because about 2,000
-markers at clock nets with a non-default rule, which it had not routed,
-lay in every lane (see Open below), and it was stopped.
-
-Since commit bb947fd the incremental route takes the clock tree's
-non-default rule off the routed nets for the route. Attempt 8 then routed
-in 46 minutes with 0 violations (first step 13 minutes, 4,473
-violations, and five more steps), and `make signoff` went on to the final
-stage and the sign-off run, which ended `SIGNOFF FAIL`. DRC, LVS,
-routing, electrical, placement and the macro checks passed, and setup was
-met by 10.6 ps at SS. It failed on three causes:
-
-- The busy repair had named each new net as its cell, so every check
-  that reads the final netlist stopped in yosys, and the SPEF lost those
-  nets. The nets are named apart since commit e42b371.
-- Hold at FF missed by 5.0 ps on 2 scan-input endpoints in every mode,
-  after the round's 5 ps margin. A margin of 15 ps (attempt 9) added 156
-  hold buffers and left the round's global route congested (GRT-0116),
-  so the margin is 5 ps again since commit 0e59eb4, and the 2 endpoints
-  are open.
-- The clock slew at TT was 60.569 ps against 60 ps on 3 pins of one leaf
-  net, which the round had listed but not found in the database by its
-  name. Since commit d764644 the round finds such nets and doubles their
-  drivers (attempt 9 did so on two nets, up to the global route).
-
-Attempt 8's `make signoff` was stopped after its sign-off run, to start
-attempt 9, so the views check and the project's scripts after the
-sign-off run did not finish on it, and release 1.0.1's targets and
-integration figures are not written.
-
-Two stages are new since commit 2fa4677 (`runs/eco-window.rst`):
-
-- With `ROUTE_IN_PARTS=1` the detailed route runs in four parts, each a
-  session that writes a database (`flow/route_part.tcl`), in place of the
-  flow's route in one session, which is the default again since the
-  parts did not serve at full size: the flow's route stopped after its
-  pass 0, then pass 1, then pass 2, then the rule-check steps of the
-  incremental route until no marker is left. `route-7`'s route took longer
-  than a working session on this machine, and a stopped router keeps
-  nothing. `make route-parts-trial` routed the flow's gcd example so with
-  0 violations and no new marker of the router's rule check. At full size
-  the second part stopped on DRT-1231 at three pins that the first part
-  had routed, so a part that stops so runs again with the nets at those
-  pins ripped up, up to four attempts (`route-8`).
-- After the repair round (now `5_4_eco.odb`), a hold repair on the routed
-  database (`flow/hold_eco.tcl`) times the round's output on its
-  extraction and puts one buffer in front of each endpoint under 2 ps of
-  hold slack at FF with 30 ps of setup slack to spare, legalizes only the
-  new buffers and routes only the nets that they change, up to three
-  times. It is meant for the 2 endpoints of attempt 8. `make
-  hold-eco-trial` ran it on gcd with a target of 40 ps: 19 buffers,
-  routed with 0 violations and no new marker. Neither stage has run at
-  full size.
-
-The build folder was lost with the machine after attempt 9, so the layout
-is being built again from a clean clone (`runs/route-8.rst`). Up to the
-end of the detailed route's pass 0 every figure equals `route-7`'s
-(39,208 violations after pass 0, which took 48 min against 79). The
-second part stopped on DRT-1231 at three pins that pass 0 had routed,
-ran again with their nets ripped up, met the error at a fourth pin, and
-was cut off with the working session. The build folder keeps the global
-route and pass 0's database.
+- The layout's synthesis reads the RTL without the busy repair: `make`
+  takes the repair back out of the two files that it changes, into
+  `build/flow/layout_rtl` (`flow/busy_repair.patch`). The repair round
+  makes it on the routed database (`flow/busy_repair.tcl`): seven gates
+  gate the fill's busy net low when the beat in the take stage waits for
+  a buffer and nothing else is in the fill, and its two loads move to the
+  gated net. Sign-off's equivalence reference (`files.synth`) is a
+  synthesis of the delivered RTL, with the repair (`make
+  repaired-synth`), and the equivalence check passes. A layout
+  synthesized from the delivered RTL would need neither file.
+- The detailed route is the flow's own, in one session (2 h 22 min on 14
+  threads, 0 violations in `route-9`).
+- The repair round (`flow/eco.tcl`) swaps threshold flavours, repairs
+  slew, setup and hold, doubles the drivers of clock nets over the
+  typical clock slew target, moves the SRAM clock buffer that sets the
+  SRAM clock spread, makes the busy repair, rips up only the nets that
+  changed and routes them incrementally (`eco-8`: 0 violations, +11.5 ps
+  setup at SS, 2 hold endpoints at -4.3 ps at FF).
+- The hold repair on the routed database (`flow/hold_eco.tcl`) buffers
+  each endpoint under 2 ps of hold slack at FF with setup to spare,
+  legalizes only the new buffers and routes only their nets (`eco-8`: 10
+  buffers, +2.4 ps at FF). Both the round and the hold repair rip up the
+  net and route again when the router stops with DRT-1231 on a pin of a
+  net that they did not touch.
 
 ## Release 1.1 (deferred, not signed off)
 
@@ -337,11 +257,12 @@ on gate-level netlists, the constraints of the three modes, the flow to a
 routed GDS with no router violation (`route-1`), the hand-off views (`make
 views`) with measured clock-to-output tables and supply pins, their
 read-back check (`make check-views`, 65 of 65 items on the views of
-release 1.0), the integration notes (`doc/integration.rst`), the scan
+release 1.0.1), the integration notes (`doc/integration.rst`), the scan
 shift simulation through all 16 chains, the routed repair round with
 rerouting as a stage of `make` (`eco-3`, `eco-6`), the signal slew limit
-and the SRAM clock skew (`eco-6`), and the sign-off of a layout that
-`make` rebuilt from a clean clone, `SIGNOFF PASS` (`signoff-4`).
+and the SRAM clock skew (`eco-6`, `eco-8`), and the sign-off of release
+1.0.1, a layout that `make` built from a clean clone with the five
+repairs, `SIGNOFF PASS` (`signoff-5`).
 
 RTL freeze was declared at commit e2262ba. One RTL change followed, at the
 cause of `signoff-1`'s setup miss: every lane keeps its own copy of the stall
@@ -431,34 +352,33 @@ again in `route-4` and `eco-6`:
 Open:
 
 - `make targets` fails on four items, so `make signoff` ends with one
-  failed step. The sign-off command itself passes (`signoff-4`).
-- Clock tree: skew 202.4 ps and insertion 689.0 ps at SS routed
-  (`signoff-4`), against budgets of 100 ps and 550 ps, and skew 167.7 ps
+  failed step. The sign-off command itself passes (`signoff-5`).
+- Clock tree: skew 139.0 ps and insertion 648.3 ps at SS routed
+  (`signoff-5`), against budgets of 100 ps and 550 ps, and skew 106.8 ps
   at FF. Routing lengthens the branches unevenly, and the balancing
   buffers that the tree stage adds carry long wires (`route-2`). Three
   attempts are on record: the stock tree (`cts-1`, `cts-2`), the clock
   held to M5 to M7 (`grt-2`, did not converge) and balancing by branch
   (`cts-3`). Balancing again on the global routes stopped the tool inside
   `insert_buffer` (`cts-3`).
-- The placed cell count (78,736 in `signoff-4`) is about 57% over the
+- The placed cell count (78,532 in `signoff-5`) is about 57% over the
   requirements' estimate of 50,000; no setting of `VREG_COUNT` reaches it
   (`doc/plan.rst`, Units).
 - The die is 3.78:1, under the 3.8 that the project took for "about 4:1",
   because the program store could not be routed turned (`dr1-trial-route`).
-- Hold at FF is met by 0.9 ps (`signoff-4`). The routed wires took 4.2 ps
-  of the repair round's 5 ps hold margin (`eco-6`), so the block leaves
-  the chip's flat timing no hold margin of its own.
+- Hold at FF is met by 2.5 ps (`signoff-5`), and the hold repair on the
+  routed database aims at 2 ps, so the block leaves the chip's flat
+  timing little hold margin of its own.
 - The repair round's SRAM tap move changes the load of two tap nets of the
   register tree by one buffer input each, and nothing is repaired after
-  it. The routed figures of `eco-6` include that change.
-- Over the whole die, the repair round's detailed route took 3 hours 9
-  minutes on 14 threads in `eco-6`, after a first attempt that stopped
-  on DRT-1231 at two scan-enable pins that the round had not touched.
-  The cause of those lost access points was not found. The round's route
-  is now incremental (`eco-window`, `eco-7`). It routed release 1.0.1's
-  round in 46 minutes with 0 violations, and sign-off's DRC passed on that
-  output (attempt 8), but the round at the current commit has not been
-  routed.
+  it. The routed figures of `eco-8` include that change.
+- The router stops with DRT-1231 (a pin without an access point) on
+  nets that a session on a routed database did not touch: at two
+  scan-enable pins in `eco-3` and `eco-6`, at a scan-enable pin in the
+  hold repair of `eco-8`, and at four pins of nets that pass 0 had
+  routed in the route in parts (`route-8`). Ripping up those nets and
+  routing again served each time; the cause of the lost access points
+  was not found.
 - In a new session on the repaired database, the router's first step
   reported 2,043 metal-spacing markers on M1 and M2 between the power
   rails and nets that it did not reroute (`eco-7`, attempt 6), all of
@@ -479,67 +399,36 @@ Open:
 - Sign-off's IR drop and power count the SRAMs twice: their models' power
   tables (42.5 mW) and the stated powers that the locked limits add
   (14.5 mW) make the 57.0 mW of macro power it reported in `signoff-3`.
-  In `signoff-4` the nine macros' own figures again sum to 42.5 mW.
+  In `signoff-5` the macro power is again 56.9 mW.
 - The flow's own session and a session with one corner loaded from the
   written parasitics disagree at global route (`route-2`: +0.1 against
   -24.8 ps); the setup margin of `route-3` covers it, but its cause is not
   found.
 - CI takes about 34 minutes alone on the machine (33 min 34 s at commit
-  8e023ab), against an aim of about 20. Its longest path is the flow
-  through placement. At commit a6c0edf it passed (5 of 5 steps) in 71
-  min 28 s beside release 1.0's repair round, at a lower priority for its
-  first 55 minutes; at commit 27525a2, at the lowest priority beside the
-  rebuild's placement, in 31 min 17 s. Since release 1.1's function
-  checks left it, it passed (4 of 4 steps) at commit 81168c0 in 64 min 34
-  s beside release 1.0.1's placement, tree and global route, and at
-  commit dec1da3 in 55 min 28 s at nice 5 beside its global route, and at
-  commit b53aeeb in 87 min 24 s at nice 5 beside its detailed route.
-  At commit d764644 it passed (4 of 4 steps) in 52 min 10 s at nice 5
-  beside release 1.0.1's repair round for its first 30 minutes.
-  At commit b9468df, in a fresh clone with an empty HOME, it passed (4
-  of 4 steps) in 47 min 44 s at nice 5 beside the rebuild's clock tree
-  and global route (`route-8`), and at commit 78d1941, the last commit
-  that changes code or the flow, in 71 min 0 s at nice 5 beside the
-  detailed route's second part. Later commits change records and this
-  README alone.
-  Alone in a fresh clone with an empty HOME it passed (4 of 4 steps) at
-  commit 168af67 in 38 min 54 s.
-- No final database of release 1.0.1 is signed off: its sign-off,
-  targets figures and integration figures (timing, scan chain lengths)
-  are not written, and the README and integration notes still give
-  release 1.0's. The routed database of `route-7` was lost with the build
-  machine, and the rebuild (`route-8`) has not yet reached the routed
-  database. The round at the current commit has not been routed: the
-  netlist names and the clock slew fix are untried past the global route,
-  and the hold repair on the routed database, meant for the 2 endpoints
-  of attempt 8 (-5.0 ps at FF), and the route in parts have run only on
-  gcd (`runs/eco-window.rst`).
-- The detailed route in parts does not yet serve at full size
-  (`route-8`): each part's new session met DRT-1231 at pins that the part
-  before had routed, although pin access gave the same access points in
-  both sessions, and the INCR step that begins each part checks every
-  window and took about as long as a pass. The cause of the DRT-1231
-  errors is not found. On this machine the flow's route in one session
-  is estimated from pass 0 at about 3 h 40 min, so one session may serve
-  again; an ALL pass at offset 0 as a part's first step would save the
-  INCR step of the ALL parts and has run only on gcd.
-  The route stage of `route-7` took 5 h 54 min on 14 threads; each pass took about
-  twice as long as the same pass in `route-6`, and the cause of the slower
-  passes was not found. On its own extraction the routed database has
-  setup -8.8 ps at SS (2 endpoints), hold -28.8 ps at FF (7 endpoints),
-  67 pins over the slew limit, 4 clock nets over the typical clock slew
-  limit and an SRAM clock spread of 60.6 ps at SS. On the round's
-  estimate its repair takes these to +5.9 ps setup at SS, +5.0 ps hold at
-  FF and no slew pin (`eco-7`), before the busy repair's cells and the
-  route. Its global route is near capacity in the spine. Release 1.0's
-  figures in this README were taken without the macro check derate and
-  the test-mode hold of `rst_n`.
+  8e023ab, 38 min 54 s at commit 168af67 in a fresh clone with an empty
+  HOME), against an aim of about 20. Its longest path is the flow
+  through placement. At commit 6287e05, in a fresh clone with an empty
+  HOME, it passed (4 of 4 steps) in 24 min 35 s at nice 5 beside the
+  rebuild's clock tree, global route and detailed route (`route-9`); the
+  later commits change the hold repair on the routed database, which CI
+  does not run, and records.
+- The detailed route in parts (`ROUTE_IN_PARTS=1`) does not serve at
+  full size (`route-8`): each part's new session met DRT-1231 at pins
+  that the part before had routed, and the INCR step that begins each
+  part checks every window and took about as long as a pass. The make
+  routes in one session, which took 2 h 22 min on this machine
+  (`route-9`). The same route took 5 h 54 min in `route-7`, pass for pass
+  with the same violations, on an earlier build machine.
+- The global route of release 1.0.1 needs 29 of its 30 extra iterations
+  and is near capacity in the spine; the hold leftovers' buffers after it
+  cannot be routed incrementally (GRT-0116), so the stage keeps its
+  database and leaves 8 endpoints (-29.6 ps at FF) to the repair round.
 - The busy repair enters the layout as an ECO on the routed database,
   because the layout was routed before it. A full run from the delivered
   RTL would not need it; `make` keeps the ECO path so that it rebuilds the
   layout that is signed off. Its seven cells are placed after the round's
-  timing repair and are not timed before the route (409 ps of setup slack
-  at SS on their worst path, with no wire).
+  timing repair and are timed only after the route, where sign-off
+  passes.
 - Release 1.1 is deferred and not signed off. On release 1.0's final
   database its last ECO run (commit f943ddf) passed LVS and failed DRC
   on 20 corner-to-corner spacing markers at the new cells, whose cause
@@ -601,12 +490,13 @@ macro inputs' and `rst_n`'s slack), `make scan-shift` (every chain of
 the final netlist), `make targets` (utilization, outline, SLVT share, cell
 count, clock skew and insertion delay) and the four-state check on the RTL
 and on the final netlist. `make signoff SIGNOFF_ARGS=--record` also writes
-the sign-off run's figures to `runs/signoff.csv`. From a clean checkout it
-reached the routed database in 4 hours 3 minutes on 14 threads
-(`route-4`, detailed route 2 h 53 min). The repair round rerouted the die
-again in 3 h 35 min in `eco-6`; its incremental route took 46 minutes in
-`eco-7` (attempt 8). The final stage takes 11 minutes, and the
-steps after it took 15 minutes (`signoff-4`), about 8 hours in all on the machine of `eco-6`. On the machine of `route-7` the detailed route took 5 h 54 min, so the make is meant to run over more than one working session, each part of the route in one of them; a make started again goes on from the last database written. `make grt` includes `make grt-hold`,
+the sign-off run's figures to `runs/signoff.csv`. From a clean checkout on
+14 threads it reached the global route in 1 h 3 min and the routed
+database 2 h 22 min later (`route-9`); the repair round took 32 minutes
+and the hold repair 20 (`eco-8`), the final stage 7 and the steps after
+it about 20 (`signoff-5`), about 4 h 45 min in all. On an earlier build
+machine the same detailed route took 5 h 54 min (`route-7`). A make
+started again goes on from the last stage written. `make grt` includes `make grt-hold`,
 which buffers the global route's hold leftovers in a session of its own. `make views` writes the GDS, abstract LEF,
 netlist, SPEF, SDC and Liberty at SS and at FF into `build/views`, each
 Liberty view in a session with one corner loaded.
