@@ -412,6 +412,11 @@ Open:
   rebuild's clock tree, global route and detailed route (`route-9`); the
   later commits change the hold repair on the routed database, which CI
   does not run, and records.
+- The hold repair's retry on DRT-1231 (`flow/hold_eco.tcl`) repeats the
+  repair round's (`flow/eco.tcl`) in shape. Moving both into
+  `flow/eco_common.tcl` changes the content stamps of the round and the
+  hold repair, so the signed-off layout would have to be rebuilt from
+  the round on; it is left for the next layout run.
 - The detailed route in parts (`ROUTE_IN_PARTS=1`) does not serve at
   full size (`route-8`): each part's new session met DRT-1231 at pins
   that the part before had routed, and the INCR step that begins each
