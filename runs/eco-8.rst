@@ -5,8 +5,9 @@ The repair round (``flow/eco.tcl``) and the hold repair on the routed
 database after it (``flow/hold_eco.tcl``), as ``make signoff THREADS=14
 SIGNOFF_ARGS=--record`` runs them in the clone of ``route-9``, on its
 routed and filled database. The round ran at commit 936520a, the hold
-repair at commit 952e511; no input of the round changed between the two,
-so its database was kept.
+repair at commits 952e511 and 67eead0; no input of the round changed
+between them, so its database was kept, and the final stage and
+``signoff-5`` followed at commit 67eead0.
 
 The round
 ---------
