@@ -409,9 +409,10 @@ Open:
   HOME), against an aim of about 20. Its longest path is the flow
   through placement. At commit 6287e05, in a fresh clone with an empty
   HOME, it passed (4 of 4 steps) in 24 min 35 s at nice 5 beside the
-  rebuild's clock tree, global route and detailed route (`route-9`); the
-  later commits change the hold repair on the routed database, which CI
-  does not run, and records.
+  rebuild's clock tree, global route and detailed route (`route-9`), and
+  at commit f6a0b7c, the last commit that changes the flow or the
+  records of `signoff-5`, in 32 min 30 s alone on the machine. Later
+  commits change records and this README alone.
 - The hold repair's retry on DRT-1231 (`flow/hold_eco.tcl`) repeats the
   repair round's (`flow/eco.tcl`) in shape. Moving both into
   `flow/eco_common.tcl` changes the content stamps of the round and the
